@@ -1,0 +1,156 @@
+Sacile-FID interface
+====================
+
+This page gives what you see at the ports and registers of ``sacile_fid``.
+The function behind them is in ``plan.rst``.
+
+Ports
+-----
+
+=========================== ===== ====== ============ ===================================================
+Port                        Dir   Width  Clock        Description
+=========================== ===== ====== ============ ===================================================
+``clk_a``                   in    1                   Rate clock A, 800 MHz
+``clk_b``                   in    1                   Rate clock B, 625 MHz
+``rst_n``                   in    1      async        Core reset, active low
+``s_axis_tdata``            in    64     core         Four symbols, lane s in ``[16s+15:16s]``, I low byte
+``s_axis_tvalid``           in    1      core         Word valid; there is no ready
+``m_axis_tdata``            out   64     core         Four symbols, realigned when tagged
+``m_axis_tvalid``           out   1      core         Word valid
+``m_axis_tlast``            out   1      core         Last word of a tagged superframe
+``m_axis_tuser``            out   8      core         ``[6:0]`` format, ``[7]`` lock flag
+``reg_clk``                 in    1                   Register clock, 100 MHz
+``reg_rst_n``               in    1      async        Register-domain reset, active low
+``reg_req``                 in    1      reg_clk      Request
+``reg_we``                  in    1      reg_clk      1 for a write
+``reg_addr``                in    10     reg_clk      Word address
+``reg_wdata``               in    32     reg_clk      Write data
+``reg_ack``                 out   1      reg_clk      Acknowledge
+``reg_rdata``               out   32     reg_clk      Read data, valid while ``reg_ack`` is high
+``scan_clk``                in    1                   Scan clock, 100 MHz
+``scan_mode``               in    1      static       1 selects ``scan_clk`` and bypasses the reset
+                                                      synchronizers; 0 in use
+``scan_en``                 in    1      scan_clk     1 shifts the chains
+``scan_in``                 in    16     scan_clk     Chain inputs
+``scan_out``                out   16     scan_clk     Chain outputs
+=========================== ===== ====== ============ ===================================================
+
+"core" is the core clock: ``clk_a`` in rate A and ``clk_b`` in rate B.
+The equalizer and the FEC decoder are clocked from the same source as the
+selected rate clock.
+
+Stream ports
+------------
+
+A word is transferred in each core clock cycle with ``s_axis_tvalid`` high.
+There is no backpressure: the block takes every valid word.
+For each valid input word exactly one output word leaves with
+``m_axis_tvalid`` high, 1,869 valid words later, once the first 1,869 words
+after a core reset have been taken.
+The cycles between two output words equal those between the two input words
+that produced them.
+
+Output words of a tagged superframe have its symbol 0 in lane 0 of the first
+word, carry its format in ``m_axis_tuser[6:0]`` and the lock flag in
+``m_axis_tuser[7]``, and set ``m_axis_tlast`` on the 1,792nd word.
+Untagged words carry ``m_axis_tuser = 0`` and no ``m_axis_tlast``.
+The rules for tags are in ``plan.rst`` (Framing and format agreement).
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``.
+
+#. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable.
+#. The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
+   valid for a read.
+#. The host drops ``reg_req``.
+#. The block drops ``reg_ack``.
+   The host may raise ``reg_req`` again in the next cycle.
+
+``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay stable while ``reg_req``
+is high.
+The rate register answers in two ``reg_clk`` cycles.
+Every other register lives in the core domain and is reached through a
+handshake bridge, so its access takes some 4 register clocks and 6 core clocks.
+A write takes effect in its register before ``reg_ack`` rises.
+``reg_rdata`` is 0 while ``reg_ack`` is low.
+
+Registers
+---------
+
+Addresses are word addresses.
+Unlisted addresses read 0 and ignore writes, and are acknowledged.
+Bits not listed read 0.
+
+============= ==================== ====== ========= =================================================================
+Address       Name                 Access Reset     Fields
+============= ==================== ====== ========= =================================================================
+0x000         ``ID``               RO     0x5AC1F1D0 Block identifier
+0x001         ``CONTROL``          RW     0         ``[0]`` enable: the scan runs while 1.
+                                                    ``[1]`` restart: writing 1 restarts the scan; reads 0
+0x002         ``RATE``             RW     0 (POR)   ``[0]`` select: 0 for clock A, 1 for clock B (``reg_clk`` domain)
+0x003         ``STATUS``           RO     0         ``[0]`` comb lock, ``[1]`` format committed,
+                                                    ``[8:2]`` committed format, ``[12:9]`` locked pattern,
+                                                    ``[14:13]`` locked offset, ``[18:16]`` dwell
+0x004         ``PEAK_THRESHOLD``   RW     16384     ``[21:0]`` pilot magnitude threshold
+0x005         ``HEADER_THRESHOLD`` RW     3360      ``[17:0]`` Hadamard bin threshold
+0x006         ``LOOP_GAINS``       RW     0x0C01    ``[3:0]`` KP, ``[11:8]`` KI
+0x007         ``SUPERFRAMES``      RO     0         ``[15:0]`` tagged superframes written to the queue, wrapping
+0x008         ``LOCK_LOSSES``      RO     0         ``[15:0]`` comb lock losses, wrapping
+0x040 - 0x05F ``PATTERN``          RW     0         Pattern h, symbols 0-15 at ``0x040 + 2h``, 16-31 at ``0x041 + 2h``
+============= ==================== ====== ========= =================================================================
+
+The core registers and the pattern file are reset by ``rst_n``.
+``RATE`` is reset only by the power-on reset, both resets low together.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+============================================= ======================================================================
+Case                                          Outcome
+============================================= ======================================================================
+Pattern write while a slot correlates it      The slot keeps its copy; the new pattern is used from the next dwell
+                                              load or restart. Under comb lock the locked slot keeps its copy
+                                              until the lock is lost.
+``STATUS`` read as it changes                 The read returns the value in the core cycle of the access, either
+                                              the old or the new value of each field, taken together in one cycle
+``CONTROL.restart`` and a detection together  The restart wins: the scan starts again at dwell 0
+``CONTROL`` write of enable 0 under lock      Comb lock, framing and committed format are cleared; the tag queue
+                                              is kept
+``RATE`` write                                The core clock switches after the synchronizers; the scan
+                                              restarts, and the tag queue, framing and committed format are
+                                              cleared in the first core cycle on the new clock
+``SUPERFRAMES`` read as it counts             Old or new value, whole
+============================================= ======================================================================
+
+Resets
+------
+
+=========================== ================================================== ==================================================
+Event                       During                                             First cycle after
+=========================== ================================================== ==================================================
+``rst_n`` alone             ``m_axis_tvalid`` low at once (asynchronous        The core counts valid words from zero; a register
+                            clear); no valid words are taken; a core register  access that was waiting completes
+                            access gets no ``reg_ack``
+``reg_rst_n`` alone         ``reg_ack`` low; requests are not taken; the core  A request raised in the first cycle after release
+                            keeps streaming, locked                            is served
+Both together               As both above; the core clock stops                As both above; the rate is A
+=========================== ================================================== ==================================================
+
+A request whose handshake is cut by ``reg_rst_n`` is lost: the host must wait
+for the reset's end and raise ``reg_req`` again.
+A write to a core register cut by ``rst_n`` may or may not have taken effect
+before the reset, and the reset then clears it anyway.
+
+Scan
+----
+
+In test, ``scan_mode`` is 1, and ``scan_en`` is 1 to shift and 0 to capture.
+There are 16 chains, each from ``scan_in[c]`` to ``scan_out[c]``, shifted by
+``scan_clk``.
+ASAP7's scan flop has only an inverted output, so a chain may invert.
+The chain lengths and inversions are listed in ``build/sacile_fid/scan_chains.txt``
+by the flow.
+In use, ``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is don't-care.

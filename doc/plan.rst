@@ -1,0 +1,489 @@
+Sacile-FID specification
+========================
+
+Sacile-FID finds the superframes in one demodulator channel's symbol stream.
+It works out which of sixteen pilot patterns the channel uses, tracks the
+carrier phase on the pilots, decodes each superframe's format from its header
+and passes the stream on, delayed by just over one superframe, with every
+superframe tagged with its format and a lock flag.
+It is one flat block (level ``sacile_fid``) in ASAP7 with eight
+``fakeram_256x64`` SRAMs, closed at 800 MHz at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV.
+
+The ports, registers and what is seen at them are in ``interface.rst``.
+The review findings and the tests that cover them are in ``design_review.rst``.
+
+Stream and superframe
+---------------------
+
+Each input word carries four symbols.
+Symbol ``s`` (lane 0 to 3, lane 0 first in time) is in bits ``[16s+15:16s]``,
+with I in the low byte and Q in the high byte, both two's complement.
+All stream timing counts valid words.
+A cycle without ``s_axis_tvalid`` moves nothing along the stream, while the
+pipelines behind the input stage run every cycle with a valid bit.
+
+========================== =========================== ===========================
+Part                       Symbols from the start      Words
+========================== =========================== ===========================
+Superframe                 7,168                       1,792
+Start pilot, pattern h     0 to 31                     8 (9 when not in lane 0)
+Header, RM(64,7) code      32 to 95                    16 (17 when not in lane 0)
+Pilot block k = 1 to 6     1,024k to 1,024k + 31       8 (9 when not in lane 0)
+========================== =========================== ===========================
+
+Every pilot of a superframe carries the channel's pattern h, so the pilots form
+a comb with a spacing of 1,024 symbols (256 words).
+A superframe can start in any of the four lanes of a word.
+
+Symbol coding
+~~~~~~~~~~~~~
+
+A pilot symbol is QPSK, stored as two bits.
+Bit 0 is set when I is negative and bit 1 when Q is negative, so codes 0, 1, 3
+and 2 are the points (1+j), (-1+j), (-1-j) and (1-j).
+Code ``c`` is the point ``(1+j)·j^m`` with ``m = 0, 1, 3, 2`` for
+``c = 0, 1, 2, 3``.
+Pattern h holds 32 symbols.
+Symbol k (0 first in time) of pattern h is bits ``[2(k mod 16)+1 : 2(k mod 16)]``
+of pattern register word ``2h + k/16``.
+
+A header symbol carries one code bit ``b`` as ``(1-2b)·(1+j)``.
+The 64 code bits form a first-order Reed-Muller (64,7) codeword.
+For the 7-bit format ``F``, code bit k is
+``F[6] xor parity(F[5:0] and k)``.
+Formats ``0x00`` and ``0x40`` (Hadamard row 0) are reserved and never committed,
+because a run of 64 equal payload symbols decodes to them.
+
+Nominal levels
+~~~~~~~~~~~~~~
+
+The equalizer delivers pilots and headers with I and Q at about ±32.
+The default thresholds below are set for that level.
+Every threshold is a register, so another level only needs other values.
+
+The carrier phase can lie anywhere on the circle.
+The carrier frequency offset is at most 2^-14 turn per symbol
+(22.5 degrees over the pilot spacing).
+
+Units
+-----
+
+============================ ============================================= ==================================================================
+Unit                         Modules                                       Job
+============================ ============================================= ==================================================================
+Input stage                  ``fid_input``                                 Registers ``s_axis`` at the west edge and counts valid words
+Pilot correlator             ``fid_correlator``, ``fid_partial_sums``,     The 35-symbol window, four sums per symbol pair, P hypotheses at
+                             ``fid_hypothesis``, ``fid_peak_detector``     four offsets, a magnitude and a peak detector per hypothesis
+Acquisition control          ``fid_acquisition``                           Pattern scan, slot pattern registers, comb lock, loss and restart
+Phase tracker                ``fid_phase_tracker``, ``fid_cordic_vector``  Per hypothesis: vectoring CORDIC, loop filter, phase accumulator
+Header decoder               ``fid_header_decoder``, ``fid_cordic_rotate``, 16-word line, phase ramp, four rotation CORDICs, streaming
+                             ``fid_hadamard``, ``fid_framing``             Hadamard transform, bin search, framing and format agreement
+Superframe buffer            ``fid_frame_buffer``, ``fid_sram``            Eight SRAMs as a delay line, tag queue, realigning formatter
+Register port                ``fid_reg_port``, ``fid_reg_bridge``,         Request/acknowledge slave and rate select on ``reg_clk``, the
+                             ``fid_registers``                             bridge, and the core register file with the pattern flops
+Clocking                     ``fid_clock_mux``, ``fid_clock_gate``,        Glitch-free A/B mux and scan muxes, clock gates, synchronizers
+                             ``fid_sync``, ``fid_reset_sync``
+============================ ============================================= ==================================================================
+
+``HYPOTHESES`` (P) in ``fid_pkg`` sets the number of hypothesis slots.
+It is fixed from the first synthesis's cell count, between 2 and 6.
+
+Pilot correlator
+~~~~~~~~~~~~~~~~
+
+The window holds the newest 35 symbols ``v[0..34]``.
+``v[34]`` is lane 3 of the newest word, ``v[31..34]`` are its four lanes and
+``v[0..2]`` are lanes 1 to 3 of the word eight words older.
+The window moves on each valid word.
+
+For each of the 34 adjacent pairs ``(v[i], v[i+1])`` four sums are registered,
+with ``q = 1+j``:
+
+``S[i][d] = v[i]·conj(q) + v[i+1]·conj(q·j^d)``, for ``d = 0..3``.
+
+Each component is 11 bits, so the bank holds 34 × 4 × 2 × 11 = 2,992 flops.
+The other twelve pattern combinations of a pair are these four turned by a
+multiple of 90 degrees.
+
+Hypothesis slot p correlates its current pattern at each offset ``o = 0..3``
+(pilot symbol k at ``v[o+k]``):
+
+``C(p,o) = sum over k of v[o+k]·conj(pattern[k])``.
+
+For the pair ``m`` (symbols ``2m`` and ``2m+1`` with rotation indices ``a`` and
+``b``), the term is ``(-j)^a · S[o+2m][(b-a) mod 4]``, a swap and sign change
+chosen by the pattern bits.
+Each component of C is 15 bits.
+At the nominal level a pilot gives ``|C|`` of about 2,900.
+
+The magnitude is ``M = (CI² + CQ²) >> 7`` (22 bits).
+The peak detector takes the offset with the largest M (the lowest offset on a
+tie) and reports a peak when that M is greater than ``PEAK_THRESHOLD``
+(default 16,384, a quarter of the nominal pilot's power).
+The peak is reported for the newest word of the window.
+
+A pilot whose first symbol is in lane L peaks at offset ``o = (L+3) mod 4`` in
+the word that holds its last symbol.
+
+Acquisition control
+~~~~~~~~~~~~~~~~~~~
+
+During dwell g (g = 0 to ceil(16/P)-1) slot p tests pattern ``p + P·g``.
+A slot whose pattern index would pass 15 is idle for that dwell: its clock is
+gated and its peak is held low.
+A dwell is 520 valid words (two pilot spacings and one pilot).
+At each dwell start the slot pattern registers are loaded from the pattern file
+and every slot's candidate is cleared.
+A pattern written during a dwell takes effect at the next load.
+
+Each slot keeps one candidate peak (its word count and offset).
+A peak exactly 256 valid words after the candidate, at the same offset,
+detects.
+Any other peak of the slot becomes the new candidate.
+Detection ends the scan, and the slot's phase loop becomes the channel's.
+The lowest slot wins if two detect in the same cycle.
+
+Once detected (comb lock), a pilot is expected every 256 valid words at the
+same offset.
+An expected pilot that gives no peak of the locked slot at that word and offset
+is a miss.
+Four misses in a row lose the comb lock, and the scan then restarts at dwell 0.
+A change of the rate select, a restart request (``CONTROL.restart``) and
+clearing ``CONTROL.enable`` also restart it.
+With ``CONTROL.enable`` low the scan does not run, and the stream is still
+delayed and passed on, unlocked.
+
+Phase tracker and vectoring CORDIC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has its own loop.
+A measurement is the angle of ``C(p,o)`` at the slot's peak offset.
+While scanning, every peak of the slot is a measurement.
+Under comb lock only the expected pilots that give a peak are.
+
+The vectoring CORDIC follows the CORDIC algorithm thesis:
+section 2.4 (Scaling, quantization and accuracy issues) sets the word lengths,
+``n + 2 + ceil(log2 n)`` bits for x and y and ``n + ceil(log2 n)`` for the
+angle, and section 1.2.4 (Convergence) the ±90 degree step ahead of the
+micro-rotations, since these alone converge only within about ±99.9 degrees.
+With n = 12, x and y are 18 bits and the angle z 16 bits (a turn is 2^16).
+
+* Start: x and y are CI and CQ sign-extended to 18 bits, z = 0.
+* Step 0: if y ≥ 0, ``(x, y) ← (y, -x)`` and ``z ← z + 16384``;
+  otherwise ``(x, y) ← (-y, x)`` and ``z ← z - 16384``.
+* Steps i = 0..11: if y ≥ 0, ``x ← x + (y >>> i)``, ``y ← y - (x >>> i)``,
+  ``z ← z + A[i]``; otherwise ``x ← x - (y >>> i)``, ``y ← y + (x >>> i)``,
+  ``z ← z - A[i]``, with both right-hand sides taken from the old x and y.
+* ``A[i] = round(atan(2^-i) · 2^16 / 2π)``.
+* The result θ is z, modulo 2^16.
+
+The 13 steps run at most three a cycle, so the CORDIC takes five cycles.
+
+The loop works on a 24-bit phase φ (a turn is 2^24) and a signed 20-bit
+frequency f in 2^-24 turn per symbol.
+φ is the carrier phase of lane 0 of the newest valid word.
+On each valid word φ advances by ``4f``.
+A measurement of the slot, taken with the phase ``φp`` that the slot had at its
+peak word, gives the error ``e = θ - φp[23:8]`` (16 bits, wrapped, signed).
+The measurement count n of a slot restarts at each dwell start or scan restart.
+
+============================ ============================== ==============================
+Measurement                  Phase correction               Frequency correction
+============================ ============================== ==============================
+First (n = 0)                ``e << 8``                     none, f stays 0
+Second (n = 1)               ``e << 8``                     ``(e << 8) >>> 10``
+Later                        ``(e << 8) >>> KP``            ``(e << 8) >>> KI``
+============================ ============================== ==============================
+
+KP and KI are ``LOOP_GAINS`` fields (defaults 1 and 12).
+The phase accumulator adds the advance and the correction in one cycle:
+``φ ← φ + 4f·valid + correction``.
+The frequency saturates at ±2^19 - 1.
+
+Correction latency
+~~~~~~~~~~~~~~~~~~
+
+The count starts in the cycle in which the input stage registers the last
+start-pilot word (cycle 0) and ends when the corrected phase is at the header
+de-rotator's input.
+The header waits in a 16-word line, so the budget is 16 cycles.
+
+===================================================== ======
+Step                                                  Cycles
+===================================================== ======
+Window and partial sums                               1
+Hypothesis sums at four offsets                       2
+Magnitude and peak decision                           2
+Vectoring CORDIC, ±90 degree step and 12 steps        5
+Phase error and loop filter                           1
+Phase accumulator update                              1
+Phase ramp for the four lanes                         1
+Total                                                 13
+===================================================== ======
+
+Header decoder
+~~~~~~~~~~~~~~
+
+Headers are decoded only under comb lock, after each expected pilot that gives
+a peak (a candidate).
+The 16-word line delays every valid word by 16 valid words.
+Its clock runs from two words before an expected pilot until the candidate's
+header has left it.
+
+The de-rotator turns each header symbol by the phase at that symbol's own
+arrival: for lane s of a word that entered 16 valid words ago the angle is
+``φ - 64f + s·f``, rounded to 14 bits (a turn is 2^14).
+Four rotation CORDICs (n = 10: x and y of 16 bits, z of 14) de-rotate the four
+lanes.
+Each starts with ``x = I << 6``, ``y = Q << 6`` and ``z = -angle``.
+
+* Step 0: if z ≥ 0, ``(x, y) ← (-y, x)`` and ``z ← z - 4096``;
+  otherwise ``(x, y) ← (y, -x)`` and ``z ← z + 4096``.
+* Steps i = 0..9: if z ≥ 0, ``x ← x - (y >>> i)``, ``y ← y + (x >>> i)``,
+  ``z ← z - B[i]``; otherwise ``x ← x + (y >>> i)``, ``y ← y - (x >>> i)``,
+  ``z ← z + B[i]``, with ``B[i] = round(atan(2^-i) · 2^14 / 2π)``.
+
+The gain K (about 1.6468) stays in x and y.
+The soft value of a header symbol is ``(x + y) >>> 6`` (12 bits), about ±105
+at the nominal level.
+
+The Hadamard transform streams four symbols a cycle into 64 accumulators of
+18 bits: bin r adds ``(-1)^parity(r and k)`` times the soft value of header
+symbol k.
+After symbol 63 the bin search takes the bin with the largest magnitude (the
+lowest index on a tie).
+The candidate passes when that magnitude is greater than ``HEADER_THRESHOLD``
+(default 3,360, half the nominal peak of 6,720) and the bin is not row 0.
+Its format is ``{bin < 0, r}``.
+
+Framing and format agreement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Framing has two states.
+
+* Search: each passing candidate is kept, with its start word and lane.
+  When a passing candidate lies exactly 1,792 valid words after the kept one
+  and has the same format, that format is committed and framing is held.
+  Otherwise the new candidate replaces the kept one.
+* Held: a header is expected every 1,792 valid words, and candidates elsewhere
+  are ignored.
+  An expected header that gives no passing candidate is a miss, and the
+  committed format is kept.
+  Three misses in a row return framing to search and clear the committed format.
+
+The tag of superframe n is decided when header n+1 has been decoded, or found
+missing.
+
+================================================= ====================================
+Headers n and n+1                                 Tag of superframe n
+================================================= ====================================
+Both pass, equal, and differ from the committed   Header n's format, which is committed
+Anything else                                     The committed format
+================================================= ====================================
+
+At the commit out of search, the superframe of the kept candidate is tagged
+with the committed format at once.
+A lone header that disagrees with the committed format changes nothing.
+Loss of comb lock, a scan restart and a rate change clear the committed format
+and return framing to search.
+A superframe whose tag was not decided leaves untagged.
+
+Superframe buffer
+~~~~~~~~~~~~~~~~~
+
+The eight SRAMs hold 2,048 words.
+The valid-word count modulo 2,048 is the write address: bank ``a mod 8``,
+row ``a / 8``.
+Each valid word is written, and the word 1,868 words older is read in the same
+cycle.
+D = 1,868 is not a multiple of 8, so the two accesses always fall in different
+banks, and two SRAMs are active a cycle.
+1,868 words cover the superframe, the next header, the decoder's latency and a
+margin of about 25 words, so every tag is decided before its superframe's first
+word is read.
+
+The tag queue holds up to four entries (start address, start lane, format).
+The formatter keeps the previous read word and takes four symbols from the two
+words by the start lane, so every tagged superframe leaves as exactly 1,792
+words with its symbol 0 in lane 0.
+That adds one word, so the stream is delayed by 1,869 valid words.
+
+============================== ================================================================
+Output                         Value
+============================== ================================================================
+``m_axis_tuser[6:0]``          The superframe's format, 0 when untagged
+``m_axis_tuser[7]``            Lock flag: 1 on every word of a tagged superframe
+``m_axis_tlast``               On the 1,792nd word of each tagged superframe
+============================== ================================================================
+
+Untagged words leave with the lane of the last tagged superframe (lane 0 after
+a reset), the lock flag low and no ``tlast``.
+The lane changes only at the start of a tagged superframe, and the first tagged
+superframe after an untagged stretch can only start while the lock flag is low.
+A rate change clears the tag queue at once, so no word written before it leaves
+with the lock flag.
+Loss of comb lock leaves the queue as it is: superframes already tagged leave
+tagged, and the rest leave unlocked.
+
+After a core reset, ``m_axis_tvalid`` stays low until 1,869 valid words have
+been written.
+From then on one word leaves for each valid word that enters, a fixed number
+of cycles later, so throughput is four symbols a clock in either rate mode.
+
+Acquisition time
+~~~~~~~~~~~~~~~~
+
+Acquisition time runs from the first valid word after a reset or a rate change
+to the first output word with the lock flag set.
+The worst case is ceil(16/P) dwells (2,080 words at P = 4), up to one
+superframe to the next start pilot, one more to the agreeing header, and the
+1,869-word delay.
+Then the first tagged superframe is the one whose header was kept, so the first
+locked word leaves 1,869 words after that superframe's start.
+That is at most about 5,750 words, 3.2 superframes, against the bound of
+ceil(16/P) + 1 = 5 superframes (8,960 words).
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ========= ==================================
+Clock        Port     Period    Source
+============ ======== ========= ==================================
+``clk_a``    clk_a    1.25 ns   PLL A, 3.2 GBd
+``clk_b``    clk_b    1.6 ns    PLL B, 2.5 GBd
+``reg_clk``  reg_clk  10 ns     Register port
+``scan_clk`` scan_clk 10 ns     Tester
+============ ======== ========= ==================================
+
+All four are mutually asynchronous.
+The core clock is the output of ``fid_clock_mux``.
+The rate select (``RATE.select``, 0 for A) lives on ``reg_clk``.
+It crosses into ``clk_a`` and into ``clk_b`` through two-flop synchronizers.
+Each side's enable rises only after the other side's enable is seen low through
+a synchronizer of its own, and each side is gated by an ICG cell, so the enables
+are never high together and no runt pulse leaves the mux.
+The two gated clocks are ORed, and a scan mux (an AO22 cell) then selects
+``scan_clk`` when ``scan_mode`` is high.
+The register clock has a scan mux of its own.
+Every core register and SRAM is on one tree behind the core scan mux.
+The shortest core clock pulse in a switch is the shorter of the two sources'
+own pulses, 625 ps at A.
+
+Two resets enter: ``rst_n`` for the core and ``reg_rst_n`` for the register
+domain.
+Each is asserted asynchronously and released by a two-flop synchronizer in its
+own domain, and the synchronizer's output is a synchronous reset for the other
+flops of that domain, because ASAP7's scan flops have no asynchronous reset.
+In ``scan_mode`` the synchronizers are bypassed and the pins reset directly.
+
+The rate select and the clock mux's enable flops are reset only when both
+resets are low together, as at power-up.
+That power-on reset is released by a synchronizer in each of ``clk_a``,
+``clk_b`` and ``reg_clk``.
+
+=============================== ==========================================================
+Reset                           Effect
+=============================== ==========================================================
+``reg_rst_n`` alone             Clears the register port's handshake and the bridge's
+                                register side; the rate and the core clock keep running
+``rst_n`` alone                 Clears the core, with the pattern file and the control
+                                registers; the rate and the core clock keep running
+Both together                   Also resets the rate select to A and both mux enables;
+                                the core clock stops until the A enable rises after release
+=============================== ==========================================================
+
+``m_axis_tvalid`` comes from a flop with an asynchronous clear, driven by the
+core reset synchronizer, so it falls as soon as ``rst_n`` is asserted even when
+the core clock stops.
+That flop is left off the scan chains.
+
+============== ========================================================== ========================================
+Mode           Live clocks                                                Case analysis
+============== ========================================================== ========================================
+``rate_a``     clk_a (core and mux), clk_b (mux only), reg_clk            scan_mode 0, scan_en 0, mux passes A
+``rate_b``     clk_b (core and mux), clk_a (mux only), reg_clk            scan_mode 0, scan_en 0, mux passes B
+``scan_shift`` scan_clk, clk_a and clk_b (mux flops only)                 scan_mode 1, scan_en 1
+============== ========================================================== ========================================
+
+Scan
+~~~~
+
+Every flop but these is a scan flop on one of 16 chains (``scan_in[c]`` to
+``scan_out[c]``):
+
+* the clock mux's enable and synchronizer flops, whose clocks are the rate
+  clocks and not the scan clock;
+* the reset synchronizers and the power-on reset synchronizers, which the scan
+  mode bypasses;
+* the rate select and ``m_axis_tvalid``, which have asynchronous resets and no
+  scan twin.
+
+The chains are stitched by location after the first global placement.
+The register-domain flops get ``scan_clk`` through their own scan mux about
+200 ps ahead of the core flops, so a chain stays within one tree where it can,
+and a lockup latch (DLLx1) sits at each hop between the trees.
+Clock gates are ICG cells behind ``fid_clock_gate``, with ``scan_en`` on the
+test enable.
+They gate the pattern file and register file by write, each hypothesis slot
+while idle, and the header line and Hadamard accumulators outside a candidate.
+
+Floorplan
+---------
+
+The outline is an L: the die's bounding box less the north-east notch
+(40% of the width by 45% of the height), which holds the channel's
+clock-generation block and is covered by placement and routing blockages on
+M1 to M7.
+The die is sized from the first synthesis so that the standard cells with scan
+fill 54% of the free area, which is the L less the SRAM block and its halos.
+
+* The SRAMs form a block of two rows of four at the east end of the lower leg,
+  flush with the south edge.
+  In each row the west macro of a pair is mirrored (MY) so that its pin edge
+  faces east, and the east macro faces west, across a channel of at least
+  15 um for the pair's address, data and hold buffers.
+* The output flops stand between the SRAM block and the east edge, beside the
+  ``m_axis`` pins.
+* The register port, bridge and register file sit at the south edge west of the
+  SRAM block.
+* The input stage and the correlator window sit at the west edge, and the
+  hypothesis band runs across the upper leg and the lower leg's west part.
+* The phase trackers and the header decoder sit between the correlator band and
+  the notch's inner corner.
+* The clock muxes sit at the notch's inner corner, beside ``clk_a`` and
+  ``clk_b``.
+* The supply grid ends on M7, and no signal is routed above M7.
+
+============================ ==================================
+Pins                         Edge
+============================ ==================================
+``s_axis_*``                 West
+``m_axis_*``                 East edge of the lower leg
+``reg_*``, ``rst_n``,        South
+``scan_*``
+``clk_a``, ``clk_b``         South-facing inner edge of the notch
+============================ ==================================
+
+Timing
+------
+
+============================ ========== ==========
+Item                         Rate A     Rate B
+============================ ========== ==========
+Period                       1.25 ns    1.6 ns
+Setup uncertainty, 3%        37.5 ps    48 ps
+Hold uncertainty             10 ps      10 ps
+``s_axis`` input delay, 40%  500 ps     640 ps
+``m_axis`` output delay, 50% 625 ps     800 ps
+Register port                5 ns       5 ns
+Core skew, pin to flop       80 ps      80 ps
+Core insertion delay         350 ps     350 ps
+============================ ========== ==========
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF, in every
+mode.
+The SRAM has a typical view only, so its arcs carry a 10% derate and its
+figures are estimates.
+No more than 32% of cells are SLVT.
+Both mux outputs carry a ``set_min_pulse_width`` of 560 ps in the rate modes.

@@ -299,8 +299,21 @@ module sacile_fid
   logic [WORD_INDEX_WIDTH-1:0] header_start_index;
   logic [1:0]                  header_start_lane;
 
-  assign locked_phase = slot_phase[locked_slot*PHASE_WIDTH +: PHASE_WIDTH];
-  assign locked_frequency = slot_frequency[locked_slot*FREQUENCY_WIDTH +: FREQUENCY_WIDTH];
+  logic                        locked_updated;
+
+  // select the locked slot's loop
+  always_comb begin
+    locked_phase = slot_phase[PHASE_WIDTH-1:0];
+    locked_frequency = slot_frequency[FREQUENCY_WIDTH-1:0];
+    locked_updated = slot_updated[0];
+    for (int p = 1; p < P; p++) begin
+      if (locked_slot == SLOT_WIDTH'(p)) begin
+        locked_phase = slot_phase[p*PHASE_WIDTH +: PHASE_WIDTH];
+        locked_frequency = slot_frequency[p*FREQUENCY_WIDTH +: FREQUENCY_WIDTH];
+        locked_updated = slot_updated[p];
+      end
+    end
+  end
 
   fid_header_decoder u_header_decoder (
     .clk                (core_clk),
@@ -315,7 +328,7 @@ module sacile_fid
     .candidate_offset   (candidate_offset),
     .phase              (locked_phase),
     .frequency          (locked_frequency),
-    .phase_updated      (slot_updated[locked_slot]),
+    .phase_updated      (locked_updated),
     .header_threshold   (header_threshold),
     .header_done        (header_done),
     .header_pass        (header_pass),

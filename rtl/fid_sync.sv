@@ -1,0 +1,41 @@
+// Two-flop synchronizer
+
+module fid_sync #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               ASYNC_RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  if (ASYNC_RESET) begin : g_async
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        first_stage <= RESET_VALUE;
+        second_stage <= RESET_VALUE;
+      end else begin
+        first_stage <= data_in;
+        second_stage <= first_stage;
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        first_stage <= RESET_VALUE;
+        second_stage <= RESET_VALUE;
+      end else begin
+        first_stage <= data_in;
+        second_stage <= first_stage;
+      end
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule

@@ -119,8 +119,7 @@ module fid_framing
         expected_index <= expected_index + SUPERFRAME_STEP;
         deadline_index <= deadline_index + SUPERFRAME_STEP;
 
-        // Return to search on the third miss in a row. The superframe ahead of
-        // that header is left untagged with the format it would have carried.
+        // return to search on the third miss in a row
         if (expected_pass) begin
           misses <= '0;
         end else if (misses == 2'(FRAME_MISS_LIMIT - 1)) begin
@@ -133,12 +132,10 @@ module fid_framing
         end
 
         // tag the superframe that this header closes
-        if (expected_pass || misses != 2'(FRAME_MISS_LIMIT - 1)) begin
-          tag_push <= 1'b1;
-          tag_start_index <= frame_index;
-          tag_start_lane <= frame_lane;
-          tag_format <= new_format ? header_format : committed_format;
-        end
+        tag_push <= 1'b1;
+        tag_start_index <= frame_index;
+        tag_start_lane <= frame_lane;
+        tag_format <= new_format ? header_format : committed_format;
 
         if (new_format) begin
           committed_format <= header_format;

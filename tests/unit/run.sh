@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Unit testbenches: CORDICs against model vectors, acquisition control at P = 3, 5 and 6
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${UNIT_OUT:-$root/build/model/unit}
+mkdir -p "$out"
+cd "$root"
+
+passed=0
+failed=0
+
+# Record PASS and FAIL lines from a log
+tally() {
+  local log=$1
+  local name=$2
+  if ! grep -qE '^(PASS|FAIL) ' "$log"; then
+    echo "FAIL $name: no result, see $log"
+    failed=$((failed + 1))
+    return
+  fi
+  grep -E '^(PASS|FAIL) ' "$log"
+  passed=$((passed + $(grep -c '^PASS ' "$log")))
+  failed=$((failed + $(grep -c '^FAIL ' "$log")))
+}
+
+# Build one bench; a failed build counts as a failed test
+build() {
+  local name=$1
+  local top=$2
+  shift 2
+  echo "[unit] building $name"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+      --Mdir "$out/obj_$name" -o "$top" "$@" > "$out/build_$name.log" 2>&1; then
+    tail -n 20 "$out/build_$name.log"
+    echo "FAIL $name: build failed, see $out/build_$name.log"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+# Write the CORDIC vectors from the model
+echo "[unit] writing CORDIC vectors"
+if ! python3 model/unit_vectors.py "$out/vectors"; then
+  echo "FAIL cordic_vectors: the model could not write them"
+  failed=$((failed + 1))
+fi
+
+# CORDICs
+for kind in vector rotate; do
+  module=fid_cordic_$kind
+  if [ ! -f "rtl/$module.sv" ]; then
+    echo "FAIL $module: rtl/$module.sv is missing"
+    failed=$((failed + 1))
+    continue
+  fi
+  if build "$module" "${module}_tb" rtl/fid_pkg.sv "rtl/$module.sv" "tests/unit/${module}_tb.sv"; then
+    echo "[unit] running $module"
+    "$out/obj_$module/${module}_tb" "+vectors=$out/vectors/cordic_$kind.hex" > "$out/$module.log" 2>&1
+    tally "$out/$module.log" "$module"
+  fi
+done
+
+# Acquisition control with a package copy for each slot count
+for slots in 3 5 6; do
+  name=fid_acquisition_p$slots
+  if [ ! -f rtl/fid_acquisition.sv ]; then
+    echo "FAIL $name: rtl/fid_acquisition.sv is missing"
+    failed=$((failed + 1))
+    continue
+  fi
+  mkdir -p "$out/package_p$slots"
+  sed -E "s/(parameter int HYPOTHESES = )[0-9]+;/\1$slots;/" rtl/fid_pkg.sv > "$out/package_p$slots/fid_pkg.sv"
+  if ! grep -q "HYPOTHESES = $slots;" "$out/package_p$slots/fid_pkg.sv"; then
+    echo "FAIL $name: could not set HYPOTHESES in the package copy"
+    failed=$((failed + 1))
+    continue
+  fi
+  if build "$name" fid_acquisition_tb "$out/package_p$slots/fid_pkg.sv" rtl/fid_acquisition.sv \
+      tests/unit/fid_acquisition_tb.sv; then
+    echo "[unit] running $name"
+    "$out/obj_$name/fid_acquisition_tb" > "$out/$name.log" 2>&1
+    tally "$out/$name.log" "$name"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

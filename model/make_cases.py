@@ -3,7 +3,9 @@
 
 import argparse
 import os
+import re
 import sys
+from pathlib import Path
 
 import numpy as np
 
@@ -15,7 +17,17 @@ from model.stream import (RESERVED_FORMATS, Segment, Superframe, build_segment, 
                           insert_gaps, make_patterns, pattern_word, symbols_to_words)
 
 PATTERN_SEED = 2026
-DEFAULT_HYPOTHESES = 4
+
+
+# take the slot count from the RTL package
+def package_hypotheses():
+    package = Path(__file__).resolve().parent.parent / "rtl" / "fid_pkg.sv"
+    match = re.search(r"parameter int HYPOTHESES = (\d+);", package.read_text())
+    return int(match.group(1))
+
+
+DEFAULT_HYPOTHESES = package_hypotheses()
+
 LEAD_SYMBOLS = 3000
 RATE_SWITCH_GAP_LINES = 32
 

@@ -3,7 +3,7 @@
 package fid_pkg;
 
   // hypothesis slots
-  parameter int HYPOTHESES = 4;
+  parameter int HYPOTHESES = 2;
   parameter int PATTERNS = 16;
   parameter int DWELLS = (PATTERNS + HYPOTHESES - 1) / HYPOTHESES;
   parameter int SLOT_WIDTH = 3;

@@ -1,0 +1,158 @@
+Sacile-FID design review
+========================
+
+The plan was reviewed against the requirements before design work, and again
+later from the requirements and plan alone.
+Each finding below was worked through as a concrete failing case, and the plan
+was changed as the "Fix" column says.
+The last column names the test or run that covers the finding, and says plainly
+where that test or run does not exist yet.
+
+Bench runs are the entries of ``tb/runs.txt`` (sign-off's ``bench`` check).
+Unit tests are under ``tests/unit`` and model tests under ``tests/model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A superframe that starts in lane 2 ends in a word that also holds two
+       symbols of the next one, so ``tlast`` closes the packet early and two
+       symbols carry the wrong format.
+     - High
+     - The formatter keeps the previous read word and realigns by the start
+       lane, so each tagged superframe leaves as exactly 1,792 words with
+       symbol 0 in lane 0. The delay grows by one word to 1,869.
+     - Bench run ``test=sequence +cases=lane1_start,lane2_start,lane3_start``
+       and ``test=workload_a`` (lane 0): data, tag and ``tlast`` of every word.
+   * - R2
+     - Locked at rate B, ``reg_rst_n`` alone resets the rate select and the mux
+       enables, so the core clock stops or restarts at 800 MHz while the
+       input still arrives at 625 MHz.
+     - High
+     - The rate select and the mux enables are reset only by the power-on
+       reset (both resets low together). Each enable change goes through the
+       interlock.
+     - Bench runs ``test=resets_a`` and ``test=resets_b`` (each reset alone in
+       mid-traffic, with an access in the first cycle after it ends), and the
+       rate-switch simulation ``tests/switch``.
+   * - R3
+     - A single row of eight SRAMs with their channels and the south pins needs
+       204 to 220 um against a 200 um box, and 10 to 14 um channels hold rows
+       too short for taps.
+     - High
+     - Two rows of four at the east end of the lower leg, pairs facing 15 um
+       channels, on a near-square die sized from the first synthesis.
+     - The floorplan check ``scripts/check_floorplan.py`` on the placed
+       design, and the early sign-off run's tap rule.
+   * - R4
+     - The micro-rotations converge only within about ±99.9 degrees, so a
+       pilot at 170 degrees reads about 100 degrees and the header is
+       de-rotated 70 degrees off.
+     - High
+     - Both CORDICs start with the ±90 degree step of the CORDIC algorithm
+       thesis, section 1.2.4 (Convergence).
+     - Unit tests ``tests/unit`` (both CORDICs over the whole circle against
+       the model, bit-exact), model tests ``tests/model/test_cordic.py``, bench
+       run ``test=resets_a +cases=phase_beyond_100`` (carrier at 170 degrees).
+   * - R5
+     - A format change fires the commit rule and a loss rule together, so the
+       lock drops for about three superframes although no pilot was missed.
+     - High
+     - Comb lock and format are kept apart. Lock is lost only on four missed
+       pilots in a row. A lone disagreeing header changes nothing.
+     - Bench runs ``test=resets_b +cases=format_change`` and
+       ``test=throughput_b +cases=corrupted_header``. Model tests
+       ``tests/model/test_framing.py``.
+   * - R6
+     - Registering all 16 combinations of 34 symbol pairs takes 10,880 flops,
+       which breaks the cell and area estimates.
+     - Medium
+     - Four distinct sums per pair are registered (2,992 flops), and each
+       hypothesis applies the 90-degree turn. P is set from the first
+       synthesis.
+     - First synthesis and the count for each P in ``runs/runs.rst``.
+   * - R7
+     - Four cells ahead of the tree and a trunk to the far corner give about
+       420 ps of insertion delay in RVT, against 350 ps.
+     - Medium
+     - LVT or SLVT clock cells, the trunk on M5 to M7 under a non-default
+       rule, a near-square die.
+     - Not run yet: it needs the clock tree.
+   * - R8
+     - In scan shift, a chain stitched from a register-domain flop into the
+       core tree misses hold by about 200 ps.
+     - Medium
+     - Chains stay within one tree where they can, with a lockup latch at each
+       hop between the trees.
+     - The scan stitch step (lockup latches inserted and listed in
+       ``scan_chains.txt``). Not run yet: scan_shift hold after the clock tree
+       and the chain shift simulation on the netlist.
+   * - R9
+     - With P = 3, 5 or 6 the last dwell asks for patterns 16 to 19.
+     - Low
+     - A slot whose pattern index passes 15 stays idle, clock-gated, with its
+       detect held low.
+     - Unit test ``tests/unit/fid_acquisition_tb.sv`` at P = 3, 5 and 6, and
+       the four-state reset simulation ``tests/reset``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Under comb lock a faded header gives no start, so the superframe gets no
+       ``tlast`` and no tag. The reverse also happens: 64 equal payload symbols
+       after a pilot block form a valid codeword, and a start 768 words late
+       agrees with itself a superframe later and is committed.
+     - High
+     - Once committed, framing expects a header every 1,792 words, ignores
+       candidates elsewhere and keeps the format through a missed header.
+       Three misses in a row return it to search. Hadamard row 0 (formats
+       0x00 and 0x40) is reserved, so equal payload symbols never pass.
+     - Bench runs ``test=throughput_b +cases=corrupted_header`` (header 5
+       faded) and ``test=both_resets +cases=payload_runs`` (equal payload after
+       every pilot block). Model tests ``tests/model/test_framing.py``.
+   * - S2
+     - After a rate change the tag queue still holds the old superframes, so
+       old words leave with the lock flag and the relock time reads as one
+       word.
+     - High
+     - A rate change clears the tag queue, framing and the committed format at
+       once. After a loss of comb lock the superframes already tagged leave
+       tagged and the rest leave unlocked.
+     - Bench run ``test=rate_switch``, rate-switch simulation ``tests/switch``
+       and bench run ``test=lock +cases=lock_loss``.
+   * - S3
+     - In scan capture the register-domain flops launch about 200 ps before the
+       core flops capture, so the bridge's request, address and data paths
+       race into core flops. No mode times that path.
+     - Medium
+     - A capture timing run (scan_mode 1, scan_en 0, scan_clk on both trees)
+       at both corners, with hold delay on the register-to-core paths that
+       fail.
+     - Not run yet: it needs the clock tree.
+   * - S4
+     - Both resets together stop the core clock, so a core flop with only a
+       synchronous reset holds ``m_axis_tvalid`` high through the reset.
+     - High
+     - ``m_axis_tvalid`` comes from a flop with an asynchronous clear by the
+       core reset synchronizer, left off the scan chains.
+     - Bench run ``test=both_resets``, and the four-state reset simulation
+       ``tests/reset``.

@@ -1,0 +1,74 @@
+# Sacile-FID constraints, scan shift
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+
+# Scan clock
+# scan_clk reaches the core tree and the register tree through their scan muxes.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Rate clocks
+# They keep running in test and clock only the mux's enable and synchronizer flops.
+create_clock -name clk_a -period 1250 [get_ports clk_a]
+set_clock_uncertainty -setup 37.5 [get_clocks clk_a]
+set_clock_uncertainty -hold 10 [get_clocks clk_a]
+
+create_clock -name clk_b -period 1600 [get_ports clk_b]
+set_clock_uncertainty -setup 48 [get_clocks clk_b]
+set_clock_uncertainty -hold 10 [get_clocks clk_b]
+
+# Test mode
+# scan_mode high selects scan_clk at both scan muxes and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en high shifts the chains and opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own delays take 10% each way.
+set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Ports
+# Every data port, the resets included, is timed against scan_clk at 40% of its period.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*] rst_n reg_rst_n}]
+set outputs [all_outputs]
+set_input_delay {*}$scan_clock -max 4000 $inputs
+set_input_delay {*}$scan_clock -min 0 $inputs
+set_output_delay {*}$scan_clock -max 4000 $outputs
+set_output_delay {*}$scan_clock -min 0 $outputs
+
+# Rate select into clk_a and clk_b
+# The select register runs on scan_clk here and is still read by the mux's synchronizers.
+set rate_select [get_cells u_reg_port.rate_select*]
+set_max_delay 1250 -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
+set_false_path -hold -from $rate_select -to [get_clocks clk_a]
+set_max_delay 1600 -ignore_clock_latency -from $rate_select -to [get_clocks clk_b]
+set_false_path -hold -from $rate_select -to [get_clocks clk_b]
+
+# Mux enables
+# Each side's enable is read through a synchronizer in the other rate clock.
+set enable_a [get_cells u_clock_mux.enable_a*]
+set enable_b [get_cells u_clock_mux.enable_b*]
+set_max_delay 1250 -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
+set_false_path -hold -from $enable_a -to [get_clocks clk_b]
+set_max_delay 1250 -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
+set_false_path -hold -from $enable_b -to [get_clocks clk_a]
+
+# Power-on reset into the mux
+# Both resets low together clear the mux flops, with the synchronizers bypassed in test.
+# The ports already carry the tester's 4 ns budget here, so the bound is that budget
+# plus one cycle of each rate clock.
+set resets [get_ports {rst_n reg_rst_n}]
+set_max_delay 5250 -ignore_clock_latency -from $resets -to [get_clocks clk_a]
+set_false_path -hold -from $resets -to [get_clocks clk_a]
+set_max_delay 5600 -ignore_clock_latency -from $resets -to [get_clocks clk_b]
+set_false_path -hold -from $resets -to [get_clocks clk_b]

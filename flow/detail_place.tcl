@@ -1,0 +1,31 @@
+# Sacile-FID placement repair and legalization
+
+source flow/settings.tcl
+read_views
+read_db $build/global_place.odb
+read_sdc $main_sdc
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {DFFHQx4_* DFFLQ* *xp*_ASAP7* *x1p*_ASAP7* ICG* SDFL* DHL*}
+
+# Buffer the wide nets and legalize
+# scan_en reaches every scan flop and the reset synchronizer output every core flop.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Save the placed design
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v
+
+# Report placed timing in rate A
+# Clocks are still ideal; the scan flops, clock gates, 5% OCV and 3% uncertainty are in.
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew cap fanout} > $build/placed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/placed_hold.rpt

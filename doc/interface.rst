@@ -73,9 +73,12 @@ The port is a four-phase handshake on ``reg_clk``.
 is high.
 The rate register answers in two ``reg_clk`` cycles.
 Every other register lives in the core domain and is reached through a
-handshake bridge, so its access takes some 4 register clocks and 6 core clocks.
+handshake bridge, so its access takes about seven register clocks.
 A write takes effect in its register before ``reg_ack`` rises.
-``reg_rdata`` is 0 while ``reg_ack`` is low.
+``reg_rdata`` is 0 while ``reg_ack`` is low, and 0 during the acknowledge of a
+write.
+Two writes to ``RATE`` are at least four register clocks apart, which the
+clock mux's interlock relies on.
 
 Registers
 ---------
@@ -121,7 +124,7 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               is kept
 ``RATE`` write                                The core clock switches after the synchronizers; the scan
                                               restarts, and the tag queue, framing and committed format are
-                                              cleared in the first core cycle on the new clock
+                                              cleared within two core cycles of the switch
 ``SUPERFRAMES`` read as it counts             Old or new value, whole
 ============================================= ======================================================================
 
@@ -141,8 +144,19 @@ Both together               As both above; the core clock stops                A
 
 A request whose handshake is cut by ``reg_rst_n`` is lost: the host must wait
 for the reset's end and raise ``reg_req`` again.
-A write to a core register cut by ``rst_n`` may or may not have taken effect
-before the reset, and the reset then clears it anyway.
+The bridge takes a new request only once the core has seen the previous one
+end, so an access still running in the core never answers the next request.
+An access that the core had taken before ``rst_n`` was asserted is acknowledged
+after the reset and is not repeated: a cut write is cleared by the reset, and a
+cut read returns the value read before it.
+An access still waiting for the core completes after the reset.
+
+While both resets are asserted the core clock is stopped, so only
+``m_axis_tvalid`` is defined (0); ``m_axis_tlast``, ``m_axis_tuser`` and
+``m_axis_tdata`` are known from the first core clock edge after release.
+The two resets must not change in opposite directions within 1 ns of each
+other, because the power-on reset is asserted while both are, and the crossing
+would pulse it.
 
 Scan
 ----

@@ -115,12 +115,16 @@ For the pair ``m`` (symbols ``2m`` and ``2m+1`` with rotation indices ``a`` and
 ``b``), the term is ``(-j)^a · S[o+2m][(b-a) mod 4]``, a swap and sign change
 chosen by the pattern bits.
 Each component of C is 15 bits.
-At the nominal level a pilot gives ``|C|`` of about 2,900.
+A pilot at the nominal level gives ``|C| = 64 × 32 = 2,048``, whatever its
+carrier phase.
 
-The magnitude is ``M = (CI² + CQ²) >> 7`` (22 bits).
+The magnitude is ``M = (CI² + CQ²) >> 7`` (22 bits), 32,768 for a nominal
+pilot.
 The peak detector takes the offset with the largest M (the lowest offset on a
 tie) and reports a peak when that M is greater than ``PEAK_THRESHOLD``
-(default 16,384, a quarter of the nominal pilot's power).
+(default 16,384, half the nominal pilot's power).
+A slot reports no peak until it has been active for the five cycles of the
+pipeline.
 The peak is reported for the newest word of the window.
 
 A pilot whose first symbol is in lane L peaks at offset ``o = (L+3) mod 4`` in
@@ -133,8 +137,11 @@ During dwell g (g = 0 to ceil(16/P)-1) slot p tests pattern ``p + P·g``.
 A slot whose pattern index would pass 15 is idle for that dwell: its clock is
 gated and its peak is held low.
 A dwell is 520 valid words (two pilot spacings and one pilot).
+Dwells follow back to back, and after the last one the scan starts again at
+dwell 0.
 At each dwell start the slot pattern registers are loaded from the pattern file
 and every slot's candidate is cleared.
+Results of words taken before the load are ignored.
 A pattern written during a dwell takes effect at the next load.
 
 Each slot keeps one candidate peak (its word count and offset).
@@ -145,10 +152,12 @@ Detection ends the scan, and the slot's phase loop becomes the channel's.
 The lowest slot wins if two detect in the same cycle.
 
 Once detected (comb lock), a pilot is expected every 256 valid words at the
-same offset.
+same offset, and only the locked slot stays active.
 An expected pilot that gives no peak of the locked slot at that word and offset
-is a miss.
-Four misses in a row lose the comb lock, and the scan then restarts at dwell 0.
+is a miss, even if the slot peaks at another offset.
+Four misses in a row lose the comb lock, and the scan then restarts at dwell 0
+from the next valid word.
+A restart wins over a detection in the same cycle.
 A change of the rate select, a restart request (``CONTROL.restart``) and
 clearing ``CONTROL.enable`` also restart it.
 With ``CONTROL.enable`` low the scan does not run, and the stream is still
@@ -227,13 +236,16 @@ Header decoder
 
 Headers are decoded only under comb lock, after each expected pilot that gives
 a peak (a candidate).
+The pilot that detects the comb is not a candidate, so the first candidate is
+the next expected pilot.
 The 16-word line delays every valid word by 16 valid words.
 Its clock runs from two words before an expected pilot until the candidate's
 header has left it.
 
 The de-rotator turns each header symbol by the phase at that symbol's own
 arrival: for lane s of a word that entered 16 valid words ago the angle is
-``φ - 64f + s·f``, rounded to 14 bits (a turn is 2^14).
+``φ - 64f + s·f``, rounded to 14 bits (a turn is 2^14) by adding 2^9 and
+dropping the ten low bits.
 Four rotation CORDICs (n = 10: x and y of 16 bits, z of 14) de-rotate the four
 lanes.
 Each starts with ``x = I << 6``, ``y = Q << 6`` and ``z = -angle``.
@@ -270,7 +282,10 @@ Framing has two states.
   are ignored.
   An expected header that gives no passing candidate is a miss, and the
   committed format is kept.
-  Three misses in a row return framing to search and clear the committed format.
+  Three misses in a row return framing to search and clear the committed format,
+  after the superframe closed by the third miss has been tagged with it.
+* A kept candidate expires after 2,047 valid words, and a match needs the same
+  start lane as well.
 
 The tag of superframe n is decided when header n+1 has been decoded, or found
 missing.
@@ -322,7 +337,10 @@ a reset), the lock flag low and no ``tlast``.
 The lane changes only at the start of a tagged superframe, and the first tagged
 superframe after an untagged stretch can only start while the lock flag is low.
 A rate change clears the tag queue at once, so no word written before it leaves
-with the lock flag.
+with the lock flag, and a superframe that is leaving at that moment ends
+untagged, without ``tlast``.
+A tag that arrives within two cycles of the clear, a tag whose superframe would
+start before the one leaving has ended, and a tag for a full queue are dropped.
 Loss of comb lock leaves the queue as it is: superframes already tagged leave
 tagged, and the rest leave unlocked.
 

@@ -188,6 +188,8 @@ With n = 12, x and y are 18 bits and the angle z 16 bits (a turn is 2^16).
 * The result θ is z, modulo 2^16.
 
 The 13 steps run at most three a cycle, so the CORDIC takes five cycles.
+The quarter-turn step is folded into micro-step 0, which gives the same
+results, and the stages hold two, three, three, two and two steps.
 
 The loop works on a 24-bit phase φ (a turn is 2^24) and a signed 20-bit
 frequency f in 2^-24 turn per symbol.
@@ -208,6 +210,11 @@ Later                        ``(e << 8) >>> KP``            ``(e << 8) >>> KI``
 KP and KI are ``LOOP_GAINS`` fields (defaults 1 and 12).
 The phase accumulator adds the advance and the correction in one cycle:
 ``φ ← φ + 4f·valid + correction``.
+Phase and frequency take their corrections at the same edge, and the advance in
+that cycle uses the old frequency.
+``φp`` is formed three cycles after the measurement as ``φ - 4f·d``, where d is
+the number of valid words since the peak word (1 to 12).
+A slot's clock gate stays open while it is active, clearing or in reset.
 The frequency saturates at ±2^19 - 1.
 
 Correction latency
@@ -247,7 +254,7 @@ arrival: for lane s of a word that entered 16 valid words ago the angle is
 ``φ - 64f + s·f``, rounded to 14 bits (a turn is 2^14) by adding 2^9 and
 dropping the ten low bits.
 Four rotation CORDICs (n = 10: x and y of 16 bits, z of 14) de-rotate the four
-lanes.
+lanes, one step a cycle, in ten cycles.
 Each starts with ``x = I << 6``, ``y = Q << 6`` and ``z = -angle``.
 
 * Step 0: if z ≥ 0, ``(x, y) ← (-y, x)`` and ``z ← z - 4096``;
@@ -263,11 +270,19 @@ at the nominal level.
 The Hadamard transform streams four symbols a cycle into 64 accumulators of
 18 bits: bin r adds ``(-1)^parity(r and k)`` times the soft value of header
 symbol k.
+The decoder realigns the lanes first, so each cycle carries four consecutive
+header symbols, and every bin adds or subtracts one of four shared four-point
+sums.
 After symbol 63 the bin search takes the bin with the largest magnitude (the
 lowest index on a tie).
 The candidate passes when that magnitude is greater than ``HEADER_THRESHOLD``
 (default 3,360, half the nominal peak of 6,720) and the bin is not row 0.
 Its format is ``{bin < 0, r}``.
+``header_done`` comes 22 cycles after the header's last word has left the line,
+at most 62 valid words after the superframe's start word, which is within the
+framing's 64-word deadline.
+A candidate whose header window closes before its words have left the line is
+dropped without a result.
 
 Framing and format agreement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

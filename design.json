@@ -45,8 +45,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {
@@ -72,8 +72,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload_a +cases=tiny0",
-      "+test=sequence +cases=tiny0,tiny2 +gaps=5"
+      "+test=workload_a +cases=rate_a_workload",
+      "+test=throughput_b +cases=corrupted_header",
+      "+test=rate_switch +cases=rate_switch",
+      "+test=resets_a +cases=phase_beyond_100",
+      "+test=resets_b +cases=format_change",
+      "+test=sequence +cases=lane1_start,lane2_start,lane3_start +frames=2",
+      "+test=sequence +cases=tvalid_gaps,late_pattern +gaps=4",
+      "+test=lock +cases=lock_loss",
+      "+test=both_resets +cases=payload_runs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Testbench runs
+
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=${BENCH_OUT:-build/bench}
+period_ns=${PERIOD_NS:-1.25}
+mkdir -p "$out"
+
+# collect sources, package first
+sources=(rtl/fid_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/fid_pkg.sv ] || sources+=("$file")
+done
+
+# Take the stand-ins of the kit cells unless other models are given. Sign-off
+# brings its own, so design.json must not list them.
+if [ $# -eq 0 ]; then
+  set -- tb/cells/kit_cells.sv
+fi
+sources+=(tb/models/*.sv tb/sacile_fid_tb.sv "$@")
+
+# build
+echo "[bench] building ${#sources[@]} files"
+verilator --binary --timing --assert -j "${BENCH_JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module sacile_fid_tb --Mdir "$out/obj" -o sacile_fid_tb \
+  "${sources[@]}" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; exit 1; }
+
+# run each entry with the clock A period last, as sign-off does
+failed=0
+total_start=$(date +%s.%N)
+while read -r entry; do
+  [ -z "$entry" ] && continue
+  case "$entry" in "#"*) continue ;; esac
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log="$out/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/sacile_fid_tb" $entry "+period_ns=$period_ns" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # skip the simulator's own closing report
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    printf '[bench] pass  %-60s %6.2f s\n' "$name" "$seconds"
+  else
+    printf '[bench] FAIL  %-60s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || echo "$last")"
+    failed=$((failed + 1))
+  fi
+  grep -h '^FIGURE' "$log" | sed 's/^/[bench]       /' || true
+done < tb/runs.txt
+printf '[bench] all runs %.2f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
+[ "$failed" -eq 0 ]

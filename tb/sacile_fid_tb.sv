@@ -1,0 +1,1122 @@
+// Sacile-FID top-level testbench
+
+`timescale 1ns/1ps
+
+module sacile_fid_tb;
+
+  // stream and buffer figures
+  localparam int FRAME_WORDS = 1792;
+  localparam int FRAME_SYMBOLS = 7168;
+  localparam int DELAY_WORDS = 1869;
+  localparam int PILOT_SPACING = 256;
+  localparam int SLOTS = fid_pkg::HYPOTHESES;
+  localparam int DWELL_COUNT = (16 + SLOTS - 1) / SLOTS;
+  localparam int ACQUISITION_WORDS = (DWELL_COUNT + 1) * FRAME_WORDS;
+
+  // register map
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CONTROL = 10'h001;
+  localparam logic [9:0] ADDR_RATE = 10'h002;
+  localparam logic [9:0] ADDR_STATUS = 10'h003;
+  localparam logic [9:0] ADDR_PEAK_THRESHOLD = 10'h004;
+  localparam logic [9:0] ADDR_HEADER_THRESHOLD = 10'h005;
+  localparam logic [9:0] ADDR_LOOP_GAINS = 10'h006;
+  localparam logic [9:0] ADDR_SUPERFRAMES = 10'h007;
+  localparam logic [9:0] ADDR_LOCK_LOSSES = 10'h008;
+  localparam logic [9:0] ADDR_PATTERN = 10'h040;
+  localparam logic [31:0] BLOCK_ID = 32'h5AC1_F1D0;
+
+  // bench limits
+  localparam int MAX_LINES = 1 << 16;
+  localparam int MAX_WORDS = 1 << 17;
+  localparam int MAX_FRAMES = 256;
+  localparam int MAX_WINDOWS = 1024;
+  localparam int ACK_TIMEOUT = 200;
+
+  // ports
+  logic        clk_a = 1'b0;
+  logic        clk_b = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic [7:0]  m_axis_tuser;
+  logic        reg_rst_n = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [9:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_clk = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  sacile_fid dut (
+    .clk_a         (clk_a),
+    .clk_b         (clk_b),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload_a";
+  string case_list = "";
+  string case_root = "tests/cases";
+  real   period_a = 1.25;
+  real   period_b = 1.6;
+  real   period_reg = 10.0;
+  int    gap_percent = 0;
+  int    watchdog_us = 150;
+
+  // clocks, mutually asynchronous by their start offsets
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_a));
+    #0.11;
+    forever #(period_a / 2.0) clk_a = ~clk_a;
+  end
+
+  initial begin
+    #0.37;
+    forever #(period_b / 2.0) clk_b = ~clk_b;
+  end
+
+  initial begin
+    #2.9;
+    forever #(period_reg / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Stop at the first failure. $finish would let the calling process run on
+  // to its next wait, so $fatal ends the run at once.
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    $fatal(1, "bench stopped");
+  endfunction
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0d us of simulated time", watchdog_us));
+  end
+
+  // test case
+
+  logic [67:0] case_stream [0:MAX_LINES-1];
+  logic [63:0] case_patterns [0:15];
+  logic [47:0] case_frames [0:MAX_FRAMES-1];
+  logic [63:0] case_words [0:MAX_WORDS-1];
+  string case_name;
+  int    case_lines;
+  int    case_word_count;
+  int    case_frame_count;
+  int    case_pattern;
+  int    case_offset;
+  int    case_tagged;
+  bit    case_formats [0:127];
+  int    case_joint;
+  int    case_losses;
+
+  // symbol code to point, (1+j)·j^m with m = 0, 1, 3, 2 for codes 0 to 3
+  function automatic int code_i(input logic [1:0] code);
+    return (code == 2'd0 || code == 2'd3) ? 1 : -1;
+  endfunction
+
+  function automatic int code_q(input logic [1:0] code);
+    return (code == 2'd0 || code == 2'd1) ? 1 : -1;
+  endfunction
+
+  function automatic logic [15:0] symbol_at(input longint index);
+    logic [63:0] word;
+    word = case_words[int'(index >> 2)];
+    return word[16 * int'(index & 3) +: 16];
+  endfunction
+
+  // Loop bounds kept in variables so that Verilator does not unroll the
+  // pattern search into every caller, which makes the build take minutes.
+  int pattern_count = 16;
+  int pilot_length = 32;
+
+  task automatic load_case(input string name);
+    string folder;
+    longint start;
+    longint best;
+    folder = {case_root, "/", name};
+    case_name = name;
+    for (int i = 0; i < MAX_LINES; i++) case_stream[i] = {4'hF, 64'h0};
+    for (int i = 0; i < MAX_FRAMES; i++) case_frames[i] = '1;
+    for (int h = 0; h < 16; h++) case_patterns[h] = 'x;
+    $readmemh({folder, "/stream.hex"}, case_stream);
+    $readmemh({folder, "/patterns.hex"}, case_patterns);
+    $readmemh({folder, "/frames.hex"}, case_frames);
+
+    // count lines and valid words
+    case_lines = 0;
+    case_word_count = 0;
+    while (case_lines < MAX_LINES && case_stream[case_lines][67:64] != 4'hF) begin
+      if (case_stream[case_lines][64]) begin
+        case_words[case_word_count] = case_stream[case_lines][63:0];
+        case_word_count++;
+      end
+      case_lines++;
+    end
+    if (case_lines == 0) fail($sformatf("case %s has no stream lines", folder));
+    case_frame_count = 0;
+    while (case_frame_count < MAX_FRAMES && case_frames[case_frame_count] != '1) case_frame_count++;
+    if (case_frame_count == 0) fail($sformatf("case %s has no superframes", folder));
+    for (int h = 0; h < 16; h++) begin
+      if ($isunknown(case_patterns[h])) fail($sformatf("case %s has fewer than 16 patterns", folder));
+    end
+
+    // formats that the case commits
+    case_tagged = 0;
+    for (int f = 0; f < 128; f++) case_formats[f] = 1'b0;
+    for (int i = 0; i < case_frame_count; i++) begin
+      if (case_frames[i][14:8] != 0) begin
+        case_tagged++;
+        case_formats[case_frames[i][14:8]] = 1'b1;
+      end
+    end
+
+    // find the channel's pattern from the first start pilot
+    start = longint'(case_frames[0][47:16]);
+    if ((start + 32) / 4 + 1 >= case_word_count) fail($sformatf("case %s: first superframe outside the stream", name));
+    best = -1;
+    case_pattern = 0;
+    for (int h = 0; h < pattern_count; h++) begin
+      longint sum_i;
+      longint sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < pilot_length; k++) begin
+        logic [15:0] symbol;
+        logic [1:0] code;
+        int vi;
+        int vq;
+        int pi;
+        int pq;
+        symbol = symbol_at(start + k);
+        code = case_patterns[h][2 * k +: 2];
+        vi = int'($signed(symbol[7:0]));
+        vq = int'($signed(symbol[15:8]));
+        pi = code_i(code);
+        pq = code_q(code);
+        sum_i += vi * pi + vq * pq;
+        sum_q += vq * pi - vi * pq;
+      end
+      if (sum_i * sum_i + sum_q * sum_q > best) begin
+        best = sum_i * sum_i + sum_q * sum_q;
+        case_pattern = h;
+      end
+    end
+    case_offset = int'((start + 3) & 3);
+    read_case_notes(folder);
+    $display("[tb] case %s: %0d lines, %0d valid words, %0d superframes (%0d tagged), pattern %0d, first start lane %0d",
+             name, case_lines, case_word_count, case_frame_count, case_tagged, case_pattern, int'(start & 3));
+  endtask
+
+  // take the rate-switch joint and the number of lock losses from case.txt
+  task automatic read_case_notes(input string folder);
+    int file;
+    string line;
+    string key;
+    int value;
+    case_joint = -1;
+    case_losses = 0;
+    file = $fopen({folder, "/case.txt"}, "r");
+    if (file == 0) return;
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "rate_switch_word %d", value) == 1) case_joint = value;
+      if (line.len() > 11 && line.substr(0, 10) == "loss_words ") begin
+        for (int i = 11; i < line.len(); i++) begin
+          if (line[i] >= "0" && line[i] <= "9" && (i == 11 || line[i - 1] == " ")) case_losses++;
+        end
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // scoreboard
+
+  // rate of the core clock as the bench drives it (0 for A)
+  bit     rate_b = 1'b0;
+  bit     checks_on = 1'b0;
+  bit     counting = 1'b0;
+  longint cycle = 0;
+
+  // valid words taken since the last core reset
+  logic [63:0] in_data [0:MAX_WORDS-1];
+  longint      in_cycle [0:MAX_WORDS-1];
+  int          in_count = 0;
+  int          out_count = 0;
+  longint      latency = -1;
+
+  // tagged superframes in output word numbers
+  int   window_count = 0;
+  int   window_start [0:MAX_WINDOWS-1];
+  int   window_lane [0:MAX_WINDOWS-1];
+  int   window_format [0:MAX_WINDOWS-1];
+  int   window_cut [0:MAX_WINDOWS-1];
+  int   next_window = 0;
+  int   active_window = -1;
+  int   current_lane = 0;
+
+  // acquisition
+  bit   acquisition_pending = 1'b0;
+  int   acquisition_start = 0;
+  int   acquisition_worst = 0;
+
+  // throughput over whole tagged superframes
+  int     last_count = 0;
+  longint first_last_cycle = 0;
+  longint final_last_cycle = 0;
+  int     locked_words = 0;
+  int     tagged_frames_out = 0;
+  int     total_output_words = 0;
+
+  // clear what a core reset clears
+  function automatic void scoreboard_reset();
+    in_count = 0;
+    out_count = 0;
+    window_count = 0;
+    next_window = 0;
+    active_window = -1;
+    current_lane = 0;
+    acquisition_pending = 1'b0;
+  endfunction
+
+  // add the current case's tagged superframes, from the segment's first word on
+  function automatic void add_windows(input int base);
+    for (int i = 0; i < case_frame_count; i++) begin
+      if (case_frames[i][14:8] != 0) begin
+        if (window_count == MAX_WINDOWS) fail("too many tagged superframes for the bench's table");
+        window_start[window_count] = base + int'(case_frames[i][47:16] >> 2);
+        window_lane[window_count] = int'(case_frames[i][17:16]);
+        window_format[window_count] = int'(case_frames[i][14:8]);
+        window_cut[window_count] = 32'h7fff_ffff;
+        window_count++;
+      end
+    end
+  endfunction
+
+  // a rate change clears the tag queue, so words written before it that
+  // leave after it are untagged
+  function automatic void cut_windows(input int change_word);
+    for (int i = 0; i < window_count; i++) begin
+      if (window_start[i] < change_word && window_cut[i] > change_word - DELAY_WORDS) begin
+        window_cut[i] = change_word - DELAY_WORDS;
+      end
+    end
+  endfunction
+
+  // sample inputs on the selected rate clock
+  task automatic take_input();
+    cycle++;
+    if (counting && rst_n && s_axis_tvalid === 1'b1) begin
+      if (in_count == MAX_WORDS) fail("run longer than the bench's word table");
+      in_data[in_count] = s_axis_tdata;
+      in_cycle[in_count] = cycle;
+      in_count++;
+      if (acquisition_pending && in_count - acquisition_start > ACQUISITION_WORDS) begin
+        fail($sformatf("no locked output word within %0d valid words of the segment start (word %0d)",
+                       ACQUISITION_WORDS, acquisition_start));
+      end
+    end
+  endtask
+
+  always @(posedge clk_a) if (!rate_b) take_input();
+  always @(posedge clk_b) if (rate_b) take_input();
+
+  // check one output word
+  task automatic check_output();
+    int o;
+    int source;
+    bit in_frame;
+    logic [63:0] expected_data;
+    logic [7:0] expected_user;
+    logic expected_last;
+    o = out_count;
+    source = o + DELAY_WORDS;
+    if (in_count <= source) begin
+      fail($sformatf("output word %0d left after only %0d valid input words", o, in_count));
+    end
+
+    // latency from the input word that releases it, fixed for the whole run
+    if (latency < 0) begin
+      latency = cycle - in_cycle[source];
+      $display("[tb] first output word: %0d cycles after input word %0d", latency, source);
+      if (latency < 1) fail("output word left before the input word that releases it");
+    end else if (cycle - in_cycle[source] != latency) begin
+      fail($sformatf("output word %0d left %0d cycles after input word %0d, expected %0d",
+                     o, cycle - in_cycle[source], source, latency));
+    end
+
+    // tag and lane from the expected superframes
+    while (next_window < window_count && window_start[next_window] <= o) begin
+      if (window_start[next_window] < window_cut[next_window]) begin
+        active_window = next_window;
+        current_lane = window_lane[next_window];
+      end
+      next_window++;
+    end
+    in_frame = active_window >= 0 && o < window_start[active_window] + FRAME_WORDS && o < window_cut[active_window];
+    expected_user = in_frame ? {1'b1, 7'(window_format[active_window])} : 8'h00;
+    expected_last = in_frame && o == window_start[active_window] + FRAME_WORDS - 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      int symbol;
+      logic [63:0] word;
+      symbol = 4 * o + current_lane + lane;
+      word = in_data[symbol >> 2];
+      expected_data[16 * lane +: 16] = word[16 * (symbol & 3) +: 16];
+    end
+
+    if ($isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) begin
+      fail($sformatf("output word %0d has unknown bits", o));
+    end
+    if (m_axis_tdata !== expected_data) begin
+      fail($sformatf("output word %0d data %016x, expected %016x (lane %0d)", o, m_axis_tdata, expected_data, current_lane));
+    end
+    if (m_axis_tuser !== expected_user) begin
+      fail($sformatf("output word %0d tuser %02x, expected %02x", o, m_axis_tuser, expected_user));
+    end
+    if (m_axis_tlast !== expected_last) begin
+      fail($sformatf("output word %0d tlast %0d, expected %0d", o, m_axis_tlast, expected_last));
+    end
+
+    // acquisition time in valid words from the segment start
+    if (m_axis_tuser[7] && acquisition_pending) begin
+      int elapsed;
+      elapsed = in_count - acquisition_start;
+      acquisition_pending = 1'b0;
+      if (elapsed > acquisition_worst) acquisition_worst = elapsed;
+      $display("[tb] lock flag on output word %0d, %0d valid words after the segment start (bound %0d)",
+               o, elapsed, ACQUISITION_WORDS);
+    end
+
+    // whole superframes for the throughput figure
+    if (in_frame) locked_words++;
+    if (m_axis_tlast) begin
+      tagged_frames_out++;
+      if (last_count == 0) first_last_cycle = cycle;
+      final_last_cycle = cycle;
+      last_count++;
+    end
+    out_count++;
+    total_output_words++;
+  endtask
+
+  task automatic watch_output();
+    if (!checks_on) return;
+    if (m_axis_tvalid === 1'b1) check_output();
+    else if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid unknown after reset");
+  endtask
+
+  always @(negedge clk_a) if (!rate_b) watch_output();
+  always @(negedge clk_b) if (rate_b) watch_output();
+
+  // m_axis_tvalid is cleared at once by rst_n and stays low through the reset
+  always @(negedge rst_n) begin
+    if (checks_on) begin
+      #0.001;
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid still high 1 ps after rst_n fell");
+    end
+  end
+
+  always @(m_axis_tvalid) begin
+    if (checks_on && !rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid rose during the core reset");
+  end
+
+  // The core clock can't be probed at the ports, so the bench sees it only
+  // through the output flops. Every output change must fall on a rising edge
+  // of the selected rate clock, and two changes must be at least one period
+  // apart. A runt pulse or an overlap of both rate clocks while no word is
+  // moving stays invisible here, which is why the pulse widths at the mux
+  // output are also measured on the netlist.
+  realtime rise_a = 0;
+  realtime rise_b = 0;
+  realtime last_change = -100.0;
+  bit      switching = 1'b0;
+  int      output_changes = 0;
+
+  always @(posedge clk_a) rise_a = $realtime;
+  always @(posedge clk_b) rise_b = $realtime;
+
+  always @(m_axis_tdata or m_axis_tlast or m_axis_tuser or m_axis_tvalid) begin
+    if (checks_on && rst_n && counting) begin
+      realtime edge_time;
+      real period;
+      edge_time = rate_b ? rise_b : rise_a;
+      period = rate_b ? period_b : period_a;
+
+      // either rate clock may own the core clock while it switches
+      if (switching) begin
+        edge_time = $realtime == rise_a ? rise_a : rise_b;
+        period = period_a < period_b ? period_a : period_b;
+      end
+      if ($realtime != edge_time) begin
+        fail($sformatf("m_axis changed at %0.3f ns, off the rising edge of clock %s at %0.3f ns",
+                       $realtime, rate_b ? "B" : "A", edge_time));
+      end
+      if ($realtime != last_change && $realtime - last_change < period - 0.001) begin
+        fail($sformatf("m_axis changed %0.3f ns after its previous change, under one period", $realtime - last_change));
+      end
+      last_change = $realtime;
+      output_changes++;
+    end
+  end
+
+  // register port
+
+  bit register_busy = 1'b0;
+  realtime register_release = 0;
+
+  // the port's reset synchronizer delays the first access after a register reset
+  always @(posedge reg_rst_n) register_release = $realtime;
+
+  // reg_rdata is 0 while reg_ack is low, and no ack comes out of reset
+  always @(negedge reg_clk) begin
+    if (checks_on) begin
+      if (reg_ack === 1'b0 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08x while reg_ack is low", reg_rdata));
+      if ($isunknown(reg_ack)) fail("reg_ack unknown after reset");
+      if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack high while reg_rst_n is low");
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int waited;
+    while (register_busy) @(negedge reg_clk);
+    register_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // wait for the acknowledge
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) fail($sformatf("no reg_ack within %0d register clocks (address %03x)", ACK_TIMEOUT, address));
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    if (address == ADDR_RATE && waited > 3 && $realtime - register_release > 6.0 * period_reg) begin
+      fail($sformatf("RATE access took %0d register clocks", waited));
+    end
+
+    // close the handshake
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) fail($sformatf("reg_ack stuck high (address %03x)", address));
+    end while (reg_ack !== 1'b0);
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    register_busy = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_read(input logic [9:0] address, output logic [31:0] data);
+    register_access(1'b0, address, data, data);
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register %03x read %08x, expected %08x", what, address, value, expected));
+  endtask
+
+  task automatic load_patterns(input bit check);
+    for (int h = 0; h < 16; h++) begin
+      register_write(ADDR_PATTERN + 10'(2 * h), case_patterns[h][31:0]);
+      register_write(ADDR_PATTERN + 10'(2 * h + 1), case_patterns[h][63:32]);
+    end
+    if (check) begin
+      expect_register(ADDR_PATTERN + 10'(2 * case_pattern), case_patterns[case_pattern][31:0], "pattern read-back");
+      expect_register(ADDR_PATTERN + 10'(2 * case_pattern + 1), case_patterns[case_pattern][63:32], "pattern read-back");
+    end
+  endtask
+
+  // STATUS and counter checks
+
+  int  status_reads = 0;
+  int  status_locked_reads = 0;
+  int  status_unlocked_after_lock = 0;
+  logic [15:0] last_superframes = 0;
+
+  function automatic void check_status(input logic [31:0] value);
+    status_reads++;
+    if (value[31:19] != 0 || value[15] != 0) fail($sformatf("STATUS %08x has bits set outside its fields", value));
+    if (int'(value[18:16]) >= DWELL_COUNT) fail($sformatf("STATUS dwell %0d beyond the last dwell", value[18:16]));
+    if (value[1]) begin
+      if (value[8:2] == 7'h00 || value[8:2] == 7'h40) fail($sformatf("STATUS shows reserved format %02x committed", value[8:2]));
+      if (!case_formats[value[8:2]]) fail($sformatf("STATUS shows format %02x committed, which the case never tags", value[8:2]));
+    end
+    if (value[0]) begin
+      status_locked_reads++;
+      if (int'(value[12:9]) != case_pattern) fail($sformatf("STATUS locked pattern %0d, expected %0d", value[12:9], case_pattern));
+      if (int'(value[14:13]) != case_offset) fail($sformatf("STATUS locked offset %0d, expected %0d", value[14:13], case_offset));
+    end else if (status_locked_reads > 0) begin
+      status_unlocked_after_lock++;
+    end
+  endfunction
+
+  task automatic read_status(output logic [31:0] value);
+    register_read(ADDR_STATUS, value);
+    check_status(value);
+  endtask
+
+  task automatic read_superframes();
+    logic [31:0] value;
+    register_read(ADDR_SUPERFRAMES, value);
+    if (value[31:16] != 0) fail($sformatf("SUPERFRAMES %08x has bits set above 15", value));
+    if (16'(value[15:0] - last_superframes) > 16'd8) begin
+      fail($sformatf("SUPERFRAMES went from %0d to %0d between two reads", last_superframes, value[15:0]));
+    end
+    last_superframes = value[15:0];
+  endtask
+
+  // stream driver
+
+  int  play_line = 0;
+  int  segment_words = 0;
+  bit  stream_abort = 1'b0;
+  int  segment_count = 0;
+
+  task automatic next_drive_edge();
+    if (rate_b) @(negedge clk_b);
+    else @(negedge clk_a);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      next_drive_edge();
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = {$urandom, $urandom};
+    end
+  endtask
+
+  // start the current case from its first line; a new acquisition follows
+  // every reset and rate change, so its bound applies to every segment
+  task automatic start_segment();
+    play_line = 0;
+    segment_words = 0;
+    stream_abort = 1'b0;
+    segment_count++;
+    add_windows(in_count);
+    acquisition_start = in_count;
+    acquisition_pending = case_tagged > 0;
+    $display("[tb] segment %0d: case %s at rate %s from valid word %0d", segment_count, case_name, rate_b ? "B" : "A", in_count);
+  endtask
+
+  // play lines until the case ends, the segment reaches a word count or the stream is stopped
+  task automatic play(input int stop_words);
+    while (play_line < case_lines && segment_words < stop_words && !stream_abort) begin
+      next_drive_edge();
+      if (stream_abort) break;
+      s_axis_tvalid = case_stream[play_line][64];
+      s_axis_tdata = case_stream[play_line][63:0];
+      if (case_stream[play_line][64]) segment_words++;
+      play_line++;
+      if (gap_percent > 0 && int'($urandom_range(99)) < gap_percent) begin
+        next_drive_edge();
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = {$urandom, $urandom};
+      end
+    end
+    next_drive_edge();
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  // wait until the segment has taken a number of valid words
+  task automatic wait_words(input int words);
+    while (segment_words < words) @(posedge clk_a);
+  endtask
+
+  // wait for more tagged superframes to leave
+  task automatic wait_tagged_frames(input int frames);
+    int target;
+    target = tagged_frames_out + frames;
+    while (tagged_frames_out < target) begin
+      @(posedge clk_a);
+      if (play_line >= case_lines) fail($sformatf("case %s ended before %0d more tagged superframes left", case_name, frames));
+    end
+  endtask
+
+  // resets and rate
+
+  task automatic enable_block();
+    register_write(ADDR_CONTROL, 32'h1);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL after enable");
+  endtask
+
+  // Both resets fall after time 0, so that the asynchronous clears see an
+  // edge even in a netlist that starts from random values.
+  task automatic power_on();
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #5;
+    checks_on = 1'b1;
+    #60;
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    rate_b = 1'b0;
+    #50;
+    $display("[tb] power-on reset released");
+
+    // identity and defaults
+    expect_register(ADDR_ID, BLOCK_ID, "ID");
+    expect_register(ADDR_RATE, 32'h0, "RATE after power-on");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after reset");
+    expect_register(ADDR_PEAK_THRESHOLD, 32'd16384, "PEAK_THRESHOLD default");
+    expect_register(ADDR_HEADER_THRESHOLD, 32'd3360, "HEADER_THRESHOLD default");
+    expect_register(ADDR_LOOP_GAINS, 32'h0C01, "LOOP_GAINS default");
+    expect_register(ADDR_SUPERFRAMES, 32'h0, "SUPERFRAMES after reset");
+    expect_register(ADDR_LOCK_LOSSES, 32'h0, "LOCK_LOSSES after reset");
+    expect_register(10'h3FF, 32'h0, "unlisted address");
+    register_write(10'h3FF, 32'hFFFF_FFFF);
+    expect_register(10'h3FF, 32'h0, "unlisted address after a write");
+    expect_register(ADDR_PATTERN, 32'h0, "PATTERN after reset");
+
+    // unlisted bits read 0 and read-only registers ignore writes
+    register_write(ADDR_PEAK_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register(ADDR_PEAK_THRESHOLD, 32'h003F_FFFF, "PEAK_THRESHOLD field");
+    register_write(ADDR_HEADER_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register(ADDR_HEADER_THRESHOLD, 32'h0003_FFFF, "HEADER_THRESHOLD field");
+    register_write(ADDR_LOOP_GAINS, 32'hFFFF_FFFF);
+    expect_register(ADDR_LOOP_GAINS, 32'h0000_0F0F, "LOOP_GAINS fields");
+    register_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, BLOCK_ID, "ID after a write");
+    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
+    register_write(ADDR_PATTERN + 10'd31, 32'hA5C3_0FF0);
+    expect_register(ADDR_PATTERN + 10'd31, 32'hA5C3_0FF0, "PATTERN 15 upper word");
+    register_write(ADDR_RATE, 32'hFFFF_FFFE);
+    expect_register(ADDR_RATE, 32'h0, "RATE with select 0");
+
+    // put the defaults back
+    register_write(ADDR_PEAK_THRESHOLD, 32'd16384);
+    register_write(ADDR_HEADER_THRESHOLD, 32'd3360);
+    register_write(ADDR_LOOP_GAINS, 32'h0C01);
+    expect_register(ADDR_LOOP_GAINS, 32'h0C01, "LOOP_GAINS restored");
+  endtask
+
+  // Pause the stream around a rate change. The new clock takes over a few
+  // cycles after the synchronizers, well inside the 200 ns wait.
+  task automatic change_rate(input bit to_b);
+    int change_word;
+    $display("[tb] rate change to %s at valid word %0d", to_b ? "B" : "A", in_count);
+    idle(24);
+    change_word = in_count;
+    switching = 1'b1;
+    register_write(ADDR_RATE, {31'b0, to_b});
+    #200;
+    rate_b = to_b;
+    cut_windows(change_word);
+    acquisition_start = in_count;
+    acquisition_pending = 1'b1;
+    idle(24);
+    switching = 1'b0;
+    expect_register(ADDR_RATE, {31'b0, to_b}, "RATE after a change");
+  endtask
+
+  // core reset alone, with valid words offered during it
+  task automatic core_reset_alone(input bit waiting_access);
+    $display("[tb] rst_n alone at valid word %0d, rate %s", in_count, rate_b ? "B" : "A");
+    stream_abort = 1'b1;
+    counting = 1'b0;
+    rst_n = 1'b0;
+    scoreboard_reset();
+
+    // offer valid words that must not be taken
+    fork
+      begin
+        repeat (40) begin
+          next_drive_edge();
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = {$urandom, $urandom};
+        end
+        next_drive_edge();
+        s_axis_tvalid = 1'b0;
+      end
+      begin
+        // the register domain and the rate keep running
+        expect_register(ADDR_RATE, {31'b0, rate_b}, "RATE during rst_n");
+      end
+    join
+
+    if (waiting_access) begin
+      // a core register access raised in reset waits for its end
+      fork
+        begin
+          logic [31:0] id;
+          register_read(ADDR_ID, id);
+          if (id !== BLOCK_ID) fail($sformatf("ID read across rst_n gave %08x", id));
+          if (!rst_n) fail("core register access acknowledged during rst_n");
+        end
+        begin
+          #300;
+          rst_n = 1'b1;
+        end
+      join
+    end else begin
+      #100;
+      @(posedge reg_clk);
+      #1.3;
+      rst_n = 1'b1;
+
+      // access in the first register cycle after the reset ends
+      register_write(ADDR_PATTERN + 10'(2 * case_pattern), case_patterns[case_pattern][31:0]);
+    end
+    load_patterns(1'b1);
+    expect_register(ADDR_RATE, {31'b0, rate_b}, "RATE after rst_n");
+    enable_block();
+    idle(16);
+    counting = 1'b1;
+  endtask
+
+  // register reset alone while the core streams on, locked
+  task automatic register_reset_alone();
+    logic [31:0] value;
+    $display("[tb] reg_rst_n alone at valid word %0d, rate %s", in_count, rate_b ? "B" : "A");
+    while (register_busy) @(negedge reg_clk);
+    register_busy = 1'b1;
+
+    // cut an ID read through the bridge before it can answer
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    #3.1;
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+
+    // a disabling write raised in reset must not be taken
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = 32'h0;
+    reg_req = 1'b1;
+    repeat (12) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack during reg_rst_n");
+    end
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    @(negedge reg_clk);
+    @(posedge reg_clk);
+    #2.3;
+    reg_rst_n = 1'b1;
+    register_busy = 1'b0;
+
+    // request in the first cycle after the reset ends, then the bridge again
+    expect_register(ADDR_RATE, {31'b0, rate_b}, "RATE right after reg_rst_n");
+    expect_register(ADDR_LOOP_GAINS, 32'h0C01, "first bridge read after reg_rst_n");
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL after reg_rst_n");
+    read_status(value);
+    if (!value[0]) fail("comb lock lost over reg_rst_n");
+  endtask
+
+  // both resets together: the core clock stops and the rate returns to A
+  task automatic both_resets();
+    $display("[tb] both resets at valid word %0d, rate %s", in_count, rate_b ? "B" : "A");
+    stream_abort = 1'b1;
+    counting = 1'b0;
+    while (register_busy) @(negedge reg_clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scoreboard_reset();
+    idle(4);
+    #200;
+    rate_b = 1'b0;
+    @(posedge reg_clk);
+    #4.7;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    // request in the first cycle after both resets end
+    expect_register(ADDR_RATE, 32'h0, "RATE after both resets");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after both resets");
+    load_patterns(1'b1);
+    enable_block();
+    idle(16);
+    counting = 1'b1;
+  endtask
+
+  // scenarios
+
+  string cases [$];
+
+  function automatic void split_cases();
+    int first;
+    first = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (i > first) cases.push_back(case_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic need_cases(input int count);
+    if (cases.size() < count) fail($sformatf("test %s needs %0d cases in +cases=, got %0d", test_name, count, cases.size()));
+  endtask
+
+  // bring the block up on a case and start streaming it
+  task automatic first_segment(input bit at_b);
+    if (at_b) begin
+      counting = 1'b1;
+      change_rate(1'b1);
+    end
+    load_patterns(1'b1);
+    enable_block();
+    counting = 1'b1;
+    idle(8);
+    start_segment();
+  endtask
+
+  task automatic print_throughput();
+    real figure;
+    if (last_count < 2) fail("fewer than two tagged superframes left, so no throughput figure");
+    figure = real'(FRAME_SYMBOLS) * real'(last_count - 1) / real'(final_last_cycle - first_last_cycle);
+    $display("[tb] %0d whole superframes over %0d core clocks", last_count - 1, final_last_cycle - first_last_cycle);
+    $display("FIGURE symbols_per_clock %0.3f", figure);
+  endtask
+
+  // sustained stream at one rate
+  task automatic run_workload(input bit at_b);
+    need_cases(1);
+    load_case(cases[0]);
+    first_segment(at_b);
+    play(MAX_WORDS);
+    idle(32);
+    expect_register(ADDR_SUPERFRAMES, 32'(case_tagged), "SUPERFRAMES after the case");
+    print_throughput();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // A to B at the case's joint, on to its end, then back to A from its start
+  task automatic run_rate_switch();
+    need_cases(1);
+    load_case(cases[0]);
+    if (case_joint < 0) fail($sformatf("case %s gives no rate_switch_word", case_name));
+    first_segment(1'b0);
+    play(case_joint);
+    change_rate(1'b1);
+    play(MAX_WORDS);
+    idle(32);
+    change_rate(1'b0);
+    start_segment();
+    play(case_joint);
+    idle(32);
+  endtask
+
+  // each reset alone under traffic at one rate, with accesses around them
+  task automatic run_resets(input bit at_b);
+    need_cases(1);
+    load_case(cases[0]);
+    first_segment(at_b);
+
+    // core reset before the first locked word, with an access waiting across it
+    fork
+      play(MAX_WORDS);
+      begin
+        wait_words(1500);
+        core_reset_alone(1'b1);
+      end
+    join
+    start_segment();
+
+    // register reset once the tags flow, then a core reset with an access right after
+    fork
+      play(MAX_WORDS);
+      begin
+        wait_tagged_frames(1);
+        register_reset_alone();
+        wait_words(segment_words + 600);
+        core_reset_alone(1'b0);
+      end
+    join
+    start_segment();
+    play(MAX_WORDS);
+    idle(32);
+  endtask
+
+  // one case after another, each after a core reset, cut short after some tagged superframes
+  task automatic run_sequence();
+    int frames;
+    frames = 0;
+    void'($value$plusargs("frames=%d", frames));
+    need_cases(1);
+    for (int i = 0; i < cases.size(); i++) begin
+      load_case(cases[i]);
+      if (i == 0) begin
+        first_segment(1'b0);
+      end else begin
+        core_reset_alone(1'b0);
+        start_segment();
+      end
+      if (frames > 0) begin
+        fork
+          play(MAX_WORDS);
+          begin
+            wait_tagged_frames(frames);
+            wait_words(segment_words + PILOT_SPACING);
+            stream_abort = 1'b1;
+          end
+        join
+      end else begin
+        play(MAX_WORDS);
+      end
+      idle(32);
+    end
+  endtask
+
+  // STATUS read back to back through lock, loss and regain, with the locked pattern rewritten
+  task automatic run_lock();
+    logic [31:0] value;
+    logic [31:0] losses;
+    need_cases(1);
+    load_case(cases[0]);
+    first_segment(1'b0);
+    fork
+      play(MAX_WORDS);
+      begin
+        // poll until comb lock
+        value = 0;
+        while (!value[0]) begin
+          if (play_line >= case_lines) fail("STATUS never showed comb lock");
+          read_status(value);
+          read_superframes();
+        end
+        $display("[tb] STATUS shows comb lock at segment word %0d", segment_words);
+
+        // the locked slot keeps its copy of a rewritten pattern
+        register_write(ADDR_PATTERN + 10'(2 * case_pattern), ~case_patterns[case_pattern][31:0]);
+        register_write(ADDR_PATTERN + 10'(2 * case_pattern + 1), ~case_patterns[case_pattern][63:32]);
+        wait_words(segment_words + 5 * PILOT_SPACING);
+        read_status(value);
+        if (!value[0]) fail("comb lock lost after the locked pattern was rewritten");
+        register_write(ADDR_PATTERN + 10'(2 * case_pattern), case_patterns[case_pattern][31:0]);
+        register_write(ADDR_PATTERN + 10'(2 * case_pattern + 1), case_patterns[case_pattern][63:32]);
+        $display("[tb] pattern %0d rewritten and restored under lock by segment word %0d", case_pattern, segment_words);
+
+        // poll to the end of the case
+        while (play_line < case_lines) begin
+          read_status(value);
+          read_superframes();
+        end
+      end
+    join
+    idle(32);
+    $display("[tb] %0d STATUS reads, %0d locked, %0d unlocked after the first lock",
+             status_reads, status_locked_reads, status_unlocked_after_lock);
+    register_read(ADDR_LOCK_LOSSES, losses);
+    $display("[tb] LOCK_LOSSES %0d, case expects %0d", losses, case_losses);
+    if (losses !== case_losses) fail($sformatf("LOCK_LOSSES %0d, expected %0d", losses, case_losses));
+    if (case_losses > 0 && status_unlocked_after_lock == 0) fail("STATUS never showed the loss of comb lock");
+    expect_register(ADDR_SUPERFRAMES, 32'(case_tagged), "SUPERFRAMES after the case");
+
+    // restart reads 0 and drops the lock; enable 0 clears lock and format
+    read_status(value);
+    if (value[1:0] != 2'b11) fail($sformatf("STATUS %08x at the end of the case, expected lock and a committed format", value));
+    register_write(ADDR_CONTROL, 32'h3);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL after a restart");
+    read_status(value);
+    if (value[0] || value[18:16] != 0) fail($sformatf("STATUS %08x after a restart, expected no lock at dwell 0", value));
+    register_write(ADDR_CONTROL, 32'h0);
+    read_status(value);
+    if (value[1:0] != 2'b00) fail($sformatf("STATUS %08x after enable 0, expected lock and format cleared", value));
+  endtask
+
+  // both resets together under traffic at rate B
+  task automatic run_both_resets();
+    need_cases(1);
+    load_case(cases[0]);
+    first_segment(1'b1);
+    fork
+      play(MAX_WORDS);
+      begin
+        wait_tagged_frames(1);
+        wait_words(segment_words + 300);
+        both_resets();
+      end
+    join
+    start_segment();
+    play(MAX_WORDS);
+    idle(32);
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("case_root=%s", case_root));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    split_cases();
+    $display("[tb] test %s, cases %s, clock A %0.3f ns, P = %0d, acquisition bound %0d words",
+             test_name, case_list, period_a, SLOTS, ACQUISITION_WORDS);
+
+    power_on();
+    case (test_name)
+      "workload_a": run_workload(1'b0);
+      "throughput_b": run_workload(1'b1);
+      "rate_switch": run_rate_switch();
+      "resets_a": run_resets(1'b0);
+      "resets_b": run_resets(1'b1);
+      "sequence": run_sequence();
+      "lock": run_lock();
+      "both_resets": run_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // every valid word has left but the last 1,869
+    if (out_count != (in_count > DELAY_WORDS ? in_count - DELAY_WORDS : 0)) begin
+      fail($sformatf("%0d output words for %0d valid input words since the last core reset", out_count, in_count));
+    end
+    $display("[tb] %0d segments, %0d output words checked, %0d of them locked, %0d tagged superframes",
+             segment_count, total_output_words, locked_words, tagged_frames_out);
+    $display("[tb] worst acquisition %0d valid words, %0d output changes on clock edges",
+             acquisition_worst, output_changes);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -87,23 +87,30 @@ Addresses are word addresses.
 Unlisted addresses read 0 and ignore writes, and are acknowledged.
 Bits not listed read 0.
 
-============= ==================== ====== ========= =================================================================
-Address       Name                 Access Reset     Fields
-============= ==================== ====== ========= =================================================================
+============= ==================== ====== ========== =================================================================
+Address       Name                 Access Reset      Fields
+============= ==================== ====== ========== =================================================================
 0x000         ``ID``               RO     0x5AC1F1D0 Block identifier
-0x001         ``CONTROL``          RW     0         ``[0]`` enable: the scan runs while 1.
-                                                    ``[1]`` restart: writing 1 restarts the scan; reads 0
-0x002         ``RATE``             RW     0 (POR)   ``[0]`` select: 0 for clock A, 1 for clock B (``reg_clk`` domain)
-0x003         ``STATUS``           RO     0         ``[0]`` comb lock, ``[1]`` format committed,
-                                                    ``[8:2]`` committed format, ``[12:9]`` locked pattern,
-                                                    ``[14:13]`` locked offset, ``[18:16]`` dwell
-0x004         ``PEAK_THRESHOLD``   RW     16384     ``[21:0]`` pilot magnitude threshold
-0x005         ``HEADER_THRESHOLD`` RW     3360      ``[17:0]`` Hadamard bin threshold
-0x006         ``LOOP_GAINS``       RW     0x0C01    ``[3:0]`` KP, ``[11:8]`` KI
-0x007         ``SUPERFRAMES``      RO     0         ``[15:0]`` tagged superframes written to the queue, wrapping
-0x008         ``LOCK_LOSSES``      RO     0         ``[15:0]`` comb lock losses, wrapping
-0x040 - 0x05F ``PATTERN``          RW     0         Pattern h, symbols 0-15 at ``0x040 + 2h``, 16-31 at ``0x041 + 2h``
-============= ==================== ====== ========= =================================================================
+0x001         ``CONTROL``          RW     0          ``[0]`` enable: the scan runs while 1.
+                                                     ``[1]`` restart: writing 1 restarts the scan; reads 0
+0x002         ``RATE``             RW     0 (POR)    ``[0]`` select: 0 for clock A, 1 for clock B (``reg_clk`` domain)
+0x003         ``STATUS``           RO     0          ``[0]`` comb lock, ``[1]`` format committed,
+                                                     ``[8:2]`` committed format, ``[12:9]`` locked pattern,
+                                                     ``[14:13]`` locked offset, ``[18:16]`` dwell
+0x004         ``PEAK_THRESHOLD``   RW     16384      ``[21:0]`` pilot magnitude threshold
+0x005         ``HEADER_THRESHOLD`` RW     3360       ``[17:0]`` Hadamard bin threshold
+0x006         ``LOOP_GAINS``       RW     0x0C01     ``[3:0]`` KP, ``[11:8]`` KI
+0x007         ``SUPERFRAMES``      RO     0          ``[15:0]`` tagged superframes written to the queue, wrapping
+0x008         ``LOCK_LOSSES``      RO     0          ``[15:0]`` comb lock losses, wrapping
+0x009         ``PILOT``            RO     0          ``[15:0]`` CI and ``[31:16]`` CQ of the locked slot's correlation at
+                                                     the last candidate pilot, sign-extended
+0x00A         ``HEADER``           RO     0          ``[17:0]`` magnitude of the best Hadamard bin, ``[24:18]`` format
+                                                     and ``[25]`` pass of the last decoded header
+0x00B         ``CARRIER_PHASE``    RO     0          ``[23:0]`` phase φ of the locked slot's loop (a turn is 2^24)
+0x00C         ``CARRIER_FREQ``     RO     0          ``[19:0]`` frequency f of the locked slot's loop in 2^-24 turn
+                                                     per symbol, sign-extended
+0x040 - 0x05F ``PATTERN``          RW     0          Pattern h, symbols 0-15 at ``0x040 + 2h``, 16-31 at ``0x041 + 2h``
+============= ==================== ====== ========== =================================================================
 
 The core registers and the pattern file are reset by ``rst_n``.
 ``RATE`` is reset only by the power-on reset, both resets low together.
@@ -126,6 +133,8 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               restarts, and the tag queue, framing and committed format are
                                               cleared within two core cycles of the switch
 ``SUPERFRAMES`` read as it counts             Old or new value, whole
+``CARRIER_PHASE`` read as it advances         The phase in the core cycle of the access; it advances by 4f on
+                                              every valid word
 ============================================= ======================================================================
 
 Resets

@@ -69,22 +69,43 @@ The carrier frequency offset is at most 2^-14 turn per symbol
 Units
 -----
 
-============================ ============================================= ==================================================================
-Unit                         Modules                                       Job
-============================ ============================================= ==================================================================
-Input stage                  ``fid_input``                                 Registers ``s_axis`` at the west edge and counts valid words
-Pilot correlator             ``fid_correlator``, ``fid_partial_sums``,     The 35-symbol window, four sums per symbol pair, P hypotheses at
-                             ``fid_hypothesis``, ``fid_peak_detector``     four offsets, a magnitude and a peak detector per hypothesis
-Acquisition control          ``fid_acquisition``                           Pattern scan, slot pattern registers, comb lock, loss and restart
-Phase tracker                ``fid_phase_tracker``, ``fid_cordic_vector``  Per hypothesis: vectoring CORDIC, loop filter, phase accumulator
-Header decoder               ``fid_header_decoder``, ``fid_cordic_rotate``, 16-word line, phase ramp, four rotation CORDICs, streaming
-                             ``fid_hadamard``, ``fid_framing``             Hadamard transform, bin search, framing and format agreement
-Superframe buffer            ``fid_frame_buffer``, ``fid_sram``            Eight SRAMs as a delay line, tag queue, realigning formatter
-Register port                ``fid_reg_port``, ``fid_reg_bridge``,         Request/acknowledge slave and rate select on ``reg_clk``, the
-                             ``fid_registers``                             bridge, and the core register file with the pattern flops
-Clocking                     ``fid_clock_mux``, ``fid_clock_gate``,        Glitch-free A/B mux and scan muxes, clock gates, synchronizers
-                             ``fid_sync``, ``fid_reset_sync``
-============================ ============================================= ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Unit
+     - Modules
+     - Job
+   * - Input stage
+     - ``fid_input``
+     - Registers ``s_axis`` at the west edge and counts valid words
+   * - Pilot correlator
+     - ``fid_correlator``, ``fid_partial_sums``, ``fid_hypothesis``,
+       ``fid_peak_detector``
+     - The 35-symbol window, four sums per symbol pair, P hypotheses at four
+       offsets, a magnitude and a peak detector per hypothesis
+   * - Acquisition control
+     - ``fid_acquisition``
+     - Pattern scan, slot pattern registers, comb lock, loss and restart
+   * - Phase tracker
+     - ``fid_phase_tracker``, ``fid_cordic_vector``
+     - Per hypothesis: vectoring CORDIC, loop filter, phase accumulator
+   * - Header decoder
+     - ``fid_header_decoder``, ``fid_cordic_rotate``, ``fid_hadamard``,
+       ``fid_framing``
+     - 16-word line, phase ramp, four rotation CORDICs, streaming Hadamard
+       transform, bin search, framing and format agreement
+   * - Superframe buffer
+     - ``fid_frame_buffer``, ``fid_sram``
+     - Eight SRAMs as a delay line, tag queue, realigning formatter
+   * - Register port
+     - ``fid_reg_port``, ``fid_reg_bridge``, ``fid_registers``
+     - Request/acknowledge slave and rate select on ``reg_clk``, the bridge,
+       and the core register file with the pattern flops and monitors
+   * - Clocking
+     - ``fid_clock_mux``, ``fid_clock_select``, ``fid_clock_gate``,
+       ``fid_sync``, ``fid_reset_sync``
+     - Glitch-free A/B mux and scan muxes, clock gates, synchronizers
 
 ``HYPOTHESES`` (P) in ``fid_pkg`` sets the number of hypothesis slots.
 It is fixed from the first synthesis's cell count, between 2 and 6.

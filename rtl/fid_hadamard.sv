@@ -12,7 +12,8 @@ module fid_hadamard
   input  logic [BIN_WIDTH-1:0]    threshold,
   output logic                    done,
   output logic                    pass,
-  output logic [FORMAT_WIDTH-1:0] format
+  output logic [FORMAT_WIDTH-1:0] format,
+  output logic [BIN_WIDTH-1:0]    metric
 );
 
   localparam int BINS = 64;
@@ -194,9 +195,11 @@ module fid_hadamard
       if (second_wins) begin
         pass <= winner_above;
         format <= {negative[LEVELS][0], 1'b1, position[LEVELS][0]};
+        metric <= magnitude[LEVELS][0];
       end else begin
         pass <= best_above & !best_reserved;
         format <= {best_negative, 1'b0, best_position};
+        metric <= best_magnitude;
       end
     end
   end

@@ -20,6 +20,7 @@ module fid_header_decoder
   output logic                        header_done,
   output logic                        header_pass,
   output logic [FORMAT_WIDTH-1:0]     header_format,
+  output logic [BIN_WIDTH-1:0]        header_metric,
   output logic [WORD_INDEX_WIDTH-1:0] header_start_index,
   output logic [1:0]                  header_start_lane
 );
@@ -257,7 +258,8 @@ module fid_header_decoder
     .threshold   (header_threshold),
     .done        (header_done),
     .pass        (header_pass),
-    .format      (header_format)
+    .format      (header_format),
+    .metric      (header_metric)
   );
 
   // Check that the pilot's correction reaches the de-rotator within the budget. The

@@ -20,6 +20,15 @@ module fid_registers
   input  logic [2:0]                 dwell,
   input  logic                       tag_push,
   input  logic                       lock_lost,
+  input  logic                       candidate,
+  input  logic [CORR_WIDTH-1:0]      pilot_corr_i,
+  input  logic [CORR_WIDTH-1:0]      pilot_corr_q,
+  input  logic                       header_done,
+  input  logic                       header_pass,
+  input  logic [FORMAT_WIDTH-1:0]    header_format,
+  input  logic [BIN_WIDTH-1:0]       header_metric,
+  input  logic [PHASE_WIDTH-1:0]     carrier_phase,
+  input  logic [FREQUENCY_WIDTH-1:0] carrier_frequency,
   output logic                       enable,
   output logic                       restart,
   output logic                       rate_change,
@@ -38,6 +47,10 @@ module fid_registers
   localparam logic [9:0] LOOP_GAINS_ADDRESS = 10'h006;
   localparam logic [9:0] SUPERFRAMES_ADDRESS = 10'h007;
   localparam logic [9:0] LOCK_LOSSES_ADDRESS = 10'h008;
+  localparam logic [9:0] PILOT_ADDRESS = 10'h009;
+  localparam logic [9:0] HEADER_ADDRESS = 10'h00A;
+  localparam logic [9:0] PHASE_ADDRESS = 10'h00B;
+  localparam logic [9:0] FREQUENCY_ADDRESS = 10'h00C;
   localparam logic [4:0] PATTERN_BLOCK = 5'b00010;
 
   logic        write;
@@ -48,6 +61,11 @@ module fid_registers
   logic        pattern_block_write;
   logic [15:0] superframes;
   logic [15:0] lock_losses;
+  logic [CORR_WIDTH-1:0]   pilot_i;
+  logic [CORR_WIDTH-1:0]   pilot_q;
+  logic                    last_header_pass;
+  logic [FORMAT_WIDTH-1:0] last_header_format;
+  logic [BIN_WIDTH-1:0]    last_header_metric;
   logic [31:0] status;
   logic [31:0] pattern_word;
   logic [31:0] read_value;
@@ -146,6 +164,27 @@ module fid_registers
     end
   end
 
+  // keep the last pilot correlation and header result
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pilot_i <= '0;
+      pilot_q <= '0;
+      last_header_pass <= 1'b0;
+      last_header_format <= '0;
+      last_header_metric <= '0;
+    end else begin
+      if (candidate) begin
+        pilot_i <= pilot_corr_i;
+        pilot_q <= pilot_corr_q;
+      end
+      if (header_done) begin
+        last_header_pass <= header_pass;
+        last_header_format <= header_format;
+        last_header_metric <= header_metric;
+      end
+    end
+  end
+
   // read in the cycle of the access and hold
   assign status = {13'd0, dwell, 1'b0, locked_offset, locked_pattern,
                    committed_format, committed, comb_lock};
@@ -165,6 +204,13 @@ module fid_registers
         LOOP_GAINS_ADDRESS:       read_value = {20'd0, ki, 4'd0, kp};
         SUPERFRAMES_ADDRESS:      read_value = {16'd0, superframes};
         LOCK_LOSSES_ADDRESS:      read_value = {16'd0, lock_losses};
+        PILOT_ADDRESS:            read_value = {{(16 - CORR_WIDTH){pilot_q[CORR_WIDTH-1]}}, pilot_q,
+                                                {(16 - CORR_WIDTH){pilot_i[CORR_WIDTH-1]}}, pilot_i};
+        HEADER_ADDRESS:           read_value = {6'd0, last_header_pass, last_header_format,
+                                                last_header_metric};
+        PHASE_ADDRESS:            read_value = {8'd0, carrier_phase};
+        FREQUENCY_ADDRESS:        read_value = {{(32 - FREQUENCY_WIDTH){carrier_frequency[FREQUENCY_WIDTH-1]}},
+                                                carrier_frequency};
         default:                  read_value = '0;
       endcase
     end

@@ -157,6 +157,17 @@ module sacile_fid
   logic                        tag_push;
   logic                        lock_lost;
 
+  // monitored by the register file
+  logic [PHASE_WIDTH-1:0]      locked_phase;
+  logic [FREQUENCY_WIDTH-1:0]  locked_frequency;
+  logic                        header_done;
+  logic                        header_pass;
+  logic [FORMAT_WIDTH-1:0]     header_format;
+  logic [BIN_WIDTH-1:0]        header_metric;
+  logic [CORR_WIDTH-1:0]       locked_corr_i;
+  logic [CORR_WIDTH-1:0]       locked_corr_q;
+  logic                        candidate;
+
   fid_registers u_registers (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
@@ -175,6 +186,15 @@ module sacile_fid
     .dwell            (dwell),
     .tag_push         (tag_push),
     .lock_lost        (lock_lost),
+    .candidate        (candidate),
+    .pilot_corr_i     (locked_corr_i),
+    .pilot_corr_q     (locked_corr_q),
+    .header_done      (header_done),
+    .header_pass      (header_pass),
+    .header_format    (header_format),
+    .header_metric    (header_metric),
+    .carrier_phase    (locked_phase),
+    .carrier_frequency (locked_frequency),
     .enable           (enable),
     .restart          (restart),
     .rate_change      (rate_change),
@@ -231,7 +251,6 @@ module sacile_fid
   // acquisition control
   logic [P-1:0]                slot_clear;
   logic [P-1:0]                measure;
-  logic                        candidate;
   logic [WORD_INDEX_WIDTH-1:0] candidate_index;
   logic [1:0]                  candidate_offset;
   logic                        header_window;
@@ -291,26 +310,25 @@ module sacile_fid
   end
 
   // header decoder on the locked slot's loop
-  logic [PHASE_WIDTH-1:0]      locked_phase;
-  logic [FREQUENCY_WIDTH-1:0]  locked_frequency;
-  logic                        header_done;
-  logic                        header_pass;
-  logic [FORMAT_WIDTH-1:0]     header_format;
   logic [WORD_INDEX_WIDTH-1:0] header_start_index;
   logic [1:0]                  header_start_lane;
 
   logic                        locked_updated;
 
-  // select the locked slot's loop
+  // select the locked slot's loop and correlation
   always_comb begin
     locked_phase = slot_phase[PHASE_WIDTH-1:0];
     locked_frequency = slot_frequency[FREQUENCY_WIDTH-1:0];
     locked_updated = slot_updated[0];
+    locked_corr_i = peak_corr_i[CORR_WIDTH-1:0];
+    locked_corr_q = peak_corr_q[CORR_WIDTH-1:0];
     for (int p = 1; p < P; p++) begin
       if (locked_slot == SLOT_WIDTH'(p)) begin
         locked_phase = slot_phase[p*PHASE_WIDTH +: PHASE_WIDTH];
         locked_frequency = slot_frequency[p*FREQUENCY_WIDTH +: FREQUENCY_WIDTH];
         locked_updated = slot_updated[p];
+        locked_corr_i = peak_corr_i[p*CORR_WIDTH +: CORR_WIDTH];
+        locked_corr_q = peak_corr_q[p*CORR_WIDTH +: CORR_WIDTH];
       end
     end
   end
@@ -333,6 +351,7 @@ module sacile_fid
     .header_done        (header_done),
     .header_pass        (header_pass),
     .header_format      (header_format),
+    .header_metric      (header_metric),
     .header_start_index (header_start_index),
     .header_start_lane  (header_start_lane)
   );

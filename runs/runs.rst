@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow or of a trial.
+Timing is setup at SS (0.63 V, 100 C) with 5% OCV and 3% uncertainty in
+rate_a unless the row says otherwise; clocks are ideal until the clock tree.
+Cell counts are standard cells without taps, fill and the eight SRAMs.
+A record of each run that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 9 9 9 9 9 10 22
+
+   * - Run
+     - Stage reached
+     - Design
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tracker-trial
+     - Detailed placement
+     - One phase tracker
+     - +19.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 500
+     - `tracker-trial.rst <tracker-trial.rst>`_
+   * - p-sweep
+     - Synthesis
+     - P = 2 to 6
+     - -146 to -267 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,436 to 25,500
+     - `p-sweep.rst <p-sweep.rst>`_
+   * - placement-p4
+     - Detailed placement
+     - P = 4, 113,335 cells
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 21,011 (synthesis)
+     - `p-sweep.rst <p-sweep.rst>`_
+   * - placement-p2
+     - Detailed placement
+     - P = 2, 75,680 cells
+     - +3.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,055
+     - `placement-p2.rst <placement-p2.rst>`_

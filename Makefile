@@ -9,7 +9,7 @@ MAIN_SDC = constraints/rate_a.sdc
 MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.sdc
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan global_place place picture ci ci-place check-floorplan early clean FORCE
+.PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE
 
 all: place picture check-floorplan
 
@@ -87,7 +87,12 @@ ci-place: $(BUILD)/global_place.odb
 		! grep -q "^gate: FAIL" $(BUILD)/gate.log || exit 1; \
 	done
 
-ci: ci-place check-floorplan
+# Equivalence of the placed netlist with the RTL
+ci-equivalence: $(BUILD)/placed.odb
+	tools/equivalence.sh --out build/equivalence $(BUILD)/placed.odb $(RTL)
+
+ci:
+	scripts/ci.sh
 
 # Early sign-off of the constraints and taps on the placed layout
 early: $(BUILD)/placed.odb

@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Count a finished check from its status file
+tally() {
+  local name=$1
+  local status
+  status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "[ci] $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "[ci] $name: FAIL (status $status), last lines of $out/$name.log:"
+    tail -n 20 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run one check, log it and keep its status
+run() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "[ci] $name: $*"
+  "$@" > "$out/$name.log" 2>&1
+  echo $? > "$out/$name.status"
+  echo "[ci] $name: done in $((SECONDS - start)) s"
+}
+
+# Judge a sign-off run by its verdict, since --only and --early end in PARTIAL
+signoff_partial() {
+  signoff run signoff/sacile_fid.toml "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+  return 0
+}
+
+# Start the sign-off function checks, the longest part, beside the rest
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+run function signoff_partial -j "${CI_FUNCTION_CORES:-8}" --only "$function_checks" --out "$out/function" &
+function_job=$!
+
+# Model and unit tests
+run model python3 -m pytest -q tests/model
+tally model
+run unit tests/unit/run.sh
+tally unit
+
+# Simulations of the rate switch and the resets on the RTL
+run rate_switch tests/switch/run.sh
+tally rate_switch
+run reset tests/reset/run.sh
+tally reset
+
+# Flow through global placement, with its gate in every mode
+run flow make ci-place THREADS="${CI_FLOW_THREADS:-4}"
+tally flow
+
+# Detailed placement, then the floorplan and scan targets on it
+run floorplan make check-floorplan THREADS="${CI_FLOW_THREADS:-4}"
+tally floorplan
+
+# Equivalence of the placed netlist with the RTL
+run equivalence make ci-equivalence THREADS="${CI_FLOW_THREADS:-4}"
+tally equivalence
+
+# Constraints and taps of every mode on the placed design
+run early signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/early"
+tally early
+
+wait "$function_job"
+tally function
+
+echo "[ci] failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -12,9 +12,11 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import events  # noqa: E402
+from model.monitors import MonitoredSystem, monitor_words  # noqa: E402
 from model.system import System, superframe_tags  # noqa: E402
-from model.stream import (RESERVED_FORMATS, Segment, Superframe, build_segment,  # noqa: E402
-                          insert_gaps, make_patterns, pattern_word, symbols_to_words)
+from model.tracker import KI, KP  # noqa: E402
+from model.stream import (RESERVED_FORMATS, SUPERFRAME_SYMBOLS, Segment, Superframe,  # noqa: E402
+                          build_segment, header_symbols, insert_gaps, make_patterns, pattern_word, symbols_to_words)
 
 PATTERN_SEED = 2026
 
@@ -29,6 +31,7 @@ def package_hypotheses():
 DEFAULT_HYPOTHESES = package_hypotheses()
 
 LEAD_SYMBOLS = 3000
+PILOT_SPACING_SYMBOLS = 1024
 RATE_SWITCH_GAP_LINES = 32
 
 
@@ -139,7 +142,116 @@ def case_definitions():
              "header 4 carries the reserved format 0x40.",
         segments=[Segment(1, LEAD_SYMBOLS, frames, phase_degrees=-170.0, frequency=0.0,
                           noise=4.0, seed=101)])
+
+    # Clean pilots and headers for exact monitor values: no noise, no frequency
+    # offset, and the same small distortion added to every pilot so that the
+    # correlation is not a multiple of 32
+    for lane, pattern, phase in ((0, 0, 0.0), (1, 0, 107.0), (2, 0, -61.0), (3, 0, 152.0),
+                                 (0, 1, 23.0), (1, 1, -118.0), (2, 1, 131.0), (3, 1, -34.0)):
+        f = random_format(rng)
+        cases[f"exact_lane{lane}_pattern{pattern}"] = dict(
+            note=f"Clean stream for exact monitor values: pattern {pattern}, lane {lane}, carrier "
+                 f"{phase} degrees, no frequency offset, format 0x{f:02x}.",
+            exact=True,
+            segments=[Segment(pattern, LEAD_SYMBOLS + lane, plain_frames(3, f), phase_degrees=phase,
+                              frequency=0.0, noise=0.0, seed=200 + 10 * pattern + lane)])
+
+    # three missed headers in a row under comb lock
+    f = random_format(rng)
+    frames = plain_frames(8, f)
+    for index in (2, 3, 4):
+        frames[index].header_faded = True
+    cases["header_misses"] = dict(
+        note="Headers 2 to 4 faded with the pilots present: framing returns to search after the "
+             "third miss and commits again on headers 5 and 6.",
+        segments=[Segment(1, LEAD_SYMBOLS + 2, frames, phase_degrees=65.0, frequency=2.0**-17,
+                          noise=4.0, seed=301)])
+
+    # a header of the kept format 3,840 words after the kept one, which is 1,792 modulo 2,048
+    f = random_format(rng)
+    frames = plain_frames(6, f)
+    frames[1].header_faded = True
+    frames[2].header_faded = True
+    cases["kept_expiry"] = dict(
+        note="Header 0 is kept, headers 1 and 2 are faded, and a header of the same format follows "
+             "pilot 1 of superframe 2. It lies 3,840 words after the kept header, past the kept "
+             "candidate's expiry, so framing commits only on headers 3 and 4.",
+        false_headers=((2, 1),),
+        segments=[Segment(0, LEAD_SYMBOLS + 1, frames, phase_degrees=-25.0, frequency=0.0,
+                          noise=4.0, seed=311)])
+
+    # The pilots' distortion changes between comb detection and the first
+    # candidate, which turns their angle by 20 units of 2^-16 turn. With both
+    # loop gains at 15 that error moves neither phase nor frequency, so only
+    # the scan's measurements set the phase.
+    f = random_format(rng)
+    cases["pilot_step"] = dict(
+        note=f"Clean stream, pattern 0, format 0x{f:02x}: from symbol 2,500 on, I of every pilot's "
+             f"first symbol is 2 higher. Run with LOOP_GAINS 0x0F0F.",
+        exact=True,
+        pilot_step=(2500, np.array([2])),
+        loop_gains=(15, 15),
+        segments=[Segment(0, LEAD_SYMBOLS, plain_frames(3, f), phase_degrees=48.0, frequency=0.0,
+                          noise=0.0, seed=321)])
+
+    # Patterns of chosen symbols, one case per lane and so per offset. In
+    # pattern 0 both symbols of every pair are equal, symbols 4 and 12 differ
+    # in their I sign and symbol 10 is a swapping code, and each pair's Q sum
+    # has bit 2 set. Pattern 1 has code 0 in every even symbol and a carrier
+    # that keeps every pair's Q sum positive. Header formats 0x37 and 0x77
+    # peak in Hadamard row 55.
+    rows = np.random.default_rng(331)
+    even = rows.integers(0, 4, size=16)
+    even[2], even[5], even[6] = 0, 1, 2
+    paired = np.repeat(even, 2)
+    spread = rows.integers(0, 4, size=32)
+    spread[0::2] = 0
+    for lane in range(4):
+        f = (0x37, 0x77)[lane % 2]
+        cases[f"chosen_lane{lane}_pattern0"] = dict(
+            note=f"Clean stream, chosen pattern 0 with equal pair symbols, lane {lane}, format 0x{f:02x}.",
+            exact=True,
+            chosen_pattern=(0, paired),
+            pair_sum_bit=2,
+            segments=[Segment(0, LEAD_SYMBOLS + lane, plain_frames(2, f), phase_degrees=(-148.0, 71.0)[lane % 2],
+                              frequency=0.0, noise=0.0, seed=340 + lane)])
+        f = random_format(rng)
+        cases[f"chosen_lane{lane}_pattern1"] = dict(
+            note=f"Clean stream, chosen pattern 1 with code 0 in every even symbol, lane {lane}, "
+                 f"format 0x{f:02x}.",
+            exact=True,
+            chosen_pattern=(1, spread),
+            segments=[Segment(1, LEAD_SYMBOLS + lane, plain_frames(2, f), phase_degrees=80.0 + 5 * lane,
+                              frequency=0.0, noise=0.0, seed=350 + lane)])
     return cases
+
+
+def write_header(built, segment, start, format_value):
+    """Put a clean header of a format after the pilot that starts at a symbol."""
+    first = start + 32
+    n = np.arange(first, first + 64)
+    angle = np.deg2rad(segment.phase_degrees) + 2 * np.pi * segment.frequency * n
+    received = segment.level * header_symbols(format_value) * np.exp(1j * angle)
+    built.symbols[first:first + 64] = (np.clip(np.rint(received.real), -128, 127)
+                                       + 1j * np.clip(np.rint(received.imag), -128, 127))
+
+
+def distort_pilots(built, rng, pair_sum_bit=None):
+    distortion = rng.integers(-2, 3, size=32) + 1j * rng.integers(-2, 3, size=32)
+
+    # set a bit in the Q sum of each symbol pair, as the correlator's window turns them
+    if pair_sum_bit is not None:
+        first = built.pilot_starts[0]
+        pilot = built.symbols[first:first + 32] + distortion
+        turned = (pilot.imag - pilot.real).astype(np.int64)
+        for m in range(16):
+            total = int(turned[2 * m] + turned[2 * m + 1])
+            for step in (0, 1, -1, 2, -2, 3, -3, 4):
+                if (total + step) >> pair_sum_bit & 1:
+                    distortion[2 * m + 1] += 1j * step
+                    break
+    for start in built.pilot_starts:
+        built.symbols[start:start + 32] += distortion
 
 
 def decoded_format(frame):
@@ -149,7 +261,17 @@ def decoded_format(frame):
     return None if value in RESERVED_FORMATS else value
 
 
+def case_patterns(definition, patterns):
+    if "chosen_pattern" not in definition:
+        return patterns
+    index, codes = definition["chosen_pattern"]
+    chosen = np.array(patterns)
+    chosen[index] = codes
+    return chosen
+
+
 def build_case(definition, patterns, hypotheses):
+    patterns = case_patterns(definition, patterns)
     rng = np.random.default_rng(5)
     lines = []
     frames = []
@@ -159,6 +281,20 @@ def build_case(definition, patterns, hypotheses):
     switch_word = None
     for number, segment in enumerate(definition["segments"]):
         built = build_segment(segment, patterns)
+        if definition.get("exact"):
+            distort_pilots(built, np.random.default_rng(segment.seed), definition.get("pair_sum_bit"))
+        if "pilot_step" in definition:
+            step_symbol, step = definition["pilot_step"]
+            for start in built.pilot_starts:
+                if start >= step_symbol:
+                    built.symbols[start:start + len(step)] += step
+        false_headers = {}
+        for frame_index, pilot in definition.get("false_headers", ()):
+            start = segment.lead_symbols + frame_index * SUPERFRAME_SYMBOLS + pilot * PILOT_SPACING_SYMBOLS
+            format_value = segment.superframes[frame_index].format
+            write_header(built, segment, start, format_value)
+            symbol = 4 * first_word + start
+            false_headers[symbol] = events.Header(-1, symbol // 4, symbol % 4, format_value)
         words = symbols_to_words(built.symbols)
         if number > 0:
             switch_line = len(lines)
@@ -167,7 +303,7 @@ def build_case(definition, patterns, hypotheses):
         lines.extend(insert_gaps(words, rng, definition.get("gaps", 0.0)))
 
         # pilots and headers in stream words
-        headers = {}
+        headers = dict(false_headers)
         for index, start in enumerate(built.superframe_starts):
             symbol = 4 * first_word + start
             frame = segment.superframes[index]
@@ -220,6 +356,16 @@ def write_case(directory, name, definition, result, patterns, hypotheses, indepe
             value = entry["start"] << 16 | int(frame.corrupted) << 15 | entry["tag"] << 8 | frame.format
             handle.write(f"{value:012x}\n")
 
+    # One 32-bit word a line: PILOT, HEADER, CARRIER_PHASE and CARRIER_FREQ
+    # once the stream has stopped, the last candidate pilot's magnitude M, the
+    # LOOP_GAINS value to run with, and 1 when every pilot gives the same
+    # correlation, so that the thresholds can be set at M and the header metric
+    if "monitors" in result:
+        with open(os.path.join(directory, "expected.hex"), "w") as handle:
+            handle.write(header)
+            for value in result["monitors"]:
+                handle.write(f"{value:08x}\n")
+
     prediction = result["prediction"]
     with open(os.path.join(directory, "case.txt"), "w") as handle:
         handle.write(f"case {name}\n")
@@ -268,12 +414,22 @@ def main():
         if margin < 8:
             raise ValueError(f"{name}: a pilot lies {margin} words from a dwell boundary")
         # cross-check against the word-level model on the written stream
-        run = System(patterns, arguments.hypotheses).run(result["lines"], result["switch_word"])
-        modelled = superframe_tags(run, [entry["start"] for entry in result["frames"]])
+        if definition.get("exact"):
+            kp, ki = definition.get("loop_gains", (KP, KI))
+            model = MonitoredSystem(case_patterns(definition, patterns), arguments.hypotheses, kp=kp, ki=ki)
+        else:
+            model = System(patterns, arguments.hypotheses)
+        run = model.run(result["lines"], result["switch_word"])
+        starts = [entry["start"] for entry in result["frames"]]
+        modelled = superframe_tags(run, starts)
         if modelled != tags:
             raise ValueError(f"{name}: word-level model gives tags {modelled}, events give {tags}")
+        if definition.get("exact"):
+            uniform = "pilot_step" not in definition
+            result["monitors"] = monitor_words(run, starts, uniform) + [ki << 8 | kp, int(uniform)]
         seed_line = f"--case {name} --hypotheses {arguments.hypotheses} (pattern seed {PATTERN_SEED})"
-        write_case(os.path.join(arguments.output, name), name, definition, result, patterns,
+        write_case(os.path.join(arguments.output, name), name, definition, result,
+                   case_patterns(definition, patterns),
                    arguments.hypotheses, independent, seed_line)
         print(f"  {len(result['lines'])} lines, tags "
               + " ".join(f"{t:02x}" for t in tags)

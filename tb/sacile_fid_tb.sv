@@ -23,6 +23,10 @@ module sacile_fid_tb;
   localparam logic [9:0] ADDR_LOOP_GAINS = 10'h006;
   localparam logic [9:0] ADDR_SUPERFRAMES = 10'h007;
   localparam logic [9:0] ADDR_LOCK_LOSSES = 10'h008;
+  localparam logic [9:0] ADDR_PILOT = 10'h009;
+  localparam logic [9:0] ADDR_HEADER = 10'h00A;
+  localparam logic [9:0] ADDR_CARRIER_PHASE = 10'h00B;
+  localparam logic [9:0] ADDR_CARRIER_FREQ = 10'h00C;
   localparam logic [9:0] ADDR_PATTERN = 10'h040;
   localparam logic [31:0] BLOCK_ID = 32'h5AC1_F1D0;
 
@@ -128,6 +132,7 @@ module sacile_fid_tb;
   logic [67:0] case_stream [0:MAX_LINES-1];
   logic [63:0] case_patterns [0:15];
   logic [47:0] case_frames [0:MAX_FRAMES-1];
+  logic [31:0] case_expected [0:6];
   logic [63:0] case_words [0:MAX_WORDS-1];
   string case_name;
   int    case_lines;
@@ -272,6 +277,8 @@ module sacile_fid_tb;
   longint      in_cycle [0:MAX_WORDS-1];
   int          in_count = 0;
   int          out_count = 0;
+  int          input_base = 0;
+  bit          align_first = 1'b0;
   longint      latency = -1;
 
   // tagged superframes in output word numbers
@@ -301,6 +308,7 @@ module sacile_fid_tb;
   function automatic void scoreboard_reset();
     in_count = 0;
     out_count = 0;
+    input_base = 0;
     window_count = 0;
     next_window = 0;
     active_window = -1;
@@ -359,7 +367,19 @@ module sacile_fid_tb;
     logic [7:0] expected_user;
     logic expected_last;
     o = out_count;
-    source = o + DELAY_WORDS;
+
+    // Words offered while the core clock restarts may not be taken, so the
+    // first output word can set where the core's count began.
+    if (align_first && o == 0) begin
+      input_base = -1;
+      for (int j = 0; j < in_count && input_base < 0; j++) begin
+        if (in_data[j] === m_axis_tdata) input_base = j;
+      end
+      if (input_base < 0 || input_base > 16) fail($sformatf("first output word %016x is not one of the first words offered", m_axis_tdata));
+      $display("[tb] the core took its first word %0d words into the stream", input_base);
+      align_first = 1'b0;
+    end
+    source = o + DELAY_WORDS + input_base;
     if (in_count <= source) begin
       fail($sformatf("output word %0d left after only %0d valid input words", o, in_count));
     end
@@ -388,7 +408,7 @@ module sacile_fid_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int symbol;
       logic [63:0] word;
-      symbol = 4 * o + current_lane + lane;
+      symbol = 4 * (o + input_base) + current_lane + lane;
       word = in_data[symbol >> 2];
       expected_data[16 * lane +: 16] = word[16 * (symbol & 3) +: 16];
     end
@@ -613,6 +633,7 @@ module sacile_fid_tb;
   int  segment_words = 0;
   bit  stream_abort = 1'b0;
   int  segment_count = 0;
+  bit  segment_untagged = 1'b0;
 
   task automatic next_drive_edge();
     if (rate_b) @(negedge clk_b);
@@ -634,9 +655,9 @@ module sacile_fid_tb;
     segment_words = 0;
     stream_abort = 1'b0;
     segment_count++;
-    add_windows(in_count);
+    if (!segment_untagged) add_windows(in_count);
     acquisition_start = in_count;
-    acquisition_pending = case_tagged > 0;
+    acquisition_pending = case_tagged > 0 && !segment_untagged;
     $display("[tb] segment %0d: case %s at rate %s from valid word %0d", segment_count, case_name, rate_b ? "B" : "A", in_count);
   endtask
 
@@ -926,7 +947,7 @@ module sacile_fid_tb;
     first_segment(at_b);
     play(MAX_WORDS);
     idle(32);
-    expect_register(ADDR_SUPERFRAMES, 32'(case_tagged), "SUPERFRAMES after the case");
+    repeat (4) expect_register(ADDR_SUPERFRAMES, 32'(case_tagged), "SUPERFRAMES after the case");
     print_throughput();
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -976,6 +997,7 @@ module sacile_fid_tb;
     start_segment();
     play(MAX_WORDS);
     idle(32);
+    if (!at_b) cut_read_by_core_reset(7.0);
   endtask
 
   // one case after another, each after a core reset, cut short after some tagged superframes
@@ -1081,6 +1103,222 @@ module sacile_fid_tb;
     start_segment();
     play(MAX_WORDS);
     idle(32);
+    change_rate(1'b1);
+    short_both_resets();
+  endtask
+
+  // exact monitor values
+
+  localparam int PEAK_EDGE_WORDS = 600;
+  localparam int HEADER_EDGE_WORDS = 900;
+
+  task automatic load_expected();
+    for (int i = 0; i < 7; i++) case_expected[i] = 'x;
+    $readmemh({case_root, "/", case_name, "/expected.hex"}, case_expected);
+    for (int i = 0; i < 7; i++) begin
+      if ($isunknown(case_expected[i])) fail($sformatf("case %s has no complete expected.hex", case_name));
+    end
+    $display("[tb] case %s: pilot magnitude %0d, header metric %0d", case_name, case_expected[4], case_expected[1][17:0]);
+  endtask
+
+  task automatic set_thresholds(input logic [31:0] peak, input logic [31:0] header);
+    register_write(ADDR_PEAK_THRESHOLD, peak);
+    register_write(ADDR_HEADER_THRESHOLD, header);
+    expect_register(ADDR_PEAK_THRESHOLD, peak, "PEAK_THRESHOLD");
+    expect_register(ADDR_HEADER_THRESHOLD, header, "HEADER_THRESHOLD");
+  endtask
+
+  // read the monitors back to back once the stream has stopped
+  task automatic expect_monitors();
+    expect_register(ADDR_PILOT, case_expected[0], "PILOT");
+    expect_register(ADDR_HEADER, case_expected[1], "HEADER");
+    expect_register(ADDR_CARRIER_PHASE, case_expected[2], "CARRIER_PHASE");
+    expect_register(ADDR_CARRIER_FREQ, case_expected[3], "CARRIER_FREQ");
+    expect_register(ADDR_ID, BLOCK_ID, "ID after the monitors");
+    expect_register(ADDR_PILOT, case_expected[0], "PILOT after ID");
+  endtask
+
+  function automatic logic [31:0] probe_word(input int word, input bit inverted);
+    logic [31:0] value;
+    value = {8'(word), 8'(8'hA5 ^ word), 16'(16'h1D2B * (word + 1))};
+    return inverted ? ~value : value;
+  endfunction
+
+  // every pattern word holds its own value and resets to 0
+  task automatic check_pattern_file();
+    for (int word = 0; word < 32; word++) begin
+      expect_register(ADDR_PATTERN + 10'(word), word == 31 ? 32'hA5C3_0FF0 : 32'h0, "PATTERN after reset");
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 32; i++) begin
+        int word;
+        word = pass ? 31 - i : i;
+        register_write(ADDR_PATTERN + 10'(word), probe_word(word, pass));
+      end
+      for (int word = 0; word < 32; word++) begin
+        expect_register(ADDR_PATTERN + 10'(word), probe_word(word, pass), "PATTERN after a write to every word");
+      end
+    end
+    $display("[tb] pattern file: reset values and 64 distinct writes read back");
+  endtask
+
+  // Clean cases. Where every pilot is alike, thresholds just below the exact
+  // values lock and pass, and at them nothing does.
+  task automatic run_exact();
+    logic [31:0] value;
+    logic [31:0] header;
+    bit uniform;
+    need_cases(1);
+    check_pattern_file();
+    for (int i = 0; i < cases.size(); i++) begin
+      load_case(cases[i]);
+      load_expected();
+      uniform = case_expected[6][0];
+      if (i == 0) begin
+        load_patterns(1'b1);
+        enable_block();
+        counting = 1'b1;
+      end else begin
+        core_reset_alone(1'b0);
+        expect_register(ADDR_PILOT, 32'h0, "PILOT after rst_n");
+        expect_register(ADDR_HEADER, 32'h0, "HEADER after rst_n");
+        expect_register(ADDR_CARRIER_PHASE, 32'h0, "CARRIER_PHASE after rst_n");
+        expect_register(ADDR_CARRIER_FREQ, 32'h0, "CARRIER_FREQ after rst_n");
+      end
+      register_write(ADDR_LOOP_GAINS, case_expected[5]);
+      if (uniform) set_thresholds(case_expected[4] - 1, case_expected[1][17:0] - 1);
+      idle(8);
+      start_segment();
+      play(MAX_WORDS);
+      idle(32);
+      expect_monitors();
+      expect_register(ADDR_SUPERFRAMES, 32'(case_tagged), "SUPERFRAMES after the case");
+      read_status(value);
+      if (value[1:0] != 2'b11) fail($sformatf("STATUS %08x at the end of the case, expected lock and a committed format", value));
+      if (!uniform) begin
+        $display("[tb] case %s: monitors exact", case_name);
+        continue;
+      end
+
+      // peak threshold at the pilot magnitude
+      core_reset_alone(1'b0);
+      set_thresholds(case_expected[4], 32'd3360);
+      segment_untagged = 1'b1;
+      idle(8);
+      start_segment();
+      play(PEAK_EDGE_WORDS);
+      idle(32);
+      read_status(value);
+      if (value[0]) fail("comb lock with PEAK_THRESHOLD at the pilot magnitude");
+      expect_register(ADDR_PILOT, 32'h0, "PILOT without comb lock");
+
+      // header threshold at the header metric, stopped before the next candidate's header
+      core_reset_alone(1'b0);
+      set_thresholds(case_expected[4] - 1, case_expected[1][17:0]);
+      idle(8);
+      start_segment();
+      play(HEADER_EDGE_WORDS);
+      idle(32);
+      read_status(value);
+      if (value[1:0] != 2'b01) fail($sformatf("STATUS %08x with HEADER_THRESHOLD at the metric, expected lock and no format", value));
+      header = case_expected[1];
+      header[25] = 1'b0;
+      expect_register(ADDR_HEADER, header, "HEADER with HEADER_THRESHOLD at the metric");
+      segment_untagged = 1'b0;
+      $display("[tb] case %s: monitors exact, thresholds strict", case_name);
+    end
+  endtask
+
+  // A read that the core has taken before rst_n returns the value read before
+  // the reset, and one still waiting returns the value after it.
+  task automatic cut_read_by_core_reset(input real cut_ns);
+    logic [31:0] value;
+    int waited;
+    register_write(ADDR_HEADER_THRESHOLD, 32'd3361);
+    expect_register(ADDR_ID, BLOCK_ID, "ID ahead of a cut read");
+    $display("[tb] HEADER_THRESHOLD read cut by rst_n %0.2f ns after the bridge request", cut_ns);
+    while (register_busy) @(negedge reg_clk);
+    register_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = ADDR_HEADER_THRESHOLD;
+    reg_req = 1'b1;
+
+    // the bridge raises its request on the third edge and the core reads six core cycles later
+    repeat (3) @(posedge reg_clk);
+    #(cut_ns);
+    stream_abort = 1'b1;
+    counting = 1'b0;
+    rst_n = 1'b0;
+    scoreboard_reset();
+    #100;
+    rst_n = 1'b1;
+
+    // wait for the acknowledge after the reset
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT) fail("no reg_ack for a read cut by rst_n");
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+    reg_addr = '0;
+    register_busy = 1'b0;
+    $display("[tb] read cut by rst_n returned %0d", value);
+    if (value !== 32'd3361 && value !== 32'd3360) fail($sformatf("read cut by rst_n returned %08x", value));
+    expect_register(ADDR_HEADER_THRESHOLD, 32'd3360, "HEADER_THRESHOLD after rst_n");
+  endtask
+
+  // cut reads with rst_n falling at every point of the access
+  task automatic run_cut_read();
+    real cut_ns;
+    enable_block();
+    cut_ns = 1.0;
+    while (cut_ns < 9.9) begin
+      cut_read_by_core_reset(cut_ns);
+      enable_block();
+      cut_ns += 0.25;
+    end
+  endtask
+
+  // both resets for a few nanoseconds between two register clock edges
+  task automatic short_both_resets();
+    $display("[tb] 3 ns pulse of both resets at rate %s", rate_b ? "B" : "A");
+    stream_abort = 1'b1;
+    counting = 1'b0;
+    while (register_busy) @(negedge reg_clk);
+    @(posedge reg_clk);
+    #2.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scoreboard_reset();
+    #3.0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    // stream from the first cycle, which only a core clock from A alone takes whole
+    rate_b = 1'b0;
+    counting = 1'b1;
+    align_first = 1'b1;
+    fork
+      begin
+        repeat (DELAY_WORDS + 200) begin
+          next_drive_edge();
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = {$urandom, $urandom};
+        end
+        idle(32);
+      end
+      begin
+        expect_register(ADDR_RATE, 32'h0, "RATE after a short pulse of both resets");
+        expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a short pulse of both resets");
+        expect_register(ADDR_ID, BLOCK_ID, "ID after a short pulse of both resets");
+      end
+    join
+    if (out_count < 150) fail($sformatf("only %0d output words after a short pulse of both resets", out_count));
   endtask
 
   // main
@@ -1104,11 +1342,13 @@ module sacile_fid_tb;
       "sequence": run_sequence();
       "lock": run_lock();
       "both_resets": run_both_resets();
+      "exact": run_exact();
+      "cut_read": run_cut_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // every valid word has left but the last 1,869
-    if (out_count != (in_count > DELAY_WORDS ? in_count - DELAY_WORDS : 0)) begin
+    if (out_count != (in_count - input_base > DELAY_WORDS ? in_count - input_base - DELAY_WORDS : 0)) begin
       fail($sformatf("%0d output words for %0d valid input words since the last core reset", out_count, in_count));
     end
     $display("[tb] %0d segments, %0d output words checked, %0d of them locked, %0d tagged superframes",

@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -77,10 +77,13 @@
       "+test=rate_switch +cases=rate_switch",
       "+test=resets_a +cases=phase_beyond_100",
       "+test=resets_b +cases=format_change",
-      "+test=sequence +cases=lane1_start,lane2_start,lane3_start +frames=2",
-      "+test=sequence +cases=tvalid_gaps,late_pattern +gaps=4",
+      "+test=sequence +cases=lane1_start,lane2_start,lane3_start,kept_expiry",
+      "+test=sequence +cases=tvalid_gaps,late_pattern,header_misses +gaps=4",
       "+test=lock +cases=lock_loss",
-      "+test=both_resets +cases=payload_runs"
+      "+test=both_resets +cases=payload_runs",
+      "+test=exact +cases=pilot_step,exact_lane0_pattern0,exact_lane1_pattern0,exact_lane2_pattern0,exact_lane3_pattern0,chosen_lane0_pattern0,chosen_lane1_pattern0,chosen_lane2_pattern0,chosen_lane3_pattern0 +watchdog_us=300",
+      "+test=exact +cases=exact_lane0_pattern1,exact_lane1_pattern1,exact_lane2_pattern1,exact_lane3_pattern1,chosen_lane0_pattern1,chosen_lane1_pattern1,chosen_lane2_pattern1,chosen_lane3_pattern1 +watchdog_us=300",
+      "+test=cut_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -106,11 +106,9 @@ module fid_reg_bridge (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       bus_access <= 1'b0;
-      read_pending <= 1'b0;
       answer <= 1'b0;
     end else begin
       bus_access <= request_seen && !served;
-      read_pending <= bus_access;
       if (!request_seen) begin
         answer <= 1'b0;
       end else if (served && !bus_access) begin
@@ -127,8 +125,10 @@ module fid_reg_bridge (
     end
   end
 
-  // take the read data one cycle after the access
+  // Take the read data one cycle after the access. The core reset leaves this
+  // step alone, so that an access served just before the reset keeps its data.
   always_ff @(posedge core_clk) begin
+    read_pending <= bus_access;
     if (read_pending) begin
       read_hold <= bus_read_data;
     end

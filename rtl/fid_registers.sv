@@ -216,10 +216,10 @@ module fid_registers
     end
   end
 
+  // The read data has no reset, so that a read taken just before a core reset
+  // still returns the value read before it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bus_read_data <= '0;
-    end else if (bus_access && !bus_write) begin
+    if (bus_access && !bus_write) begin
       bus_read_data <= read_value;
     end
   end

@@ -67,6 +67,136 @@ $(BUILD)/placed.odb: $(BUILD)/place.sum
 
 place: $(BUILD)/placed.odb
 
+# Stages from the clock tree to the GDS
+# Each stage starts from the database of the one before it and reruns, with all that
+# follows, when that database or its own scripts change.
+.PHONY: cts repair groute route antenna fill final gds layout-picture scan-capture scan-shift signoff-scripts signoff
+
+CTS_INPUTS = $(BUILD)/placed.odb $(MODE_SDC) $(SETTINGS) flow/cts.tcl
+REPAIR_INPUTS = $(BUILD)/cts.odb $(MODE_SDC) $(SETTINGS) flow/repair.tcl
+GROUTE_INPUTS = $(BUILD)/repair.odb $(MODE_SDC) $(SETTINGS) flow/groute.tcl
+ROUTE_INPUTS = $(BUILD)/groute.odb $(SETTINGS) flow/route.tcl
+ANTENNA_INPUTS = $(BUILD)/route.odb $(SETTINGS) flow/antenna.tcl
+FILL_INPUTS = $(BUILD)/antenna.odb $(SETTINGS) flow/fill.tcl
+FINAL_INPUTS = $(BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) flow/final.tcl flow/clock_report.tcl
+
+# Clock tree
+$(BUILD)/cts.sum: FORCE $(BUILD)/placed.odb
+	@scripts/content_sum $@ $(CTS_INPUTS)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	@echo "cts: $(DESIGN)"
+	$(call layout,flow/cts.tcl,$(BUILD))
+	@grep -E "^cts: [0-9]|CTS-0901" $(BUILD)/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# Timing repair in every mode at SS and FF
+$(BUILD)/repair.sum: FORCE $(BUILD)/cts.odb
+	@scripts/content_sum $@ $(REPAIR_INPUTS)
+
+$(BUILD)/repair.odb: $(BUILD)/repair.sum
+	@echo "repair: $(DESIGN)"
+	$(call layout,flow/repair.tcl,$(BUILD))
+	@grep "^repair:" $(BUILD)/repair.log
+
+repair: $(BUILD)/repair.odb
+
+# Global route and repair on the routes
+$(BUILD)/groute.sum: FORCE $(BUILD)/repair.odb
+	@scripts/content_sum $@ $(GROUTE_INPUTS)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.sum
+	@echo "groute: $(DESIGN)"
+	$(call layout,flow/groute.tcl,$(BUILD))
+	@grep -E "^groute:|GRT-0096|overflow" $(BUILD)/groute.log | tail -8
+
+groute: $(BUILD)/groute.odb
+
+# Detailed route
+$(BUILD)/route.sum: FORCE $(BUILD)/groute.odb
+	@scripts/content_sum $@ $(ROUTE_INPUTS)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	@echo "route: $(DESIGN)"
+	$(call layout,flow/route.tcl,$(BUILD))
+	@grep -iE "violations" $(BUILD)/route.log | tail -3
+
+route: $(BUILD)/route.odb
+
+# Antennas
+$(BUILD)/antenna.sum: FORCE $(BUILD)/route.odb
+	@scripts/content_sum $@ $(ANTENNA_INPUTS)
+
+$(BUILD)/antenna.odb: $(BUILD)/antenna.sum
+	@echo "antenna: $(DESIGN)"
+	$(call layout,flow/antenna.tcl,$(BUILD))
+	@grep "^antenna:" $(BUILD)/antenna.log
+
+antenna: $(BUILD)/antenna.odb
+
+# Row fill
+$(BUILD)/fill.sum: FORCE $(BUILD)/antenna.odb
+	@scripts/content_sum $@ $(FILL_INPUTS)
+
+$(BUILD)/fill.odb: $(BUILD)/fill.sum
+	@echo "fill: $(DESIGN)"
+	$(call layout,flow/fill.tcl,$(BUILD))
+
+fill: $(BUILD)/fill.odb
+
+# Final database, DEF, netlist and parasitics
+$(BUILD)/final.sum: FORCE $(BUILD)/fill.odb
+	@scripts/content_sum $@ $(FINAL_INPUTS)
+
+$(BUILD)/final.def: $(BUILD)/final.sum
+	@echo "final: $(DESIGN)"
+	$(call layout,flow/final.tcl,$(BUILD))
+	@grep "^final:" $(BUILD)/final.log
+
+final: $(BUILD)/final.def
+
+# GDS: the routed DEF merged with the cells' layouts
+$(BUILD)/final.gds: $(BUILD)/final.def
+	@echo "gds: $(DESIGN)"
+	$(call stream,$(BUILD)/final.def,$(DESIGN),$@,$(BUILD))
+
+gds: $(BUILD)/final.gds
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
+
+layout-picture: $(BUILD)/final.png
+
+# Scan capture timing at SS and FF, register tree into core tree
+scan-capture: $(BUILD)/final.def
+	$(call layout,flow/scan_capture.tcl,$(BUILD))
+	@grep "^scan_capture:" $(BUILD)/scan_capture.log
+	@! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log
+
+# Scan shift through every chain of the final netlist
+scan-shift: $(BUILD)/final.def
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+
+# The project's own checks: clock tree, SLVT share, utilization, scan shift and capture
+PROJECT_CHECKS = status=0; \
+	python3 scripts/check_clock_tree.py --report $(BUILD)/clock_tree.rpt || status=1; \
+	python3 scripts/check_slvt_share.py --def $(BUILD)/final.def || status=1; \
+	python3 scripts/check_utilization.py --def $(BUILD)/floorplan.def --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+	python3 scripts/check_utilization.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --stage later || status=1; \
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt || status=1; \
+	$(call layout,flow/scan_capture.tcl,$(BUILD)) || status=1; \
+	grep "^scan_capture:" $(BUILD)/scan_capture.log; \
+	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1
+
+signoff-scripts: $(BUILD)/final.def
+	@$(PROJECT_CHECKS); exit $$status
+
+# The whole sign-off run and the project's checks, however either ends
+signoff: $(BUILD)/final.gds
+	@$(PROJECT_CHECKS); signoff run signoff/$(DESIGN).toml || status=1; exit $$status
+
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))

@@ -43,7 +43,7 @@ set sram_height [um [$sram getHeight]]
 
 # Size the SRAM block
 set block_width [expr {4 * $sram_width + 2 * $sram_channel}]
-set block_height [expr {2 * $sram_height}]
+set block_height [expr {2 * $sram_height + $sram_row_gap}]
 set block_keepout [expr {($block_width + $sram_halo) * ($block_height + $sram_halo)}]
 
 # Size the core so that the cells fill the target share of the free area
@@ -115,7 +115,7 @@ set positions {}
 foreach row_index {0 1} {
     foreach pair {0 1} {
         set x [expr {$block_x + $pair * $pair_width}]
-        set y [expr {$block_y + $row_index * $sram_height}]
+        set y [expr {$block_y + $row_index * ($sram_height + $sram_row_gap)}]
         lappend positions [list $x $y MY] [list [expr {$x + $sram_width + $sram_channel}] $y R0]
     }
 }
@@ -152,10 +152,13 @@ set_io_pin_constraint -pin_names $pins_east -region right:[format %.3f $core_mar
 set_io_pin_constraint -pin_names $pins_south -region bottom:[format %.3f $core_margin]-[format %.3f [expr {$block_x - 2.0}]]
 
 # Put the rate clocks on the notch's south-facing edge, next to its inner corner
-set clock_x [expr {$notch_x + 2.0}]
+# Each pin is a minimum-width M5 bar on an M5 track, so that the router can reach it.
+set m5_pitch 0.048
+set m5_offset 0.012
+set clock_x [expr {$m5_offset + round(($notch_x + 2.0 - $m5_offset) / $m5_pitch) * $m5_pitch}]
 foreach clock {clk_a clk_b} {
-    place_pin -pin_name $clock -layer M5 -location [list $clock_x [expr {$notch_y - 0.3}]] -pin_size {0.048 0.6}
-    set clock_x [expr {$clock_x + 1.92}]
+    place_pin -pin_name $clock -layer M5 -location [list $clock_x [expr {$notch_y - 0.3}]] -pin_size {0.024 0.6}
+    set clock_x [expr {$clock_x + 40 * $m5_pitch}]
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 

@@ -23,11 +23,69 @@ foreach flavour {RVT LVT SLVT} {
 }
 lappend slow_libs $platform/lib/NLDM/$sram_master.lib
 
+# Kit views at the fast corner
+# Hold is repaired at SS and FF together. The SRAM's typical view serves both corners.
+set fast_libs {}
+foreach flavour {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend fast_libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_*.lib*]] 0]
+    }
+}
+lappend fast_libs $platform/lib/NLDM/$sram_master.lib
+
 proc read_views {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
     read_lef $::sram_lef
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Both corners and every mode, for the stages from the clock tree on
+# The first mode takes the corners' own scenes (ss, ff); the others get scenes named by mode.
+proc read_corner_views {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::sram_lef
+    define_corners ss ff
+    foreach lib $::slow_libs { read_liberty -corner ss $lib }
+    foreach lib $::fast_libs { read_liberty -corner ff $lib }
+}
+
+# A mode's scenes must stand before its constraints are read, since the port budgets
+# take the mean clock arrival from the scenes that time that clock.
+proc read_modes {} {
+    set first 1
+    foreach {mode sdc} $::mode_sdc {
+        if {!$first} {
+            set_mode $mode
+            define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
+            define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+        }
+        read_sdc -mode $mode $sdc
+        set first 0
+    }
+    set_mode [lindex $::mode_sdc 0]
+}
+
+proc mode_scenes {mode} {
+    if {$mode eq [lindex $::mode_sdc 0]} { return {ss ff} }
+    list ${mode}_ss ${mode}_ff
+}
+
+# Worst setup and hold slack of each scene, on one line for the log
+proc report_scenes {stage} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach {check delay} {setup max hold min} {
+            with_output_to_variable text { report_checks -scenes $name -path_delay $delay -format end -group_path_count 1 }
+            set worst ""
+            foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            dict set found $check $worst
+        }
+        puts "$stage: $name setup [dict get $found setup] hold [dict get $found hold]"
+    }
 }
 
 # Wire values for placement parasitics
@@ -58,8 +116,44 @@ set notch_height_share 0.45
 # faces its pins across a channel wide enough for rows that get taps.
 set sram_channel 17.28
 set sram_halo 1.08
+# The rows stand 12 M4 tracks apart: the lowest pin of a north macro lies 48 nm above its
+# edge, too close to the south macro's M4 obstruction for any wire to leave it. A whole
+# number of tracks keeps the north macros' pins on the M4 grid.
+set sram_row_gap 0.576
 set output_strip 10.8
 
 # Scan
 set scan_chains 16
 set lockup_master DLLx1_ASAP7_75t_R
+
+# Clock tree
+# Every cell of the clock path is SLVT: the four cells ahead of the tree and the trunk
+# to the far corner leave little of the 350 ps insertion budget.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_flavour SL
+set clock_max_skew 40
+set clock_max_slew 70
+set clock_mux_cells u_clock_mux.*
+set core_clock_root u_clock_mux.u_scan_select.u_select
+set register_clock_root u_reg_clock_select.u_select
+
+# Timing repair
+# fakeram inputs need about 50 ps of hold at every corner, which takes chains of buffers.
+set setup_margin 10
+set hold_margin 15
+# The hold buffers (HBxp67) are freed from the kit's bar on weak cells for that.
+set dont_use_cells {DFFHQx4_* DFFLQ* *xp*_ASAP7* *x1p*_ASAP7* ICG* SDFL* DHL*}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustment 0.25
+set route_threads 8
+set route_time_limit 3600
+
+# Fill
+# Each threshold flavour needs fillers of its own implant.
+set filler_cells {}
+foreach flavour {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

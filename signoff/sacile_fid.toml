@@ -2,9 +2,13 @@
 include = "signoff/sacile_fid.limits.toml"
 design = "design.json"
 
+# The layout judged; -D layout=placed runs the netlist checks on the placed DEF
+[vars]
+layout = "final"
+
 [files]
 synth = "build/sacile_fid/synth.v"
-def = "build/sacile_fid/final.def"
+def = "build/sacile_fid/$layout.def"
 gds = "build/sacile_fid/final.gds"
 
 # Modes, the main one first
@@ -41,3 +45,34 @@ reason = "the flops are swapped to scan flops and stitched into 16 chains after 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 at each scan hop between the register tree and the later core tree holds the shift data for half a cycle"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.rate_select"]
+reason = "the rate select on reg_clk is read by a two-flop synchronizer in clk_a and in clk_b"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "each side's mux enable is seen by the other rate clock through a two-flop synchronizer before that side may rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.served", "u_reg_bridge.answer"]
+reason = "the bridge's four-phase handshake: the request into the core clock, served and the answer back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_address", "u_reg_bridge.hold_write", "u_reg_bridge.hold_data"]
+reason = "address, write flag and data are held from before the request rises until the answer, and are taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_hold"]
+reason = "the read data is held from the access until the request falls, and is taken only behind the synchronized answer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in every domain that it reaches"

@@ -1,0 +1,48 @@
+# Sacile-FID scan capture timing
+
+source flow/settings.tcl
+read_corner_views
+read_db $build/final.odb
+read_sdc constraints/scan_capture.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+# List the hold misses from register-tree flops into core-tree flops
+# The register tree's flops are those whose clock comes through the register clock's
+# scan mux; every other flop is on the core tree.
+set register_tree {}
+foreach pin [all_registers -clock_pins] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[string match *reg_clk* $net] || [string match *reg_clock_select* $net]} {
+        lappend register_tree [get_full_name [$pin instance]]
+    }
+}
+puts "scan_capture: [llength $register_tree] register-tree flops"
+
+set report [open $build/scan_capture.rpt w]
+set misses 0
+foreach corner {ss ff} {
+    set paths [find_timing_paths -from [get_cells $register_tree] -path_delay min -scene $corner \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+    set corner_misses 0
+    foreach path $paths {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[lsearch -exact $register_tree [lindex [split $end /] 0]] >= 0} continue
+        puts $report "$corner\t[get_full_name [get_property $path startpoint]]\t$end\t[get_property $path slack]"
+        incr corner_misses
+    }
+    puts "scan_capture: $corner, $corner_misses register-to-core hold misses"
+    incr misses $corner_misses
+}
+close $report
+
+# Show the closest register-to-core path at each corner
+set core_tree {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    if {[lsearch -exact $register_tree $name] < 0} { lappend core_tree $name }
+}
+foreach corner {ss ff} {
+    report_checks -from [get_cells $register_tree] -to [get_cells $core_tree] -path_delay min -scenes $corner -digits 1
+}
+puts [expr {$misses ? "scan_capture: FAIL, $misses misses listed in $build/scan_capture.rpt" : "scan_capture: PASS"}]

@@ -61,3 +61,23 @@ A record of each run that decided something is linked in the last column.
      - not run
      - 18,055
      - `placement-p2.rst <placement-p2.rst>`_
+   * - bench-cut-read
+     - RTL bench
+     - Register bridge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-cut-read.rst <bench-cut-read.rst>`_
+   * - mutants
+     - RTL bench
+     - Mutation check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants.rst <mutants.rst>`_

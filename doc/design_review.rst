@@ -86,7 +86,9 @@ First review
      - Medium
      - LVT or SLVT clock cells, the trunk on M5 to M7 under a non-default
        rule, a near-square die.
-     - Not run yet: it needs the clock tree.
+     - ``scripts/check_clock_tree.py`` on the first routed layout: 293 ps
+       insertion and 31.8 ps skew at SS, pin to flop, in each rate mode
+       (run ``signoff-first``).
    * - R8
      - In scan shift, a chain stitched from a register-domain flop into the
        core tree misses hold by about 200 ps.
@@ -94,8 +96,9 @@ First review
      - Chains stay within one tree where they can, with a lockup latch at each
        hop between the trees.
      - The scan stitch step (lockup latches inserted and listed in
-       ``scan_chains.txt``). Not run yet: scan_shift hold after the clock tree
-       and the chain shift simulation on the netlist.
+       ``scan_chains.txt``), scan_shift hold in the first full sign-off run
+       (+4.6 ps at FF) and ``scripts/scan_shift.sh`` through all 16 chains on
+       the final netlist.
    * - R9
      - With P = 3, 5 or 6 the last dwell asks for patterns 16 to 19.
      - Low
@@ -147,7 +150,9 @@ Second review
      - A capture timing run (scan_mode 1, scan_en 0, scan_clk on both trees)
        at both corners, with hold delay on the register-to-core paths that
        fail.
-     - Not run yet: it needs the clock tree.
+     - ``flow/scan_capture.tcl`` with ``constraints/scan_capture.sdc`` on the
+       first routed layout: no register-to-core hold miss, the closest at
+       +73 ps at FF and +207 ps at SS.
    * - S4
      - Both resets together stop the core clock, so a core flop with only a
        synchronous reset holds ``m_axis_tvalid`` high through the reset.

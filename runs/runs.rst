@@ -81,3 +81,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `mutants.rst <mutants.rst>`_
+   * - signoff-first
+     - GDS, full sign-off
+     - P = 2, 80,078 cells
+     - +47.5
+     - 0
+     - +4.6 (FF)
+     - 1 gcell edge
+     - 1 router, 0 deck
+     - 39,545 (die)
+     - `signoff-first.rst <signoff-first.rst>`_

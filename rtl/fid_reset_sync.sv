@@ -22,6 +22,21 @@ module fid_reset_sync (
   end
 
   // let the tester drive reset directly
-  assign reset_n = scan_mode ? async_reset_n : second_stage;
+  // Built from kit cells, so that synthesis adds no consensus term through which the
+  // asynchronous reset would reach the released reset in functional mode.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_bypass_inverter (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (async_reset_n),
+    .A2 (scan_mode),
+    .B1 (second_stage),
+    .B2 (functional_mode),
+    .Y  (reset_n)
+  );
 
 endmodule

@@ -51,7 +51,7 @@ read_rtl -top $top {*}[setting SYNTH_FILES]
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # Keep the hand-placed kit cells of the clock path
-foreach pattern {*u_clock_mux* *u_reg_clock_select* *u_core_reset_sync* *u_reg_reset_sync*} {
+foreach pattern {*u_clock_mux* *u_reg_clock_select* *u_core_reset_sync* *u_reg_reset_sync* *u_reg_power_on_sync*} {
     set cells [get_cells -quiet $pattern]
     if {[llength $cells]} { set_dont_touch $cells }
 }

@@ -74,16 +74,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set chains $chain $order
 }
 
-# Keep the chain ends off synchronizer first stages
-# A first stage may feed only its second stage in functional mode, and the chain's last
-# flop drives scan_out. Such a flop trades places with the flop before it.
+# Keep synchronizer first stages off the chain's outlets
+# A first stage may feed only its second stage in functional mode. The flop before a
+# lockup latch drives the latch's D, and the chain's last flop drives scan_out, so
+# neither may be a first stage. Such a flop trades places with the nearest earlier flop
+# of its own tree that is neither a first stage nor an outlet.
+proc first_stage {inst} { string match *first_stage* [$inst getName] }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [dict get $chains $chain]
-    set last [lindex $order end 1]
-    if {[string match *first_stage* [$last getName]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-        dict set chains $chain $order
+    set last [expr {[llength $order] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+        lassign [lindex $order $i] tree inst
+        set outlet [expr {$i == $last || [lindex $order [expr {$i + 1}] 0] ne $tree}]
+        if {!$outlet || ![first_stage $inst]} continue
+        for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            lassign [lindex $order $j] other_tree other
+            set inner [expr {[lindex $order [expr {$j + 1}] 0] eq $tree}]
+            if {$other_tree eq $tree && $inner && ![first_stage $other]} break
+        }
+        if {$j < 0} { error "scan_stitch: no flop to trade with [$inst getName] in chain $chain" }
+        set swapped [lindex $order $j]
+        lset order $j [lindex $order $i]
+        lset order $i $swapped
+        puts "scan_stitch: chain $chain, [$inst getName] moved off the outlet"
     }
+    dict set chains $chain $order
 }
 
 # Wire the chains

@@ -3,10 +3,14 @@
 source flow/settings.tcl
 read_views
 read_db $build/global_place.odb
+set block [ord::get_db_block]
 read_sdc $main_sdc
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {DFFHQx4_* DFFLQ* *xp*_ASAP7* *x1p*_ASAP7* ICG* SDFL* DHL*}
+
+# Give every input port a buffer of its own
+buffer_input_ports
 
 # Buffer the wide nets and legalize
 # scan_en reaches every scan flop and the reset synchronizer output every core flop.

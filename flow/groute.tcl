@@ -25,6 +25,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers come after the first limit repair; one drove 0.322 ns against the 0.32 ns
+# slew limit at sign-off, so the limits are repaired again with a margin.
+repair_design -slew_margin 10 -cap_margin 10
+buffer_input_ports
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -22,6 +22,9 @@ report_scenes cts
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold buffers come after the first limit repair; one drove 0.322 ns against the 0.32 ns
+# slew limit at sign-off, so the limits are repaired again with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement
 

@@ -157,3 +157,37 @@ set filler_cells {}
 foreach flavour {R L SL} {
     lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# Give every input port a buffer of its own
+# Synthesis buffers most ports; an input that still meets logic directly (a synchronizer,
+# the clock select's gate, the scan chain's first flop) gets a buffer in front of all its
+# loads, so that each port sees one known input load. scan_clk meets the clock selects'
+# gates ahead of any tree, so it is buffered too; the clock tree's root buffers sit at the
+# three functional clock inputs. Placement calls it, and global routing again after repair.
+proc buffer_input_ports {} {
+    set block [ord::get_db_block]
+    set tree_roots {clk_a clk_b reg_clk}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] in $tree_roots} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set pins {}
+        foreach iterm $loads { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+        regsub -all {[^A-Za-z0-9]} [$bterm getName] _ name
+        set suffix ""
+        while {[$block findInst port_buffer_$name$suffix] ne "NULL"} { set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}] }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+            -buffer_name port_buffer_$name$suffix -net_name ${name}_buffered$suffix
+        incr count
+        puts "port_buffer: [$bterm getName] ([llength $loads] loads)"
+    }
+    puts "port_buffers: $count inputs buffered"
+}

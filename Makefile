@@ -179,7 +179,8 @@ scan-capture: $(BUILD)/final.def
 scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-# The project's own checks: clock tree, SLVT share, utilization, scan shift and capture
+# The project's own checks: clock tree, SLVT share, utilization, scan shift and capture,
+# and the rate-switch and four-state reset simulations of the final netlist
 PROJECT_CHECKS = status=0; \
 	python3 scripts/check_clock_tree.py --report $(BUILD)/clock_tree.rpt || status=1; \
 	python3 scripts/check_slvt_share.py --def $(BUILD)/final.def || status=1; \
@@ -188,7 +189,9 @@ PROJECT_CHECKS = status=0; \
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt || status=1; \
 	$(call layout,flow/scan_capture.tcl,$(BUILD)) || status=1; \
 	grep "^scan_capture:" $(BUILD)/scan_capture.log; \
-	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1
+	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1; \
+	SWITCH_OUT=$(BUILD)/sims/switch tests/switch/run.sh --netlist $(BUILD)/final.v || status=1; \
+	RESET_OUT=$(BUILD)/sims/reset tests/reset/run.sh --netlist $(BUILD)/final.v || status=1
 
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status

@@ -109,7 +109,7 @@ module fid_hadamard
   logic [LEVELS:0]        level_second;
   logic                   search_clk;
   logic [BIN_WIDTH-1:0]   magnitude [LEVELS+1][BATCH];
-  logic                   negative [LEVELS+1][BATCH];
+  logic [BATCH-1:0]       negative [LEVELS+1];      // a packed word per level, so every tool names its bits alike
   logic [LEVELS-1:0]      position [LEVELS+1][BATCH];
 
   always_ff @(posedge clk) begin

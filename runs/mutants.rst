@@ -48,3 +48,35 @@ Write data held every cycle                  Equivalent under the handshake rule
 
 The window history case is a weakness of the bench, listed here; the others
 cannot change an output.
+
+Draw of runs signoff-second and signoff-third
+---------------------------------------------
+
+The RTL changes before these runs (the reset bypass built from kit cells) gave a
+new draw: 26 of 30 caught over all modules (85% needed) and 14 of 20 in control
+logic (70% needed), so the check passed, the control draw at its limit.
+Survivors, with what was read of each; none has a better test yet, so each
+stands as a listed weakness of the bench:
+
+================================================ ===================================================
+Mutant                                           Reading
+================================================ ===================================================
+``u_reset_sync_b.second_stage`` stuck at 1 at    The clock mux's rate B side is then never reset by
+the bypass AO22 (``fid_reset_sync.sv:34``)       ``rst_n``; the bench starts every flop at 0 and
+                                                 never resets in the middle of a switch to rate B
+Square bit 1 inverted (peak detector)            Equivalent, as in the final bench above
+Bridge answer synchronizer reset value           Shows only with the core clock stopped, as above
+Clock mux interlock stuck open                   As above; ``tests/switch`` catches it
+Window history reset value                       As above: no run has a pilot straddling the first
+                                                 word after ``rst_n``
+``read_pending`` inverted as the condition of    The read data stays stable across the access, so
+the read hold (``fid_reg_bridge.sv:133``)        sampling it on the other cycles gives the same word;
+                                                 no run changes a monitor register during a read
+``agree_with_kept`` inverted for the format      Equivalent, as above
+``header_start_lane == frame_lane`` stuck at 1   A header that ends in another lane would count as the
+(``fid_framing.sv:60``)                          expected one; no run puts a second header-like word
+                                                 in another lane at the expected time
+Third-miss condition in the kept logic           Equivalent in reachable states, as above
+Write data held every cycle                      Equivalent under the ``reg_wdata`` handshake rule, as
+                                                 above
+================================================ ===================================================

@@ -91,3 +91,33 @@ A record of each run that decided something is linked in the last column.
      - 1 router, 0 deck
      - 39,545 (die)
      - `signoff-first.rst <signoff-first.rst>`_
+   * - signoff-second
+     - GDS, full sign-off
+     - P = 2, 80,641 cells
+     - +38.9
+     - 0
+     - +10.1 (FF)
+     - not kept
+     - 0 router, 5 deck
+     - 39,588 (die)
+     - `signoff-second.rst <signoff-second.rst>`_
+   * - signoff-third
+     - GDS, full sign-off from a fresh clone
+     - P = 2, 80,322 cells
+     - +39.4
+     - 0
+     - +9.0 (FF)
+     - 3 gcell edges
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `signoff-third.rst <signoff-third.rst>`_
+   * - signoff-record
+     - Full sign-off with ``--record``
+     - Layout of signoff-third
+     - +39.4
+     - 0
+     - +9.0 (FF)
+     - as signoff-third
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `signoff-record.rst <signoff-record.rst>`_

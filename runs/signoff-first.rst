@@ -44,7 +44,9 @@ Failing checks and their causes:
   mode, so ``rst_n`` reaches 2,312 core pins.
 * ``electrical``: one hold buffer drives 0.3223 ns against 0.32 ns at SS, and
   five ports have no buffer.
-* ``rtl`` and ``gatesim``: the netlist is older than the RTL.
+* ``rtl`` and ``gatesim``: the netlist is older than the RTL. That holds for
+  ``gatesim``; the register difference in ``rtl`` stayed on the present
+  netlist and had another cause (``signoff-second.rst``).
 * ``routing``: one M1 corner-spacing marker. A finishing pass in the route stage
   left 0 markers on the rebuilt layout, and ``--only routing`` passed on it.
 * ``mutants``: the bench of that time caught 20 of 30. The present bench passes

@@ -86,9 +86,9 @@ First review
      - Medium
      - LVT or SLVT clock cells, the trunk on M5 to M7 under a non-default
        rule, a near-square die.
-     - ``scripts/check_clock_tree.py`` on the first routed layout: 293 ps
-       insertion and 31.8 ps skew at SS, pin to flop, in each rate mode
-       (run ``signoff-first``).
+     - ``scripts/check_clock_tree.py`` on the routed layout: 292.7 ps
+       insertion and 31.8 ps skew at SS, pin to flop, in rate_a, and 292.0 ps
+       and 31.8 ps in rate_b (run ``signoff-third``).
    * - R8
      - In scan shift, a chain stitched from a register-domain flop into the
        core tree misses hold by about 200 ps.
@@ -96,8 +96,8 @@ First review
      - Chains stay within one tree where they can, with a lockup latch at each
        hop between the trees.
      - The scan stitch step (lockup latches inserted and listed in
-       ``scan_chains.txt``), scan_shift hold in the first full sign-off run
-       (+4.6 ps at FF) and ``scripts/scan_shift.sh`` through all 16 chains on
+       ``scan_chains.txt``), scan_shift hold in the full sign-off run
+       ``signoff-third`` (+9.0 ps at FF) and ``scripts/scan_shift.sh`` through all 16 chains on
        the final netlist.
    * - R9
      - With P = 3, 5 or 6 the last dwell asks for patterns 16 to 19.

@@ -477,6 +477,8 @@ The chains are stitched by location after the first global placement.
 The register-domain flops get ``scan_clk`` through their own scan mux about
 200 ps ahead of the core flops, so a chain stays within one tree where it can,
 and a lockup latch (DLLx1) sits at each hop between the trees.
+No chain outlet (a chain's last flop, or the flop ahead of a lockup latch) is a
+synchronizer's first stage, which may feed only its second stage.
 Clock gates are ICG cells behind ``fid_clock_gate``, with ``scan_en`` on the
 test enable.
 They gate the pattern file and register file by write, each hypothesis slot
@@ -508,6 +510,9 @@ fill 54% of the free area, which is the L less the SRAM block and its halos.
 * The clock muxes sit at the notch's inner corner, beside ``clk_a`` and
   ``clk_b``.
 * The supply grid ends on M7, and no signal is routed above M7.
+  Signals are routed on M2 to M7; M1 holds only the cells' pins, reached by V1.
+* Every input has a port buffer, apart from ``clk_a``, ``clk_b`` and
+  ``reg_clk``, whose clock trees start with a root buffer at the port.
 
 ============================ ==================================
 Pins                         Edge
@@ -545,3 +550,18 @@ Both mux outputs carry a ``set_min_pulse_width`` of 560 ps in the rate modes.
 The design has one level and no hardened partition, so flat timing across a
 hierarchy does not apply, and the whole 3% static IR-drop budget belongs to
 this level.
+
+Verification and RTL freeze
+---------------------------
+
+The RTL is frozen from the commit that declares it, after the changes that the
+second full sign-off run called for (the reset bypass built from kit cells, and
+the Hadamard search's sign bits held as a packed word per level).
+After freeze, every RTL change names in its commit the report, review finding
+or failing test that calls for it.
+
+At freeze the bench's runs reach 99.6% of lines and 99.4% of branches
+(sign-off's ``coverage`` check, 90% needed, run ``signoff-third``); the lines
+not reached are the phase tracker's frequency clamp (``fid_phase_tracker.sv``,
+lines 172 to 175), which no case drives to the limit.
+Coverage runs in CI with the bench and the mutation check.

@@ -10,10 +10,12 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) > $(4)/synth.log 2>&1
 
-# Place and route, running the OpenROAD scripts of flow/
+# Place and route, running the OpenROAD scripts of flow/; an optional third argument
+# names the log, for runs of one script side by side
 PLACE_ROUTE = laypnr
 layout = FLOW_BUILD=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PLACE_ROUTE) -threads $(THREADS) -no_splash -exit -log $(2)/$(notdir $(basename $(1))).log $(1) > /dev/null
+	$(PLACE_ROUTE) -threads $(THREADS) -no_splash -exit \
+	-log $(2)/$(if $(3),$(3),$(notdir $(basename $(1)))).log $(1) > /dev/null
 
 # Pictures and anything the place-and-route tool does not draw
 OPENROAD = openroad

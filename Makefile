@@ -9,7 +9,8 @@ MAIN_SDC = constraints/rate_a.sdc
 MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.sdc
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE
+.PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
+	handoff timing-views signoff signoff-scripts
 
 all: place picture check-floorplan
 
@@ -163,6 +164,31 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
+# Hand-off views: GDS, abstract, netlist and parasitics, and for each mode its constraints
+# and a timing model at each corner, written one corner a run
+HANDOFF = $(BUILD)/handoff
+VIEW_MODES = rate_a rate_b scan_shift
+VIEW_CORNERS = ss ff
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
+
+$(BUILD)/handoff.sum: FORCE $(BUILD)/final.def
+	@scripts/content_sum $@ $(HANDOFF_INPUTS)
+
+$(TIMING_VIEWS): THREADS = 2
+$(TIMING_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/handoff.sum
+	@mkdir -p $(HANDOFF)
+	HANDOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+		$(call layout,flow/handoff.tcl,$(BUILD),handoff_$*)
+	@grep "^handoff:" $(BUILD)/handoff_$*.log
+
+timing-views: $(TIMING_VIEWS)
+
+handoff: $(BUILD)/final.gds
+	$(MAKE) -j 6 timing-views
+	for view in gds v spef; do cp $(BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
+	@ls $(HANDOFF)
+
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
@@ -196,9 +222,9 @@ PROJECT_CHECKS = status=0; \
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status
 
-# The whole sign-off run and the project's checks, however either ends
+# The whole sign-off run, the project's checks and the hand-off views, however each ends
 signoff: $(BUILD)/final.gds
-	@$(PROJECT_CHECKS); signoff run signoff/$(DESIGN).toml || status=1; exit $$status
+	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; signoff run signoff/$(DESIGN).toml || status=1; exit $$status
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl

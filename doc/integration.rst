@@ -1,0 +1,132 @@
+Sacile-FID integration notes
+============================
+
+``sacile_fid`` is handed to the channel as one flat hard block in ASAP7, with
+the channel's clock-generation block in the notch of its L.
+This page tells you how to place it, feed it and time it at the top.
+The ports and registers are in ``interface.rst``, the function, clocking and
+floorplan in ``plan.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/sacile_fid/handoff``; ``make signoff`` builds them too.
+
+================================= ===================================================================
+File                              Contents
+================================= ===================================================================
+``sacile_fid.gds``                The layout, cells merged; the SRAMs stay empty cells of their own
+``sacile_fid.lef``                Abstract: pins, supply pins, and blockages on M1 to M7 over the L
+``sacile_fid.v``                  The routed netlist, with scan stitched
+``sacile_fid.spef``               Parasitics of the routed wires
+``sacile_fid_MODE.sdc``           The constraints of each mode, with the port budgets resolved
+``sacile_fid_MODE_CORNER.lib``    A timing model of each mode at SS and at FF
+================================= ===================================================================
+
+MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
+``ff``.
+Each timing model is written in a run with only its corner's cells loaded,
+because with both corners loaded the fast model takes the slow delays and hides
+hold misses at the top.
+The models are written from the mode's constraints without
+``set_driving_cell``, so no input arc carries a driver's delay; the written SDC
+files put the block's own driver (``BUFx2_ASAP7_75t_R``) back at the end.
+
+Note that the models leave out the block's exceptions that end at a clock (the
+bounds on the rate select, the mux enables, the register bridge and the
+resets), so they are tighter than the block's sign-off there.
+The reset inputs in particular get setup and hold checks against the rate
+clocks in the models, although both resets are asynchronous and released by
+synchronizers inside the block.
+Paths through the SRAMs rest on the SRAM's typical-only view with a 10%
+derate, and are estimates.
+No top-level run has read these views yet.
+
+Outline and placement
+---------------------
+
+The block is 195.912 by 201.960 um.
+The notch runs from (117.558, 111.240) to the north-east corner, 40% of the
+width by 45% of the height.
+Inside the block the notch is kept free of cells and, from half a row above its
+edge (y = 111.375), of wiring on M1 to M7; the abstract's blockages follow the
+same line.
+The supply rails of the top row under the notch reach that half row, so give
+the clock-generation block a halo of at least 0.135 um along the notch's south
+edge.
+The abstract's SIZE is the whole box, so the top's placer sees the two blocks
+overlap in the notch: that overlap is intended.
+
+====================================== ==================================================
+Pins                                   Edge
+====================================== ==================================================
+``s_axis_*``                           West
+``m_axis_*``                           East edge of the lower leg
+``reg_*``, ``rst_n``, ``scan_*``       South
+``clk_a``, ``clk_b``                   South-facing inner edge of the notch, on M5
+====================================== ==================================================
+
+Every input has a port buffer inside the block, apart from ``clk_a``,
+``clk_b`` and ``reg_clk``, whose trees start with a root buffer at the pin.
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are pins on the block's M7 straps (0.544 um wide, 10.8 um
+pitch, running north to south).
+Connect them from M8.
+Nothing of the block is drawn above M7, so the top may route M8 and M9 over
+it.
+Static IR drop inside the block is 0.43% on ``VDD`` and 0.41% on ``VSS``
+(estimate, run ``signoff-third``); the drop of the top's grid adds to it
+within the 3% budget.
+
+Clocks and resets
+-----------------
+
+``clk_a`` (800 MHz) and ``clk_b`` (625 MHz) come from the clock-generation
+block, and ``reg_clk`` (100 MHz) and ``scan_clk`` (100 MHz) from the top.
+All four are asynchronous to each other.
+The equalizer and the FEC decoder must be clocked from the same source as the
+selected rate clock, because the stream ports are timed against the core
+clock.
+
+The core tree's insertion delay from the rate clock pins to the flops is
+292.7 ps at SS and 189.7 ps at FF in rate A, and 292.0 ps and 189.3 ps in
+rate B, with 31.8 ps of skew at SS (run ``signoff-third``).
+The timing models carry these delays as the clock pins' clock-tree paths,
+so that the top can balance the equalizer's and the FEC decoder's registers
+against them.
+
+The rate is changed by writing ``RATE`` over the register port, and the core
+clock then stops for a few cycles while the mux hands over.
+Both clocks must run through a switch, since each side of the mux waits until
+the other side is seen off in its own clock.
+Hold the two resets apart by at least 1 ns where they change in opposite
+directions, because the power-on reset is asserted while both are low.
+
+Port budgets
+------------
+
+======================== ============================= ==============================
+Interface                Rate A                        Rate B
+======================== ============================= ==============================
+``s_axis_*`` input delay 500 ps (40% of the period)    640 ps (40% of the period)
+``m_axis_*`` output      625 ps (50% of the period)    800 ps (50% of the period)
+``reg_*``                5 ns each way on ``reg_clk``  5 ns each way on ``reg_clk``
+======================== ============================= ==============================
+
+The budgets count from the mean arrival of the clock at the block's registers,
+so the top's paths to and from the pins must fit within them with the tree
+delay of the timing models.
+The outputs are timed with 4 fF of load.
+
+Scan
+----
+
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` at up to 909 flops a
+chain, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.
+The flow writes the chain lengths and inversions to
+``build/sacile_fid/scan_chains.txt``, which the tester's patterns need.
+Tie ``scan_mode`` and ``scan_en`` to 0 in use.

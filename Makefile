@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	handoff timing-views signoff signoff-scripts
+	eco handoff timing-views signoff signoff-scripts
 
 all: place picture check-floorplan
 
@@ -77,7 +77,8 @@ CTS_INPUTS = $(BUILD)/placed.odb $(MODE_SDC) $(SETTINGS) flow/cts.tcl
 REPAIR_INPUTS = $(BUILD)/cts.odb $(MODE_SDC) $(SETTINGS) flow/repair.tcl
 GROUTE_INPUTS = $(BUILD)/repair.odb $(MODE_SDC) $(SETTINGS) flow/groute.tcl
 ROUTE_INPUTS = $(BUILD)/groute.odb $(SETTINGS) flow/route.tcl
-ANTENNA_INPUTS = $(BUILD)/route.odb $(SETTINGS) flow/antenna.tcl
+ECO_INPUTS = $(BUILD)/route.odb $(MODE_SDC) $(SETTINGS) flow/eco.tcl
+ANTENNA_INPUTS = $(BUILD)/eco.odb $(SETTINGS) flow/antenna.tcl
 FILL_INPUTS = $(BUILD)/antenna.odb $(SETTINGS) flow/fill.tcl
 FINAL_INPUTS = $(BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) flow/final.tcl flow/clock_report.tcl
 
@@ -125,8 +126,19 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 
 route: $(BUILD)/route.odb
 
+# Timing ECO on the extracted wires, which keeps the routed design where it meets timing
+$(BUILD)/eco.sum: FORCE $(BUILD)/route.odb
+	@scripts/content_sum $@ $(ECO_INPUTS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	@echo "eco: $(DESIGN)"
+	$(call layout,flow/eco.tcl,$(BUILD))
+	@grep "^eco:" $(BUILD)/eco.log
+
+eco: $(BUILD)/eco.odb
+
 # Antennas
-$(BUILD)/antenna.sum: FORCE $(BUILD)/route.odb
+$(BUILD)/antenna.sum: FORCE $(BUILD)/eco.odb
 	@scripts/content_sum $@ $(ANTENNA_INPUTS)
 
 $(BUILD)/antenna.odb: $(BUILD)/antenna.sum

@@ -121,3 +121,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `signoff-record.rst <signoff-record.rst>`_
+   * - eco-trial
+     - ECO on the routed database, setup aim raised to 40 ps
+     - Layout of signoff-third
+     - +40.2
+     - 0
+     - +13.2 (FF)
+     - not run
+     - 0 router
+     - not measured
+     - `eco-trial.rst <eco-trial.rst>`_

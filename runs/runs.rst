@@ -121,6 +121,16 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `signoff-record.rst <signoff-record.rst>`_
+   * - signoff-fourth
+     - GDS, full sign-off from a fresh clone, new machine
+     - Layout of signoff-third
+     - +39.4
+     - 0
+     - +9.0 (FF)
+     - 3 gcell edges
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `signoff-fourth.rst <signoff-fourth.rst>`_
    * - eco-trial
      - ECO on the routed database, setup aim raised to 40 ps
      - Layout of signoff-third

@@ -176,8 +176,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
-# Hand-off views: GDS, abstract, netlist and parasitics, and for each mode its constraints
-# and a timing model at each corner, written one corner a run
+# Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode its
+# constraints and a timing model at each corner, written one corner a run, and the
+# rate-switch simulation of the netlist
 HANDOFF = $(BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
@@ -198,7 +199,8 @@ timing-views: $(TIMING_VIEWS)
 
 handoff: $(BUILD)/final.gds
 	$(MAKE) -j 6 timing-views
-	for view in gds v spef; do cp $(BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
+	for view in odb def gds v spef; do cp $(BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
+	SWITCH_OUT=$(HANDOFF)/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	@ls $(HANDOFF)
 
 # Picture of the routed layout

@@ -16,12 +16,15 @@ Hand-off views
 ================================= ===================================================================
 File                              Contents
 ================================= ===================================================================
+``sacile_fid.odb``                The routed database, in the place-and-route tool's format
+``sacile_fid.def``                The routed design as DEF
 ``sacile_fid.gds``                The layout, cells merged; the SRAMs stay empty cells of their own
 ``sacile_fid.lef``                Abstract: pins, supply pins, and blockages on M1 to M7 over the L
 ``sacile_fid.v``                  The routed netlist, with scan stitched
 ``sacile_fid.spef``               Parasitics of the routed wires
 ``sacile_fid_MODE.sdc``           The constraints of each mode, with the port budgets resolved
 ``sacile_fid_MODE_CORNER.lib``    A timing model of each mode at SS and at FF
+``switch/switch.log``             The rate-switch simulation of the routed netlist
 ================================= ===================================================================
 
 MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or

@@ -8,10 +8,22 @@ out=${BENCH_OUT:-build/bench}
 period_ns=${PERIOD_NS:-1.25}
 mkdir -p "$out"
 
+# Build from a patched copy of rtl/ when BENCH_FAULT names a patch, to show
+# that a check fails on the fault it was written for.
+rtl=rtl
+if [ -n "${BENCH_FAULT:-}" ]; then
+  rm -rf "$out/design"
+  mkdir -p "$out/design"
+  cp -r rtl "$out/design/"
+  patch -s -p1 -d "$out/design" < "$BENCH_FAULT"
+  rtl="$out/design/rtl"
+  echo "[bench] fault planted from $BENCH_FAULT"
+fi
+
 # collect sources, package first
-sources=(rtl/fid_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/fid_pkg.sv ] || sources+=("$file")
+sources=("$rtl/fid_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/fid_pkg.sv" ] || sources+=("$file")
 done
 
 # Take the stand-ins of the kit cells unless other models are given. Sign-off
@@ -27,12 +39,16 @@ verilator --binary --timing --assert -j "${BENCH_JOBS:-2}" -Wno-fatal -Wno-lint 
   --top-module sacile_fid_tb --Mdir "$out/obj" -o sacile_fid_tb \
   "${sources[@]}" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; exit 1; }
 
-# run each entry with the clock A period last, as sign-off does
+# run each entry with the clock A period last, as sign-off does; BENCH_RUNS
+# keeps only the entries that match it
 failed=0
 total_start=$(date +%s.%N)
 while read -r entry; do
   [ -z "$entry" ] && continue
   case "$entry" in "#"*) continue ;; esac
+  if [ -n "${BENCH_RUNS:-}" ] && ! echo "$entry" | grep -q -e "$BENCH_RUNS"; then
+    continue
+  fi
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log="$out/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)

@@ -160,9 +160,11 @@ after the reset and is not repeated: a cut write is cleared by the reset, and a
 cut read returns the value read before it.
 An access still waiting for the core completes after the reset.
 
-While both resets are asserted the core clock is stopped, so only
-``m_axis_tvalid`` is defined (0); ``m_axis_tlast``, ``m_axis_tuser`` and
-``m_axis_tdata`` are known from the first core clock edge after release.
+While both resets are asserted the core clock is stopped, so
+``m_axis_tvalid`` is 0 and ``m_axis_tlast``, ``m_axis_tuser`` and
+``m_axis_tdata`` keep the values they had when the resets were asserted.
+At power-up those values are unknown until the first core clock edge after
+release.
 The two resets must not change in opposite directions within 1 ns of each
 other, because the power-on reset is asserted while both are, and the crossing
 would pulse it.

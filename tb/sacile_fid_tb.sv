@@ -469,6 +469,17 @@ module sacile_fid_tb;
     if (checks_on && !rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid rose during the core reset");
   end
 
+  // The core clock stops while both resets are held, so the other stream
+  // outputs keep the values they had when the resets fell.
+  bit outputs_held = 1'b0;
+
+  always @(m_axis_tdata or m_axis_tuser or m_axis_tlast) begin
+    if (outputs_held) begin
+      fail($sformatf("m_axis changed to tdata %016x tuser %02x tlast %0d while both resets were held",
+                     m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    end
+  end
+
   // The core clock can't be probed at the ports, so the bench sees it only
   // through the output flops. Every output change must fall on a rising edge
   // of the selected rate clock, and two changes must be at least one period
@@ -883,11 +894,20 @@ module sacile_fid_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     scoreboard_reset();
-    idle(4);
+    $display("[tb] m_axis tuser %02x tlast %0d as both resets fall", m_axis_tuser, m_axis_tlast);
+    fork
+      idle(4);
+      begin
+        #0.001;
+        outputs_held = 1'b1;
+      end
+    join
     #200;
     rate_b = 1'b0;
     @(posedge reg_clk);
     #4.7;
+    outputs_held = 1'b0;
+    $display("[tb] m_axis kept its values while both resets were held");
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
 

@@ -223,6 +223,18 @@ def case_definitions():
             chosen_pattern=(1, spread),
             segments=[Segment(1, LEAD_SYMBOLS + lane, plain_frames(2, f), phase_degrees=80.0 + 5 * lane,
                               frequency=0.0, noise=0.0, seed=350 + lane)])
+
+    # An idle cycle ahead of the last word of every pilot, while the pilot's
+    # early symbols are in the window's history. The monitors must match the
+    # gap-free stream's.
+    f = random_format(rng)
+    cases["exact_pilot_gaps"] = dict(
+        note=f"Clean stream, pattern 1, lane 2, format 0x{f:02x}, with one idle cycle ahead of the "
+             f"last word of every pilot.",
+        exact=True,
+        pilot_end_gaps=True,
+        segments=[Segment(1, LEAD_SYMBOLS + 2, plain_frames(3, f), phase_degrees=-77.0,
+                          frequency=0.0, noise=0.0, seed=361)])
     return cases
 
 
@@ -252,6 +264,15 @@ def distort_pilots(built, rng, pair_sum_bit=None):
                     break
     for start in built.pilot_starts:
         built.symbols[start:start + 32] += distortion
+
+
+def gaps_before(words, rng, indices):
+    lines = []
+    for index, word in enumerate(words):
+        if index in indices:
+            lines.append((0, int(rng.integers(0, 2**63))))
+        lines.append((1, word))
+    return lines
 
 
 def decoded_format(frame):
@@ -300,7 +321,10 @@ def build_case(definition, patterns, hypotheses):
             switch_line = len(lines)
             switch_word = first_word
             lines.extend((0, 0) for _ in range(RATE_SWITCH_GAP_LINES))
-        lines.extend(insert_gaps(words, rng, definition.get("gaps", 0.0)))
+        if definition.get("pilot_end_gaps"):
+            lines.extend(gaps_before(words, rng, {(start + 31) // 4 for start in built.pilot_starts}))
+        else:
+            lines.extend(insert_gaps(words, rng, definition.get("gaps", 0.0)))
 
         # pilots and headers in stream words
         headers = dict(false_headers)

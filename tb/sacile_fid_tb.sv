@@ -448,8 +448,11 @@ module sacile_fid_tb;
     total_output_words++;
   endtask
 
+  // words that leave while the clock switches under traffic are not checked
+  bit data_unchecked = 1'b0;
+
   task automatic watch_output();
-    if (!checks_on) return;
+    if (!checks_on || data_unchecked) return;
     if (m_axis_tvalid === 1'b1) check_output();
     else if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid unknown after reset");
   endtask
@@ -986,6 +989,14 @@ module sacile_fid_tb;
     start_segment();
     play(case_joint);
     idle(32);
+
+    // both ways under traffic at every phase of clock B
+    core_reset_alone(1'b0);
+    for (int phase = 0; phase < 4; phase++) begin
+      switch_under_traffic(1'b1, phase);
+      switch_under_traffic(1'b0, phase);
+    end
+    expect_register(ADDR_RATE, 32'h0, "RATE after the switches under traffic");
   endtask
 
   // each reset alone under traffic at one rate, with accesses around them
@@ -1018,6 +1029,53 @@ module sacile_fid_tb;
     play(MAX_WORDS);
     idle(32);
     if (!at_b) cut_read_by_core_reset(7.0);
+  endtask
+
+  // Rate switches with words leaving while the core clock moves over. The
+  // words taken during the switch are not defined, so their data go unchecked
+  // and a core reset starts the count again; the output edge checks run
+  // throughout. The write lands on a register clock edge whose count is given
+  // modulo 4, which sets the phase of clock B against it.
+  int reg_edges = 0;
+
+  always @(posedge reg_clk) reg_edges++;
+
+  task automatic stream_random();
+    while (!stream_abort) begin
+      next_drive_edge();
+      if (stream_abort) break;
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, $urandom};
+      segment_words++;
+    end
+    next_drive_edge();
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic switch_under_traffic(input bit to_b, input int edge_phase);
+    int changes;
+    stream_abort = 1'b0;
+    segment_words = 0;
+    fork
+      stream_random();
+      begin
+        // fill the delay line so that words leave through the switch
+        wait_words(DELAY_WORDS + 64);
+        do @(negedge reg_clk); while ((reg_edges + 3) % 4 != edge_phase);
+        $display("[tb] rate change to %s under traffic, register clock edge %0d", to_b ? "B" : "A", reg_edges + 3);
+        changes = output_changes;
+        data_unchecked = 1'b1;
+        switching = 1'b1;
+        register_write(ADDR_RATE, {31'b0, to_b});
+        #200;
+        rate_b = to_b;
+        wait_words(segment_words + 64);
+        switching = 1'b0;
+        $display("[tb] %0d output changes on clock edges through the switch", output_changes - changes);
+        core_reset_alone(1'b0);
+        data_unchecked = 1'b0;
+      end
+    join
   endtask
 
   // one case after another, each after a core reset, cut short after some tagged superframes

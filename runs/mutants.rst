@@ -80,3 +80,88 @@ Third-miss condition in the kept logic           Equivalent in reachable states,
 Write data held every cycle                      Equivalent under the ``reg_wdata`` handshake rule, as
                                                  above
 ================================================ ===================================================
+
+Checks for the survivors of signoff-third
+-----------------------------------------
+
+Each survivor above was written as a patch in ``tb/faults/`` and run with
+``BENCH_FAULT=tb/faults/NAME.patch tb/run_bench.sh``, which builds the bench
+from a patched copy of ``rtl/`` under the output folder.
+The window history survivor turned out to be another fault than its reading
+said.
+Yosys orders the reset write of ``history_q[8]`` ahead of the shift, so with
+that write stuck on, Q of window symbol 8 is cleared in every cycle without a
+valid word, not only at reset.
+
+Three checks were added, and each fails on its patch and passes on the RTL:
+
+====================== ================= ================================================ ===========================
+Check                  Run               What it drives and expects                       Fault and result
+====================== ================= ================================================ ===========================
+Outputs held through   ``both_resets``   Both resets at rate B inside a tagged            ``rate_b_power_on_reset``:
+both resets                              superframe. ``m_axis_tdata``, ``m_axis_tuser``   clock B runs on for three
+                                         and ``m_axis_tlast`` must not change until       edges and clears tuser
+                                         release, which the interface now states
+Rate switch under      ``rate_switch``   Four switches each way with the stream running,  ``interlock_a_open``:
+traffic                                  the RATE write on each phase of clock B against  outputs change 0.815 ns
+                                         ``reg_clk``. Outputs change only on a rate clock apart in the first switch
+                                         edge and at least 1.25 ns apart. The words       to A
+                                         taken in the switch go unchecked, and a core
+                                         reset follows each switch
+Idle cycles in pilots  ``exact``,        Case ``exact_pilot_gaps``: one idle cycle ahead  ``window_q8_idle_clear``:
+                       pattern 1         of the last word of every pilot. Tags and        fails on the first tagged
+                                         monitors must match the model, which ignores     word
+                                         idle cycles
+====================== ================= ================================================ ===========================
+
+Run ``signoff-function`` (``--only design,bench,coverage,mutants``) drew the
+same mutants and caught all three:
+
+======================== ============ ============
+Figure                   Before       After
+======================== ============ ============
+All modules (26 needed)  26 of 30     28 of 30
+Control (14 needed)      14 of 20     15 of 20
+Lines covered            99.6%        99.6%
+Branches covered         99.4%        99.4%
+Bench, 12 runs           6.8 s        6.8 s
+======================== ============ ============
+
+::
+
+   PASS  mutants      2 of 2 items passed, 464 s
+   all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+   control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The three other survivors that had no test are read as equivalent.
+Their patches pass every run, as the reasoning below expects.
+
+============================================ =====================================================
+Mutant                                       Reason
+============================================ =====================================================
+``u_answer_sync.first_stage[1]`` stuck at 0  ``served`` falls within three core clock edges of the
+(``served_seen`` always low,                 register side's request falling, in or out of core
+``served_seen_low``)                         reset. The register side tests its start condition
+                                             with a new request at least four register clocks
+                                             after that, after an access or a ``reg_rst_n``, so
+                                             ``served_seen`` is already low. Only a core clock
+                                             stopped for about 20 ns with the register domain
+                                             out of reset would show it, and the core
+                                             clock stops only while both resets are held and for
+                                             a few core cycles in a rate switch
+``read_pending`` inverted for ``read_hold``  ``bus_read_data`` changes only on a read access, so
+(``read_hold_inverted``)                     the mutant holds the same word one core cycle later.
+                                             The register side takes ``read_hold`` at least two
+                                             register clocks after ``answer`` rises, and no other
+                                             access can start before it has
+``header_start_lane == frame_lane`` stuck    Headers are decoded only after expected pilots of
+at 1 (``expected_lane_ignored``)             the locked slot at the locked offset, so every start
+                                             lane under one comb lock is the same. Framing is
+                                             cleared whenever comb lock is low, and a new lock
+                                             takes two pilots 256 words apart, so ``frame_lane``
+                                             always equals ``header_start_lane``
+============================================ =====================================================
+
+The square bit, ``agree_with_kept``, third-miss and write-data survivors stay
+as read in the final bench above.
+The bench on the netlists (``gatesim``) was not part of this run.

@@ -164,4 +164,7 @@ at 1 (``expected_lane_ignored``)             the locked slot at the locked offse
 
 The square bit, ``agree_with_kept``, third-miss and write-data survivors stay
 as read in the final bench above.
-The bench on the netlists (``gatesim``) was not part of this run.
+The bench on the netlists (``gatesim``) was run on its own, with the
+synthesized netlist and the routed DEF (``-D layout=route``) of a clean build
+of the frozen RTL, and passed all 24 items in 442 s.
+The final DEF and the rest of sign-off were not run with this bench.

@@ -561,7 +561,7 @@ After freeze, every RTL change names in its commit the report, review finding
 or failing test that calls for it.
 
 At freeze the bench's runs reach 99.6% of lines and 99.4% of branches
-(sign-off's ``coverage`` check, 90% needed, run ``signoff-third``); the lines
+(sign-off's ``coverage`` check, 90% needed, runs ``signoff-third`` and ``signoff-fifth``); the lines
 not reached are the phase tracker's frequency clamp (``fid_phase_tracker.sv``,
 lines 172 to 175), which no case drives to the limit.
 Coverage runs in CI with the bench and the mutation check.

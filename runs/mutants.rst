@@ -167,4 +167,5 @@ as read in the final bench above.
 The bench on the netlists (``gatesim``) was run on its own, with the
 synthesized netlist and the routed DEF (``-D layout=route``) of a clean build
 of the frozen RTL, and passed all 24 items in 442 s.
-The final DEF and the rest of sign-off were not run with this bench.
+The whole sign-off ran with this bench in run ``signoff-fifth``, which drew the
+same mutants and gave the same figures (``signoff-fifth.rst``).

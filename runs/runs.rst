@@ -141,3 +141,23 @@ A record of each run that decided something is linked in the last column.
      - 0 router
      - not measured
      - `eco-trial.rst <eco-trial.rst>`_
+   * - signoff-function
+     - Sign-off function checks (design, bench, coverage, mutants) with the new bench
+     - RTL at freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants.rst <mutants.rst>`_
+   * - signoff-fifth
+     - GDS, full sign-off from a fresh clone, with the ECO stage and hand-off views
+     - P = 2, 80,322 cells
+     - +39.4
+     - 0
+     - +9.0 (FF)
+     - 3 gcell edges
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `signoff-fifth.rst <signoff-fifth.rst>`_

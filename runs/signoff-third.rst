@@ -51,6 +51,10 @@ rate_b (ps)              +379    +518    +587    +28.4   +20.7   +9.0
 scan_shift (ps)          +614    +798    +898    +28.4   +20.7   +9.0
 ======================== ======= ======= ======= ======= ======= =======
 
+The setup columns give the worst late check of each mode and corner, setup or
+recovery. In scan_shift that is the recovery of ``reg_rst_n`` at the clock
+mux's synchronizer; the worst setup path proper there has +812, +920 and +981 ps
+(read from run ``signoff-fifth``, on the same layout).
 The worst setup path at SS runs inside the phase tracker's vectoring CORDIC
 (``x_stage[0][3]`` to ``y_stage[1][17]``); the worst hold path at FF is a scan
 hop into a flop's SI.

@@ -113,3 +113,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_min_symbols_per_clock"
 min = 4.0
+
+# Outline: the L sized for 54% starting utilization of its free area (the L less
+# the SRAM block), as frozen with the RTL; the figure is the bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 40000

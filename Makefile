@@ -203,6 +203,21 @@ handoff: $(BUILD)/final.gds
 	SWITCH_OUT=$(HANDOFF)/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	@ls $(HANDOFF)
 
+# Pulse widths at the clock mux outputs against the constraints' bound, each mode and corner
+# in a run of its own
+PULSE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pulse-width-$(mode)-$(corner)))
+.PHONY: pulse-width $(PULSE_RUNS)
+
+$(PULSE_RUNS): THREADS = 2
+$(PULSE_RUNS): pulse-width-%: $(BUILD)/final.def
+	PULSE_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) PULSE_CORNER=$(lastword $(subst -, ,$*)) \
+		$(call layout,flow/pulse_width.tcl,$(BUILD),pulse_width_$(subst -,_,$*))
+
+pulse-width: $(BUILD)/final.def
+	@status=0; $(MAKE) --no-print-directory -j 6 $(PULSE_RUNS) > /dev/null || status=1; \
+	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(BUILD)/$(subst -,_,$(run)).log); \
+	exit $$status
+
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
@@ -220,7 +235,8 @@ scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 # The project's own checks: clock tree, SLVT share, utilization, scan shift and capture,
-# and the rate-switch and four-state reset simulations of the final netlist
+# the rate-switch and four-state reset simulations of the final netlist, and the pulse
+# widths at the clock mux outputs
 PROJECT_CHECKS = status=0; \
 	python3 scripts/check_clock_tree.py --report $(BUILD)/clock_tree.rpt || status=1; \
 	python3 scripts/check_slvt_share.py --def $(BUILD)/final.def || status=1; \
@@ -231,7 +247,8 @@ PROJECT_CHECKS = status=0; \
 	grep "^scan_capture:" $(BUILD)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1; \
 	SWITCH_OUT=$(BUILD)/sims/switch tests/switch/run.sh --netlist $(BUILD)/final.v || status=1; \
-	RESET_OUT=$(BUILD)/sims/reset tests/reset/run.sh --netlist $(BUILD)/final.v || status=1
+	RESET_OUT=$(BUILD)/sims/reset tests/reset/run.sh --netlist $(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory pulse-width || status=1
 
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status

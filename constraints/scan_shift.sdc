@@ -23,6 +23,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en high shifts the chains and opens every clock gate through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
+# Mux outputs
+# Both rate clocks still reach the A/B join in test, so its 560 ps bound holds here too,
+# and at the scan mux, which passes scan_clk.
+set_min_pulse_width 560 [get_pins {u_clock_mux.u_join/Y u_clock_mux.u_scan_select.u_select/Y}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

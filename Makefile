@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts
+	eco handoff timing-views signoff signoff-scripts release
 
 all: place picture check-floorplan
 
@@ -200,6 +200,7 @@ timing-views: $(TIMING_VIEWS)
 handoff: $(BUILD)/final.gds
 	$(MAKE) -j 6 timing-views
 	for view in odb def gds v spef; do cp $(BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
+	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	SWITCH_OUT=$(HANDOFF)/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	@ls $(HANDOFF)
 
@@ -256,6 +257,12 @@ signoff-scripts: $(BUILD)/final.def
 # The whole sign-off run, the project's checks and the hand-off views, however each ends
 signoff: $(BUILD)/final.gds
 	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; signoff run signoff/$(DESIGN).toml || status=1; exit $$status
+
+# The same under the release bars, where an open item fails; RECORD=1 also writes the run's
+# figures to runs/signoff.csv
+release: $(BUILD)/final.gds
+	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; \
+	signoff run signoff/$(DESIGN).toml --release $(if $(RECORD),--record) || status=1; exit $$status
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl

@@ -24,8 +24,24 @@ File                              Contents
 ``sacile_fid.spef``               Parasitics of the routed wires
 ``sacile_fid_MODE.sdc``           The constraints of each mode, with the port budgets resolved
 ``sacile_fid_MODE_CORNER.lib``    A timing model of each mode at SS and at FF
+``sacile_fid_scan_chains.txt``    Length and inversion of each scan chain
 ``switch/switch.log``             The rate-switch simulation of the routed netlist
 ================================= ===================================================================
+
+Each view can be built alone from a clean checkout, and every target first
+builds the stages it needs.
+
+=================================== ==========================================================
+View                                Command
+=================================== ==========================================================
+Routed database, DEF, netlist, SPEF ``make final`` (in ``build/sacile_fid/final.*``)
+GDS                                 ``make gds``
+Timing models                       ``make timing-views``, six runs side by side
+Abstract and resolved constraints   ``make timing-views`` (each mode's SDC comes with its SS
+                                    model, and the abstract with the rate A one)
+Everything above, and the switch    ``make handoff``
+simulation of the routed netlist
+=================================== ==========================================================
 
 MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
 ``ff``.
@@ -70,6 +86,23 @@ Pins                                   Edge
 ``clk_a``, ``clk_b``                   South-facing inner edge of the notch, on M5
 ====================================== ==================================================
 
+The clock pins sit as follows (origins from the routed DEF, in um from the
+block's lower-left corner).
+
+============ ===== ==================== ==================================================
+Pin          Layer Place                Note
+============ ===== ==================== ==================================================
+``clk_a``    M5    (119.580, 110.940)   On the notch's south edge, 2.0 um east of its
+                                        inner corner
+``clk_b``    M5    (121.500, 110.940)   1.92 um east of ``clk_a``
+``reg_clk``  M5    (76.524, 0.042)      South edge, beside the register port
+``scan_clk`` M5    (64.044, 0.042)      South edge
+============ ===== ==================== ==================================================
+
+Bring ``clk_a`` and ``clk_b`` straight down from the clock-generation block
+into these pins, since the core tree starts at them and its insertion delay
+below is counted from them.
+
 Every input has a port buffer inside the block, apart from ``clk_a``,
 ``clk_b`` and ``reg_clk``, whose trees start with a root buffer at the pin.
 
@@ -112,18 +145,30 @@ directions, because the power-on reset is asserted while both are low.
 Port budgets
 ------------
 
-======================== ============================= ==============================
-Interface                Rate A                        Rate B
-======================== ============================= ==============================
-``s_axis_*`` input delay 500 ps (40% of the period)    640 ps (40% of the period)
-``m_axis_*`` output      625 ps (50% of the period)    800 ps (50% of the period)
-``reg_*``                5 ns each way on ``reg_clk``  5 ns each way on ``reg_clk``
-======================== ============================= ==============================
+========================== ==================== ==================== ========================
+Ports                      ``rate_a``           ``rate_b``           ``scan_shift``
+========================== ==================== ==================== ========================
+``s_axis_*`` input delay   500 ps on ``clk_a``  640 ps on ``clk_b``  4 ns on ``scan_clk``
+``m_axis_*`` output delay  625 ps on ``clk_a``  800 ps on ``clk_b``  4 ns on ``scan_clk``
+``reg_*`` inputs, outputs  5 ns on ``reg_clk``  5 ns on ``reg_clk``  4 ns on ``scan_clk``
+``scan_in`` input delay    500 ps on ``clk_a``  640 ps on ``clk_b``  4 ns on ``scan_clk``
+``scan_out`` output delay  625 ps on ``clk_a``  800 ps on ``clk_b``  4 ns on ``scan_clk``
+``rst_n``, ``reg_rst_n``   asynchronous         asynchronous         4 ns on ``scan_clk``
+Hold (every port)          0 ps                 0 ps                 0 ps
+========================== ==================== ==================== ========================
 
-The budgets count from the mean arrival of the clock at the block's registers,
-so the top's paths to and from the pins must fit within them with the tree
-delay of the timing models.
-The outputs are timed with 4 fF of load.
+An input delay is the time that the top's path takes up to the pin, and an
+output delay the time left outside the block after the pin, so the block's own
+part of a rate A input is 750 ps less its setup.
+The budgets count from the mean arrival of the clock at the block's registers
+(each resolved SDC names the register whose clock pin is the reference), so the
+top's paths to and from the pins must fit within them with the tree delay of
+the timing models.
+In the rate modes the resets are asserted asynchronously and released through
+synchronizers, and the block bounds only their skew to each synchronizer's
+clock (one cycle).
+The outputs are timed with 4 fF of load, and the inputs are driven by a
+``BUFx2_ASAP7_75t_R``.
 
 Scan
 ----

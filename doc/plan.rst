@@ -110,6 +110,42 @@ Units
 ``HYPOTHESES`` (P) in ``fid_pkg`` sets the number of hypothesis slots.
 It is fixed from the first synthesis's cell count, between 2 and 6.
 
+Main sizes
+~~~~~~~~~~
+
+P is 2.
+The full RTL was synthesized at the rate A clock for each P from 2 to 6
+(``runs/p-sweep.rst``).
+Each slot costs about 16,300 cells, 1,250 registers and 2,250 um2, and the rest
+of the design about 40,000 cells, so the synthesized count is about
+40,000 + 16,300·P.
+Placement at P = 4 gave 1.071 placed cells for each synthesized one.
+
+===== ================== ===================== ==============================
+P     Synthesized cells  Placed cells, planned Acquisition bound, superframes
+===== ================== ===================== ==============================
+2     72,696             about 78,000          9
+3     91,048             about 97,500          7
+4     105,799            113,335 (placed)      5
+5     122,345            about 131,000         5
+6     138,046            about 148,000         4
+===== ================== ===================== ==============================
+
+No P comes near the 50,000 placed cells of the requirement, and P = 2 is the
+nearest, so the design is built at P = 2, with nothing padded or cut to
+approach that figure.
+The planned size is then about 80,000 placed cells, taps, the clock tree and
+the hold buffers included, and the final layout has 80,322
+(run ``signoff-fifth``).
+The acquisition bound is ceil(16/P) + 1 = 9 superframes (16,128 valid words),
+against 5 at the plan's P = 4.
+The worst acquisition time that the dwell schedule allows at P = 2 is derived
+under Acquisition time below.
+
+The outline follows from the cell area of the first synthesis at P = 2, taken
+with every flop replaced by its scan twin (11,999 um2), as set out under
+Floorplan.
+
 Pilot correlator
 ~~~~~~~~~~~~~~~~
 
@@ -493,6 +529,23 @@ clock-generation block and is covered by placement and routing blockages on
 M1 to M7.
 The die is sized from the first synthesis so that the standard cells with scan
 fill 54% of the free area, which is the L less the SRAM block and its halos.
+
+============================================ ======================================
+Step                                         Value at P = 2
+============================================ ======================================
+Standard cells with scan, first synthesis    11,999 um2
+Free area at 54%                             11,999 / 0.54 = 22,221 um2
+SRAM block with its halo                     102.52 x 85.66 = 8,782 um2
+L, as a share of the core                    1 - 0.40 x 0.45 = 0.82
+Core area                                    (22,221 + 8,782) / 0.82 = 37,809 um2
+Core, aspect 1.03, on the site and row grid  191.592 x 197.640 um (37,866 um2)
+Die, with a 2.16 um margin                   195.912 x 201.960 um (39,566 um2)
+============================================ ======================================
+
+The die's bounding box is the figure that the limits hold to at most
+40,000 um2.
+The snapped core makes the start 53.7% of the free area
+(``scripts/check_utilization.py``).
 
 * The SRAMs form a block of two rows of four at the east end of the lower leg,
   flush with the south edge.

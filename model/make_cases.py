@@ -235,6 +235,21 @@ def case_definitions():
         pilot_end_gaps=True,
         segments=[Segment(1, LEAD_SYMBOLS + 2, plain_frames(3, f), phase_degrees=-77.0,
                           frequency=0.0, noise=0.0, seed=361)])
+
+    # Patterns of the last dwell at P = 2, with the start pilot placed for the
+    # longest acquisition that keeps every pilot 8 words from a dwell boundary.
+    # Both start pilots of superframe 2 peak at word 4,091, late in dwell 7, so
+    # the comb is found on them, superframe 3 is kept and superframe 4 agrees.
+    # The binding pilot is the one at word 507, 8 words before the end of dwell 0.
+    for pattern, lane, lead, phase, frequency, seed in ((15, 0, 2000, 10.0, 2.0**-15, 401),
+                                                         (14, 2, 1998, -120.0, -2.0**-16, 402)):
+        f = random_format(rng)
+        cases[f"slowest_lock_pattern{pattern}"] = dict(
+            note=f"Pattern {pattern}, lane {lane}, format 0x{f:02x}: the comb is found on the start pilot of "
+                 f"superframe 2 in dwell 7 at P = 2, so superframe 3 is the first tagged. Two superframes lead, "
+                 f"and the stream runs 400 words past the start of superframe 5.",
+            segments=[Segment(pattern, lead, plain_frames(6, f), tail_words=400,
+                              phase_degrees=phase, frequency=frequency, noise=4.0, seed=seed)])
     return cases
 
 

@@ -6,14 +6,21 @@ module switch_tb;
 
   localparam int SLOTS = fid_pkg::HYPOTHESES;
   localparam int SUPERFRAME_WORDS = 1792;
+  localparam int OUTPUT_DELAY = 1869;
   localparam int BOUND_SUPERFRAMES = (16 + SLOTS - 1) / SLOTS + 1;
   localparam int BOUND_WORDS = BOUND_SUPERFRAMES * SUPERFRAME_WORDS;
   localparam real MIN_PULSE_NS = 0.560;
   localparam int MAX_LINES = 1 << 16;
+  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_WORDS = 1 << 17;
+  localparam int MAX_SEGMENTS = 16;
+  localparam int CASES = 3;
   localparam int ACK_TIMEOUT = 100;
-  localparam int SEGMENTS = 3;
   localparam int IDLE_SWITCHES = 32;
   localparam int FAST_SWITCHES = 16;
+  localparam int RANDOM_SWITCHES = 6;
+  localparam int BUSY_CYCLES_AFTER = 64;
+  localparam int CLEAR_CYCLES = 2;
 
   localparam logic [9:0] ID_ADDRESS = 10'h000;
   localparam logic [9:0] CONTROL_ADDRESS = 10'h001;
@@ -81,8 +88,10 @@ module switch_tb;
 
   wire core_clock = probe[1];
 
-  // The seed draws clk_b's start and an offset of up to 200 ppm from 1.6 ns, so
-  // that the two rate clocks drift through every phase relation during the run.
+  // The seed draws clk_b's start and an offset of up to 200 ppm from 1.6 ns, and
+  // reg_clk's start and an offset of up to 1,000 ppm from 10 ns. The rate clocks
+  // then drift through every phase relation, and so does each RATE write against
+  // both of them; at exactly 10 ns every write would land at one phase of clk_a.
   real period_a = 1.25;
   real period_b = 1.6;
   real period_reg = 10.0;
@@ -94,7 +103,9 @@ module switch_tb;
     offset_b = 0.001 * $urandom_range(1600);
     offset_reg = 0.001 * $urandom_range(10000);
     period_b = 1.6 * (1.0 + 1.0e-6 * (real'($urandom_range(400)) - 200.0));
-    $display("[switch] clk_b period %0.6f ns from %0.3f ns, reg_clk from %0.3f ns", period_b, offset_b, offset_reg);
+    period_reg = 10.0 * (1.0 + 1.0e-6 * (real'($urandom_range(2000)) - 1000.0));
+    $display("[switch] clk_b period %0.6f ns from %0.3f ns, reg_clk period %0.6f ns from %0.3f ns", period_b,
+             offset_b, period_reg, offset_reg);
     fork
       begin
         #0.2;
@@ -145,7 +156,7 @@ module switch_tb;
   // watchdog
   initial begin
     int watchdog_us;
-    watchdog_us = 300;
+    watchdog_us = 600;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("[switch] run still going after %0d us", watchdog_us);
@@ -153,7 +164,18 @@ module switch_tb;
     finish_run();
   end
 
-  // pulse widths at both mux outputs
+  // last edges of the rate clocks
+  realtime rise_a = -1.0;
+  realtime fall_a = -1.0;
+  realtime rise_b = -1.0;
+  realtime fall_b = -1.0;
+
+  always @(posedge clk_a) rise_a = $realtime;
+  always @(negedge clk_a) fall_a = $realtime;
+  always @(posedge clk_b) rise_b = $realtime;
+  always @(negedge clk_b) fall_b = $realtime;
+
+  // pulse widths and edge sources at both mux outputs
   bit       pulse_watch = 1'b0;
   realtime  shortest_high [2] = '{1.0e9, 1.0e9};
   realtime  shortest_low [2] = '{1.0e9, 1.0e9};
@@ -162,6 +184,8 @@ module switch_tb;
   int       phases [2] = '{0, 0};
   int       short_pulses [2] = '{0, 0};
   int       unknown_values [2] = '{0, 0};
+  int       edges_checked [2] = '{0, 0};
+  int       foreign_edges [2] = '{0, 0};
 
   for (genvar n = 0; n < 2; n++) begin : g_pulse
     logic    previous = 1'bx;
@@ -170,6 +194,7 @@ module switch_tb;
 
     always @(probe[n]) begin
       realtime width;
+      bit      own_edge;
       if (!pulse_watch) begin
         previous = probe[n];
         edge_time = $realtime;
@@ -183,6 +208,23 @@ module switch_tb;
         started = 1'b0;
       end else if (probe[n] !== previous) begin
         width = $realtime - edge_time;
+
+        // every edge must be an edge of the same direction of one source
+        if (!$isunknown(previous)) begin
+          edges_checked[n]++;
+          if (probe[n]) begin
+            own_edge = $realtime == rise_a || $realtime == rise_b;
+          end else begin
+            own_edge = $realtime == fall_a || $realtime == fall_b;
+          end
+          if (!own_edge) begin
+            foreign_edges[n]++;
+            if (foreign_edges[n] <= 5) begin
+              $display("[switch] %s %s at %0.3f ns matches no edge of clk_a or clk_b", probe_name[n],
+                       probe[n] ? "rises" : "falls", $realtime);
+            end
+          end
+        end
 
         // skip the phase that was running when the watch began
         if (started) begin
@@ -209,57 +251,76 @@ module switch_tb;
     end
   end
 
-  // count valid words in and out
-  int  words_taken = 0;
-  int  words_out = 0;
-  int  segment_start [SEGMENTS];
-  int  relock_words [SEGMENTS];
-  realtime relock_time [SEGMENTS];
-  int  stale_locked [SEGMENTS];
-  int  segment = -1;
-  bit  waiting_lock = 1'b0;
+  // core clock edges, the source of each and the hand-overs
+  int      core_cycles = 0;
+  realtime core_rise = -1.0;
+  bit      core_from_b = 1'b0;
+  int      handovers = 0;
+  int      handover_cycle = -1;
+  realtime handover_time = 0.0;
 
-  always @(posedge core_clock) begin
-    if (rst_n && s_axis_tvalid === 1'b1) begin
-      words_taken++;
-    end
-  end
+  // stream outputs change only at a core clock edge, or at the clear while rst_n is low
+  int      output_moves = 0;
+  int      stray_output_moves = 0;
 
-  // Sample the outputs half a cycle after the edge that sets them, so that a
-  // netlist's flop outputs never race the sample.
-  always @(negedge core_clock) begin
-    if (m_axis_tvalid === 1'b1 && segment >= 0) begin
-      if (m_axis_tuser[7] === 1'b1) begin
-        if (words_out < segment_start[segment]) begin
-          stale_locked[segment]++;
-        end else if (waiting_lock) begin
-          waiting_lock = 1'b0;
-          relock_words[segment] = words_taken - segment_start[segment];
-          relock_time[segment] = $realtime;
-          $display("[switch] lock flag back after %0d valid words (%0.2f superframes) at %0.1f ns",
-                   relock_words[segment], real'(relock_words[segment]) / SUPERFRAME_WORDS, $realtime);
+  always @(m_axis_tdata or m_axis_tvalid or m_axis_tlast or m_axis_tuser) begin
+    if (pulse_watch && rst_n === 1'b1) begin
+      output_moves++;
+      if ($realtime != core_rise) begin
+        stray_output_moves++;
+        if (stray_output_moves <= 5) begin
+          $display("[switch] m_axis changes at %0.3f ns, %0.3f ns after the last core clock edge", $realtime,
+                   $realtime - core_rise);
         end
       end
-      words_out++;
     end
   end
 
-  // test case
-  logic [67:0] stream [MAX_LINES];
-  logic [63:0] patterns [16];
-  logic [47:0] frames [256];
-  int          lines;
-  int          switch_line = -1;
+  // test cases, one after another in flat memories
+  logic [64:0] lines [MAX_LINES];
+  int          line_word [MAX_LINES];
+  logic [47:0] frames [MAX_FRAMES];
+  logic [63:0] patterns [CASES][16];
+  int          case_first_line [CASES];
+  int          case_lines [CASES];
+  int          case_first_frame [CASES];
+  int          case_frames [CASES];
+  int          case_switch_line [CASES];
+  string       case_name [CASES];
+  int          loaded_cases = 0;
+  int          free_line = 0;
+  int          free_frame = 0;
 
-  task automatic load_case(input string folder);
-    int file;
+  task automatic load_case(input string folder, output int id);
+    int    file;
     string text;
-    int value;
-    $readmemh({folder, "/stream.hex"}, stream);
-    $readmemh({folder, "/patterns.hex"}, patterns);
-    $readmemh({folder, "/frames.hex"}, frames);
-    lines = 0;
-    while (lines < MAX_LINES && !$isunknown(stream[lines])) lines++;
+    int    value;
+    int    valid;
+    logic [63:0] case_patterns [16];
+    id = loaded_cases;
+    loaded_cases++;
+    case_name[id] = folder;
+    case_first_line[id] = free_line;
+    case_first_frame[id] = free_frame;
+    case_switch_line[id] = -1;
+    $readmemh({folder, "/stream.hex"}, lines, free_line);
+    $readmemh({folder, "/frames.hex"}, frames, free_frame);
+    $readmemh({folder, "/patterns.hex"}, case_patterns);
+    while (free_line < MAX_LINES && !$isunknown(lines[free_line])) free_line++;
+    while (free_frame < MAX_FRAMES && !$isunknown(frames[free_frame])) free_frame++;
+    case_lines[id] = free_line - case_first_line[id];
+    case_frames[id] = free_frame - case_first_frame[id];
+    for (int h = 0; h < 16; h++) begin
+      patterns[id][h] = case_patterns[h];
+    end
+
+    // number the valid words as the case does
+    valid = 0;
+    for (int line = case_first_line[id]; line < free_line; line++) begin
+      line_word[line] = valid;
+      valid += lines[line][64];
+    end
+
     file = $fopen({folder, "/case.txt"}, "r");
     if (file == 0) begin
       $display("[switch] cannot open %s/case.txt", folder);
@@ -267,25 +328,345 @@ module switch_tb;
       finish_run();
     end
     while ($fgets(text, file)) begin
-      if ($sscanf(text, "rate_switch_line %d", value) == 1) switch_line = value;
+      if ($sscanf(text, "rate_switch_line %d", value) == 1) case_switch_line[id] = value;
     end
     $fclose(file);
-    if (lines == 0 || switch_line <= 0 || switch_line >= lines) begin
-      $display("[switch] case %s: %0d lines, switch line %0d", folder, lines, switch_line);
+    if (case_lines[id] == 0 || case_frames[id] == 0) begin
+      $display("[switch] case %s: %0d lines, %0d superframes", folder, case_lines[id], case_frames[id]);
       failed++;
       finish_run();
     end
     for (int h = 0; h < 16; h++) begin
-      if ($isunknown(patterns[h])) begin
-        $display("[switch] case %s has fewer than 16 patterns", folder);
+      if ($isunknown(case_patterns[h]) || case_patterns[h] !== patterns[0][h]) begin
+        $display("[switch] case %s has other patterns than %s", folder, case_name[0]);
         failed++;
         finish_run();
       end
     end
-    $display("[switch] case %s: %0d lines, switch at line %0d", folder, lines, switch_line);
+    $display("[switch] case %s: %0d lines, %0d valid words, %0d superframes", folder, case_lines[id], valid,
+             case_frames[id]);
   endtask
 
+  function automatic int frame_word(input int frame);
+    return int'(frames[frame][47:16] >> 2);
+  endfunction
+
+  function automatic int frame_lane(input int frame);
+    return int'(frames[frame][17:16]);
+  endfunction
+
+  // case superframe that starts at a word and lane, or -1
+  function automatic int find_frame(input int id, input int word, input int lane);
+    for (int f = case_first_frame[id]; f < case_first_frame[id] + case_frames[id]; f++) begin
+      if (frame_word(f) == word && frame_lane(f) == lane) return f;
+    end
+    return -1;
+  endfunction
+
+  // stream player: a range of lines, then random valid words while padding
+  bit  playing = 1'b0;
+  bit  padding = 1'b0;
+  int  play_case = -1;
+  int  play_next = 0;
+  int  play_end = 0;
+  int  wire_case = -1;
+  int  wire_word = -1;
+
+  // source that takes over at the hand-over
+  bit  switch_armed = 1'b0;
+  int  next_case = -1;
+  int  next_line = 0;
+  int  next_end = 0;
+  int  late_swaps = 0;
+
+  function automatic void present_word();
+    if (playing && play_next < play_end) begin
+      s_axis_tvalid = lines[play_next][64];
+      s_axis_tdata = lines[play_next][63:0];
+      wire_case = play_case;
+      wire_word = line_word[play_next];
+      play_next++;
+    end else if (playing && padding) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, $urandom};
+      wire_case = -1;
+      wire_word = -1;
+    end else begin
+      s_axis_tvalid = 1'b0;
+      wire_case = -1;
+      wire_word = -1;
+    end
+  endfunction
+
+  function automatic void take_next_source();
+    switch_armed = 1'b0;
+    play_case = next_case;
+    play_next = next_line;
+    play_end = next_end;
+    present_word();
+  endfunction
+
+  // Drive on the falling core clock edge, so that every rising edge takes a word.
+  bit  swap_late = 1'b0;
+
+  always @(negedge core_clock) begin
+    if (swap_late) begin
+      swap_late = 1'b0;
+      take_next_source();
+    end else begin
+      present_word();
+    end
+  end
+
+  // At the first rising edge of the old clock that does not reach the core, the
+  // hand-over has begun and the word on the wire has not been taken, so the new
+  // segment's first line replaces it before the new clock's first edge.
+  always @(negedge clk_a) begin
+    if (switch_armed && !core_from_b && rise_a > core_rise) take_next_source();
+  end
+
+  always @(negedge clk_b) begin
+    if (switch_armed && core_from_b && rise_b > core_rise) take_next_source();
+  end
+
+  // segments, each from a reset or a switch
+  int  segment = -1;
+  int  segment_start [MAX_SEGMENTS];
+  int  segment_case [MAX_SEGMENTS];
+  int  segment_first_word [MAX_SEGMENTS];
+  int  segment_first_line [MAX_SEGMENTS];
+  bit  segment_rate_b [MAX_SEGMENTS];
+  int  relock_words [MAX_SEGMENTS];
+  int  relock_output [MAX_SEGMENTS];
+  int  stale_locked [MAX_SEGMENTS];
+  int  cuts [MAX_SEGMENTS];
+  string segment_what [MAX_SEGMENTS];
+
+  // words taken
+  logic [63:0] taken_data [MAX_WORDS];
+  int          taken_cycle [MAX_WORDS];
+  int          taken_epoch [MAX_WORDS];
+  int          taken_segment [MAX_WORDS];
+  int          taken_case [MAX_WORDS];
+  int          taken_word [MAX_WORDS];
+  int          words_taken = 0;
+
+  // traffic check around each switch
+  bit  busy_watch = 1'b0;
+  int  busy_until = 0;
+  int  idle_in_switch = 0;
+
+  always @(posedge core_clock) begin
+    bit from_a;
+    bit from_b;
+    from_a = $realtime == rise_a;
+    from_b = $realtime == rise_b;
+    core_cycles++;
+    core_rise = $realtime;
+
+    // a source change is a hand-over; the new segment starts with this edge's word
+    if (pulse_watch && from_a != from_b && from_b != core_from_b) begin
+      core_from_b = from_b;
+      handovers++;
+      handover_cycle = core_cycles;
+      handover_time = $realtime;
+      if (switch_armed) begin
+        late_swaps++;
+        swap_late = 1'b1;
+        $display("[switch] hand-over at %0.3f ns came before the old clock missed an edge", $realtime);
+      end
+      if (busy_watch && segment < MAX_SEGMENTS - 1) begin
+        segment++;
+        segment_start[segment] = words_taken;
+        segment_case[segment] = next_case;
+        segment_first_line[segment] = next_line;
+        segment_first_word[segment] = line_word[next_line];
+        segment_rate_b[segment] = from_b;
+        relock_words[segment] = -1;
+        relock_output[segment] = -1;
+        stale_locked[segment] = 0;
+        cuts[segment] = 0;
+        busy_until = core_cycles + BUSY_CYCLES_AFTER;
+      end
+    end
+
+    if (busy_watch && s_axis_tvalid !== 1'b1) idle_in_switch++;
+    if (busy_watch && handover_cycle >= 0 && core_cycles >= busy_until && busy_until > 0) begin
+      busy_watch = 1'b0;
+    end
+
+    if (rst_n === 1'b1 && s_axis_tvalid === 1'b1) begin
+      if (words_taken < MAX_WORDS) begin
+        taken_data[words_taken] = s_axis_tdata;
+        taken_cycle[words_taken] = core_cycles;
+        taken_epoch[words_taken] = handovers;
+        taken_segment[words_taken] = segment;
+        taken_case[words_taken] = wire_case;
+        taken_word[words_taken] = wire_word;
+      end
+      words_taken++;
+    end
+  end
+
+  // output checks
+  int  words_out = 0;
+  int  latency = -1;
+  int  latency_errors = 0;
+  int  early_words = 0;
+  int  data_errors = 0;
+  int  user_errors = 0;
+  int  frame_errors = 0;
+  int  start_errors = 0;
+  int  bad_cuts = 0;
+  int  total_cuts = 0;
+  int  total_stale = 0;
+  int  early_locked = 0;
+  int  tagged_frames = 0;
+  bit  in_frame = 1'b0;
+  int  frame_count = 0;
+  int  frame_format = 0;
+  int  lane = 0;
+  int  open_frame = -1;
+  int  open_segment = -1;
+  bit  frame_seen [int];
+
+  function automatic logic [63:0] realigned(input int index, input int use_lane);
+    logic [127:0] pair;
+    pair = {taken_data[index + 1], taken_data[index]};
+    return pair[16 * use_lane +: 64];
+  endfunction
+
+  function automatic void report(inout int count, input string text);
+    count++;
+    if (count <= 5) $display("[switch] %s", text);
+  endfunction
+
+  // Sample the outputs half a cycle after the edge that sets them, so that a
+  // netlist's flop outputs never race the sample.
+  always @(negedge core_clock) begin
+    if (pulse_watch && rst_n === 1'b1 && m_axis_tvalid === 1'b1) check_output();
+  end
+
+  function automatic void check_output();
+    int  j;
+    int  gap;
+    int  found;
+    int  frame;
+    bit  locked;
+    j = words_out;
+    words_out++;
+    if (j + OUTPUT_DELAY >= words_taken || j + OUTPUT_DELAY + 1 >= MAX_WORDS) begin
+      report(early_words, $sformatf("output word %0d leaves with only %0d words taken", j, words_taken));
+      return;
+    end
+
+    // fixed latency from the word that pushes it out
+    gap = core_cycles - taken_cycle[j + OUTPUT_DELAY];
+    if (latency < 0) begin
+      latency = gap;
+      $display("[switch] first output word %0d cycles after word %0d was taken", gap, OUTPUT_DELAY);
+    end else if (gap != latency) begin
+      report(latency_errors, $sformatf("output word %0d leaves %0d cycles after word %0d was taken, not %0d",
+                                       j, gap, j + OUTPUT_DELAY, latency));
+    end
+
+    locked = m_axis_tuser[7] === 1'b1;
+
+    // The tag queue is cleared within two core cycles of a switch, so a word
+    // taken before it may leave locked only in the new clock's first two cycles.
+    if (locked && taken_epoch[j] != handovers) begin
+      if (taken_epoch[j] == handovers - 1 && core_cycles - handover_cycle < CLEAR_CYCLES) begin
+        early_locked++;
+        $display("[switch] output word %0d, taken before the switch, leaves locked in its cycle %0d", j,
+                 core_cycles - handover_cycle);
+      end else begin
+        total_stale++;
+        stale_locked[segment]++;
+        if (total_stale <= 5) begin
+          $display("[switch] output word %0d, taken before the switch at %0.3f ns, leaves locked at %0.3f ns", j,
+                   handover_time, $realtime);
+        end
+      end
+    end
+
+    if (locked) begin
+      if (!in_frame) begin
+        // start of a tagged superframe: find its lane from the data
+        found = -1;
+        for (int l = 0; l < 4; l++) begin
+          if (found < 0 && m_axis_tdata === realigned(j, l)) found = l;
+        end
+        frame = -1;
+        if (found >= 0 && taken_case[j] >= 0) frame = find_frame(taken_case[j], taken_word[j], found);
+        if (frame < 0) begin
+          report(start_errors, $sformatf("tagged superframe at output word %0d (lane %0d, case word %0d) starts on no superframe of the case",
+                                         j, found, taken_word[j]));
+        end else if (m_axis_tuser[6:0] != frames[frame][6:0] || m_axis_tuser[6:0] == 7'h00) begin
+          report(start_errors, $sformatf("superframe at case word %0d leaves with format %02x, its header carries %02x",
+                                         taken_word[j], m_axis_tuser[6:0], frames[frame][6:0]));
+        end
+        open_frame = frame;
+        open_segment = taken_segment[j];
+        if (found >= 0) lane = found;
+        in_frame = 1'b1;
+        frame_count = 0;
+        frame_format = m_axis_tuser[6:0];
+        tagged_frames++;
+
+        // relock of the segment whose word this is
+        if (taken_segment[j] >= 0 && relock_words[taken_segment[j]] < 0) begin
+          relock_words[taken_segment[j]] = words_taken - segment_start[taken_segment[j]];
+          relock_output[taken_segment[j]] = j - segment_start[taken_segment[j]];
+          $display("[switch] segment %0d: lock flag back after %0d valid words (%0.2f superframes) at %0.1f ns, on its word %0d",
+                   taken_segment[j], relock_words[taken_segment[j]],
+                   real'(relock_words[taken_segment[j]]) / SUPERFRAME_WORDS, $realtime, j - segment_start[taken_segment[j]]);
+        end
+      end
+      frame_count++;
+      if (m_axis_tuser[6:0] != frame_format) begin
+        report(frame_errors, $sformatf("output word %0d: format %02x inside a superframe of %02x", j,
+                                       m_axis_tuser[6:0], frame_format));
+      end
+      if (m_axis_tlast !== (frame_count == SUPERFRAME_WORDS)) begin
+        report(frame_errors, $sformatf("output word %0d: tlast %b on word %0d of a tagged superframe", j,
+                                       m_axis_tlast, frame_count));
+      end
+      if (frame_count >= SUPERFRAME_WORDS || m_axis_tlast === 1'b1) begin
+        in_frame = 1'b0;
+        if (frame_count == SUPERFRAME_WORDS && m_axis_tlast === 1'b1 && open_frame >= 0) begin
+          frame_seen[open_segment * MAX_FRAMES + open_frame] = 1'b1;
+        end
+      end
+    end else begin
+      if (in_frame) begin
+        // a tagged superframe ends early only at a switch
+        total_cuts++;
+        if (segment >= 0) cuts[segment]++;
+        if (handover_cycle < 0 || core_cycles - handover_cycle > CLEAR_CYCLES) begin
+          report(bad_cuts, $sformatf("tagged superframe cut after %0d words at output word %0d, %0d cycles after the last switch",
+                                     frame_count, j, core_cycles - handover_cycle));
+        end else begin
+          $display("[switch] tagged superframe cut after %0d words, in cycle %0d of the new clock", frame_count,
+                   core_cycles - handover_cycle);
+        end
+        in_frame = 1'b0;
+      end
+      if (m_axis_tuser !== 8'h00 || m_axis_tlast !== 1'b0) begin
+        report(user_errors, $sformatf("untagged output word %0d has tuser %02x, tlast %b", j, m_axis_tuser,
+                                      m_axis_tlast));
+      end
+    end
+
+    if (m_axis_tdata !== realigned(j, lane)) begin
+      report(data_errors, $sformatf("output word %0d is %016x, not %016x (lane %0d)", j, m_axis_tdata,
+                                    realigned(j, lane), lane));
+    end
+  endfunction
+
   // register access, four-phase on reg_clk
+  realtime request_phase_a = 0.0;
+  realtime request_phase_b = 0.0;
+
   task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int waited;
@@ -295,9 +676,14 @@ module switch_tb;
     reg_wdata = data;
     reg_req = 1'b1;
 
+    // phase of the edge that takes the request against both rate clocks
+    @(posedge reg_clk);
+    request_phase_a = $realtime - rise_a;
+    request_phase_b = $realtime - rise_b;
+
     // wait for the acknowledge
     waited = 0;
-    do begin
+    while (reg_ack !== 1'b1) begin
       @(negedge reg_clk);
       waited++;
       if (waited > ACK_TIMEOUT) begin
@@ -305,10 +691,11 @@ module switch_tb;
         failed++;
         finish_run();
       end
-    end while (reg_ack !== 1'b1);
+    end
     read_data = reg_rdata;
 
     // close the handshake
+    @(negedge reg_clk);
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -331,98 +718,180 @@ module switch_tb;
     register_access(1'b0, address, data, data);
   endtask
 
-  // stream driver, one line a cycle of the selected rate clock
-  task automatic drive_edge();
-    if (rate_b) @(negedge clk_b);
-    else @(negedge clk_a);
-  endtask
-
-  task automatic idle(input int cycles);
-    repeat (cycles) begin
-      drive_edge();
-      s_axis_tvalid = 1'b0;
-    end
-  endtask
-
-  task automatic play(input int first, input int last);
-    for (int line = first; line < last; line++) begin
-      drive_edge();
-      s_axis_tvalid = stream[line][64];
-      s_axis_tdata = stream[line][63:0];
-      if (line % 4096 == 0 && line != first) begin
-        $display("[switch] line %0d, %0d valid words taken, %0d out", line, words_taken, words_out);
-      end
-    end
-    drive_edge();
-    s_axis_tvalid = 1'b0;
-  endtask
-
-  // first superframe that the case tags from a given valid word on
-  function automatic int first_tagged(input int from_word);
-    for (int i = 0; i < 256; i++) begin
-      if (!$isunknown(frames[i]) && frames[i][14:8] != 0 && int'(frames[i][47:16] >> 2) >= from_word) begin
-        return int'(frames[i][47:16] >> 2) - from_word;
-      end
+  // first superframe that the case tags from a valid word on, relative to that word
+  function automatic int first_tagged(input int id, input int from_word);
+    for (int f = case_first_frame[id]; f < case_first_frame[id] + case_frames[id]; f++) begin
+      if (frames[f][14:8] != 0 && frame_word(f) >= from_word) return frame_word(f) - from_word;
     end
     return -1;
   endfunction
 
-  task automatic start_segment(input string what, input int first_line);
-    int valid_before;
-    int tagged_start;
+  // lines of a case from a line index on, skipping a leading idle stretch
+  function automatic int first_valid_line(input int id, input int line);
+    int index;
+    index = case_first_line[id] + line;
+    while (index < case_first_line[id] + case_lines[id] && lines[index][64] !== 1'b1) index++;
+    return index;
+  endfunction
+
+  // phases of the RATE writes
+  realtime least_phase_a = 1.0e9;
+  realtime most_phase_a = -1.0;
+  realtime least_phase_b = 1.0e9;
+  realtime most_phase_b = -1.0;
+
+  // play a segment from reset, with the scan starting at its first word
+  task automatic start_after_reset(input int id, input int first, input int last, input string what);
     segment++;
     segment_start[segment] = words_taken;
+    segment_case[segment] = id;
+    segment_first_line[segment] = first;
+    segment_first_word[segment] = line_word[first];
+    segment_rate_b[segment] = rate_b;
+    segment_what[segment] = what;
     relock_words[segment] = -1;
+    relock_output[segment] = -1;
     stale_locked[segment] = 0;
-    waiting_lock = 1'b1;
-    $display("[switch] segment %0d at rate %s: %s, from valid word %0d", segment, rate_b ? "B" : "A", what,
-             words_taken);
-    valid_before = 0;
-    for (int line = 0; line < first_line; line++) valid_before += stream[line][64];
-    tagged_start = first_tagged(valid_before);
-    if (tagged_start >= 0) begin
-      $display("[switch] the case tags a superframe starting %0d valid words into the segment", tagged_start);
+    cuts[segment] = 0;
+    describe_segment();
+    play_case = id;
+    play_next = first;
+    play_end = last;
+    padding = 1'b1;
+    playing = 1'b1;
+  endtask
+
+  task automatic describe_segment();
+    int first_tag;
+    first_tag = first_tagged(segment_case[segment], segment_first_word[segment]);
+    $display("[switch] segment %0d at rate %s: %s, from valid word %0d", segment, segment_rate_b[segment] ? "B" : "A",
+             segment_what[segment], segment_start[segment]);
+    if (first_tag >= 0) begin
+      $display("[switch] the case tags a superframe starting %0d valid words into the segment, so the lock flag should return on word %0d",
+               first_tag, first_tag);
     end
   endtask
 
-  task automatic end_segment();
-    string what;
-    what = $sformatf("segment %0d: lock flag within %0d valid words (%0d superframes at P = %0d)",
-                     segment, BOUND_WORDS, BOUND_SUPERFRAMES, SLOTS);
-    if (relock_words[segment] < 0) begin
-      $display("[switch] no locked output word in the segment's %0d valid words",
-               words_taken - segment_start[segment]);
+  // Write RATE near the end of a late-pattern stream, while its second tagged
+  // superframe leaves, or anywhere past the first tagged superframe of either
+  // stream of the two-stream case.
+  function automatic int write_line(input int first, input int mixed, input int part_two);
+    int id;
+    for (int c = 0; c < loaded_cases; c++) begin
+      if (first >= case_first_line[c] && first < case_first_line[c] + case_lines[c]) id = c;
     end
-    check(relock_words[segment] >= 0 && relock_words[segment] <= BOUND_WORDS, what);
-    check(stale_locked[segment] == 0,
-          $sformatf("segment %0d: no word taken before it leaves locked (%0d did)", segment,
-                    stale_locked[segment]));
-    waiting_lock = 1'b0;
+    if (id != mixed) return case_first_line[id] + case_lines[id] - 250 + $urandom_range(100);
+    if (first == case_first_line[mixed]) return first + 3000 + $urandom_range(part_two - 3200);
+    return first + 3000 + $urandom_range(case_lines[mixed] - part_two - 3200);
+  endfunction
+
+  task automatic wait_for_line(input int line);
+    while (play_next < line) @(negedge core_clock);
   endtask
 
-  // switch during the pause and check that the core clock follows
-  task automatic change_rate(input bit to_b);
-    real expected;
-    $display("[switch] RATE = %0d at %0.1f ns", to_b, $realtime);
-    idle(16);
+  // switch with the stream running and start the next segment at the new clock's first edge
+  task automatic switch_under_traffic(input int id, input int first, input int last, input string what);
+    bit      to_b;
+    int      handovers_before;
+    int      waited;
+    real     expected;
+    realtime started;
+    to_b = !rate_b;
+    next_case = id;
+    next_line = first;
+    next_end = last;
+    handovers_before = handovers;
+
+    // random delay before the write
+    #(0.001 * $urandom_range(10000));
+    started = $realtime;
+    busy_watch = 1'b1;
+    busy_until = 0;
+    switch_armed = 1'b1;
     register_write(RATE_ADDRESS, {31'b0, to_b});
-    #300;
+
+    // the hand-over takes a few cycles of each clock
+    waited = 0;
+    while (handovers == handovers_before && waited < 1000) begin
+      #1;
+      waited++;
+    end
+    check(handovers == handovers_before + 1, $sformatf("RATE = %0d at %0.1f ns: core clock hands over to clk_%s once", to_b,
+                                             started, to_b ? "b" : "a"));
+    if (handovers == handovers_before) finish_run();
     rate_b = to_b;
-    idle(16);
+    segment_what[segment] = what;
+    $display("[switch] RATE = %0d written at %0.3f ns after clk_a and %0.3f ns after clk_b; hand-over %0.1f ns after the write began",
+             to_b, request_phase_a, request_phase_b, handover_time - started);
+    least_phase_a = request_phase_a < least_phase_a ? request_phase_a : least_phase_a;
+    most_phase_a = request_phase_a > most_phase_a ? request_phase_a : most_phase_a;
+    least_phase_b = request_phase_b < least_phase_b ? request_phase_b : least_phase_b;
+    most_phase_b = request_phase_b > most_phase_b ? request_phase_b : most_phase_b;
+    describe_segment();
+
+    // let the new clock settle and look at its phases
+    while (busy_watch) @(negedge core_clock);
     expected = (to_b ? period_b : period_a) / 2.0;
-    $display("[switch] core clock phases now %0.3f ns high, %0.3f ns low", last_high[1], last_low[1]);
     check(last_high[1] > expected - 0.002 && last_high[1] < expected + 0.002
           && last_low[1] > expected - 0.002 && last_low[1] < expected + 0.002,
           $sformatf("core clock runs from clk_%s after the switch", to_b ? "b" : "a"));
   endtask
 
+  // Every superframe that the case tags and that has left whole before the
+  // segment ended must have left tagged.
+  task automatic check_segment(input int s, input int end_index);
+    int id;
+    int missing;
+    int expected;
+    int index;
+    id = segment_case[s];
+    missing = 0;
+    expected = 0;
+    for (int f = case_first_frame[id]; f < case_first_frame[id] + case_frames[id]; f++) begin
+      index = segment_start[s] + frame_word(f) - segment_first_word[s];
+      if (frames[f][14:8] != 0 && frame_word(f) >= segment_first_word[s]
+          && index + SUPERFRAME_WORDS + OUTPUT_DELAY + 8 < end_index) begin
+        expected++;
+        if (!frame_seen.exists(s * MAX_FRAMES + f)) begin
+          missing++;
+          $display("[switch] segment %0d: superframe at case word %0d did not leave tagged", s, frame_word(f));
+        end
+      end
+    end
+    check(missing == 0, $sformatf("segment %0d: %0d of the case's tagged superframes that left whole left tagged", s,
+                                  expected - missing));
+    if (relock_words[s] < 0) begin
+      $display("[switch] no locked output word in the segment's %0d valid words", end_index - segment_start[s]);
+    end
+    check(relock_words[s] >= 0 && relock_words[s] <= BOUND_WORDS,
+          $sformatf("segment %0d: lock flag within %0d valid words (%0d superframes at P = %0d)", s, BOUND_WORDS,
+                    BOUND_SUPERFRAMES, SLOTS));
+    expected = first_tagged(id, segment_first_word[s]);
+    check(relock_output[s] == expected,
+          $sformatf("segment %0d: first locked word is segment word %0d, the case's first tagged superframe (%0d)", s,
+                    relock_output[s], expected));
+  endtask
+
   // run
   initial begin
-    string folder;
+    string       late_folder [2];
+    string       mixed_folder;
+    int          late [2];
+    int          mixed;
+    int          part_two;
     logic [31:0] value;
-    folder = "tests/cases/rate_switch";
-    void'($value$plusargs("case=%s", folder));
-    load_case(folder);
+    late_folder[0] = "tests/cases/slowest_lock_pattern15";
+    late_folder[1] = "tests/cases/slowest_lock_pattern14";
+    mixed_folder = "tests/cases/rate_switch";
+    load_case(late_folder[0], late[0]);
+    load_case(late_folder[1], late[1]);
+    load_case(mixed_folder, mixed);
+    if (case_switch_line[mixed] <= 0) begin
+      $display("[switch] case %s has no rate switch line", mixed_folder);
+      failed++;
+      finish_run();
+    end
+    part_two = first_valid_line(mixed, case_switch_line[mixed]) - case_first_line[mixed];
 
     // Assert the resets after time 0, so that the reset flops see a falling edge.
     #1;
@@ -440,30 +909,47 @@ module switch_tb;
     register_read(ID_ADDRESS, value);
     check(value === BLOCK_ID, $sformatf("ID reads %08x", value));
     for (int h = 0; h < 16; h++) begin
-      register_write(PATTERN_ADDRESS + 10'(2 * h), patterns[h][31:0]);
-      register_write(PATTERN_ADDRESS + 10'(2 * h + 1), patterns[h][63:32]);
+      register_write(PATTERN_ADDRESS + 10'(2 * h), patterns[0][h][31:0]);
+      register_write(PATTERN_ADDRESS + 10'(2 * h + 1), patterns[0][h][63:32]);
     end
     register_write(CONTROL_ADDRESS, 32'h1);
     $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
 
-    // first part at rate A
-    idle(8);
-    start_segment("first part from reset", 0);
-    play(0, switch_line);
-    end_segment();
+    // late pattern from reset at rate A
+    repeat (8) @(negedge core_clock);
+    start_after_reset(late[0], case_first_line[late[0]], case_first_line[late[0]] + case_lines[late[0]],
+                      "pattern 15 from reset");
 
-    // second part at rate B
-    change_rate(1'b1);
-    start_segment("second part", switch_line);
-    play(switch_line, lines);
-    end_segment();
+    // late patterns after a switch each way
+    wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+    switch_under_traffic(late[1], case_first_line[late[1]], case_first_line[late[1]] + case_lines[late[1]],
+                         "pattern 14 after a switch to B");
+    check_segment(segment - 1, segment_start[segment]);
+    wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+    switch_under_traffic(late[0], case_first_line[late[0]], case_first_line[late[0]] + case_lines[late[0]],
+                         "pattern 15 after a switch to A");
+    check_segment(segment - 1, segment_start[segment]);
 
-    // replay the second part at rate A
-    change_rate(1'b0);
-    start_segment("second part again", switch_line);
-    play(switch_line, lines);
-    end_segment();
-    idle(32);
+    // switches at random places of the two-stream case
+    for (int i = 0; i < RANDOM_SWITCHES; i++) begin
+      wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+      if (segment_first_line[segment] == case_first_line[mixed]) begin
+        switch_under_traffic(mixed, case_first_line[mixed] + part_two, case_first_line[mixed] + case_lines[mixed],
+                             "second stream of the two-stream case");
+      end else begin
+        switch_under_traffic(mixed, case_first_line[mixed], case_first_line[mixed] + part_two,
+                             "first stream of the two-stream case");
+      end
+      check_segment(segment - 1, segment_start[segment]);
+    end
+
+    // run the last segment out and stop the stream
+    padding = 1'b0;
+    wait_for_line(play_end);
+    repeat (4) @(negedge core_clock);
+    playing = 1'b0;
+    repeat (32) @(negedge core_clock);
+    check_segment(segment, words_taken);
 
     // switch without traffic, each write at another phase of the rate clocks
     $display("[switch] %0d switches without traffic", IDLE_SWITCHES);
@@ -482,9 +968,37 @@ module switch_tb;
       rate_b = !rate_b;
     end
     #300;
-    idle(16);
+    repeat (16) @(negedge core_clock);
     check(last_high[1] > period_a / 2.0 - 0.001 && last_high[1] < period_a / 2.0 + 0.001,
           "core clock runs from clk_a after the last switch");
+
+    // stream summary
+    $display("[switch] %0d words in, %0d out, %0d tagged superframes, %0d cut at a switch", words_taken, words_out,
+             tagged_frames, total_cuts);
+    check(words_taken < MAX_WORDS && words_out == words_taken - OUTPUT_DELAY,
+          $sformatf("every word taken after the first %0d left exactly once (%0d in, %0d out)", OUTPUT_DELAY,
+                    words_taken, words_out));
+    check(early_words == 0 && latency_errors == 0,
+          $sformatf("every output word left %0d cycles after the word %0d behind it was taken (%0d did not)", latency,
+                    OUTPUT_DELAY, early_words + latency_errors));
+    check(data_errors == 0, $sformatf("output data is the input realigned by the superframe's lane (%0d words wrong)",
+                                      data_errors));
+    check(user_errors == 0 && frame_errors == 0 && start_errors == 0,
+          $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
+                    start_errors, frame_errors, user_errors));
+    check(bad_cuts == 0, $sformatf("a tagged superframe ends early only within %0d cycles of a switch (%0d did not)",
+                                   CLEAR_CYCLES, bad_cuts));
+    check(total_stale == 0,
+          $sformatf("no word taken before a switch leaves locked after the clear (%0d did; %0d in the first %0d cycles)",
+                    total_stale, early_locked, CLEAR_CYCLES));
+    check(idle_in_switch == 0 && late_swaps == 0,
+          $sformatf("s_axis_tvalid high on every core clock edge through each switch under traffic (%0d were not, %0d late)",
+                    idle_in_switch, late_swaps));
+    check(output_moves > 1000 && stray_output_moves == 0,
+          $sformatf("m_axis changes only at a rising core clock edge (%0d of %0d changes did not)",
+                    stray_output_moves, output_moves));
+    $display("[switch] RATE writes under traffic at %0.3f to %0.3f ns after clk_a and %0.3f to %0.3f ns after clk_b",
+             least_phase_a, most_phase_a, least_phase_b, most_phase_b);
 
     // pulse summary
     for (int n = 0; n < 2; n++) begin
@@ -496,9 +1010,15 @@ module switch_tb;
             && shortest_low[n] >= MIN_PULSE_NS - 1.0e-6,
             $sformatf("%s: no phase shorter than %0.3f ns (%0d were)", probe_name[n], MIN_PULSE_NS,
                       short_pulses[n]));
+      check(edges_checked[n] > 1000 && foreign_edges[n] == 0,
+            $sformatf("%s: every edge is an edge of clk_a or clk_b (%0d of %0d were not)", probe_name[n],
+                      foreign_edges[n], edges_checked[n]));
     end
-    for (int s = 0; s < SEGMENTS; s++) begin
-      $display("[switch] segment %0d relock: %0d valid words, bound %0d", s, relock_words[s], BOUND_WORDS);
+    for (int s = 0; s <= segment; s++) begin
+      $display("[switch] segment %0d (%s, rate %s) relock: %0d valid words, %0.2f superframes, bound %0d; first locked word %0d, %0d words by the plan's count",
+               s, segment_what[s], segment_rate_b[s] ? "B" : "A", relock_words[s],
+               real'(relock_words[s]) / SUPERFRAME_WORDS, BOUND_WORDS, relock_output[s],
+               relock_output[s] + OUTPUT_DELAY);
     end
     finish_run();
   end

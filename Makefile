@@ -236,8 +236,8 @@ scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 # The project's own checks: clock tree, SLVT share, utilization, scan shift and capture,
-# the rate-switch and four-state reset simulations of the final netlist, and the pulse
-# widths at the clock mux outputs
+# the rate-switch simulation of the RTL and both netlists, the four-state reset simulation
+# of the final netlist, and the pulse widths at the clock mux outputs
 PROJECT_CHECKS = status=0; \
 	python3 scripts/check_clock_tree.py --report $(BUILD)/clock_tree.rpt || status=1; \
 	python3 scripts/check_slvt_share.py --def $(BUILD)/final.def || status=1; \
@@ -247,6 +247,8 @@ PROJECT_CHECKS = status=0; \
 	$(call layout,flow/scan_capture.tcl,$(BUILD)) || status=1; \
 	grep "^scan_capture:" $(BUILD)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1; \
+	SWITCH_OUT=$(BUILD)/sims/switch_rtl tests/switch/run.sh || status=1; \
+	SWITCH_OUT=$(BUILD)/sims/switch_synth tests/switch/run.sh --netlist $(BUILD)/synth.v || status=1; \
 	SWITCH_OUT=$(BUILD)/sims/switch tests/switch/run.sh --netlist $(BUILD)/final.v || status=1; \
 	RESET_OUT=$(BUILD)/sims/reset tests/reset/run.sh --netlist $(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-width || status=1

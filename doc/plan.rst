@@ -408,9 +408,10 @@ Untagged words leave with the lane of the last tagged superframe (lane 0 after
 a reset), the lock flag low and no ``tlast``.
 The lane changes only at the start of a tagged superframe, and the first tagged
 superframe after an untagged stretch can only start while the lock flag is low.
-A rate change clears the tag queue at once, so no word written before it leaves
-with the lock flag, and a superframe that is leaving at that moment ends
-untagged, without ``tlast``.
+A rate change clears the tag queue by the new clock's second edge.
+The word that leaves on the new clock's first edge can still carry the lock
+flag of a superframe written before the change, but no later word does, and a
+superframe that is leaving at that moment is cut there, without ``tlast``.
 A tag that arrives within two cycles of the clear, a tag whose superframe would
 start before the one leaving has ended, and a tag for a full queue are dropped.
 Loss of comb lock leaves the queue as it is: superframes already tagged leave
@@ -425,14 +426,49 @@ Acquisition time
 ~~~~~~~~~~~~~~~~
 
 Acquisition time runs from the first valid word after a reset or a rate change
-to the first output word with the lock flag set.
-The worst case is ceil(16/P) dwells (2,080 words at P = 4), up to one
-superframe to the next start pilot, one more to the agreeing header, and the
-1,869-word delay.
-Then the first tagged superframe is the one whose header was kept, so the first
-locked word leaves 1,869 words after that superframe's start.
-That is at most about 5,750 words, 3.2 superframes, against the bound of
-ceil(16/P) + 1 = 5 superframes (8,960 words).
+to the first output word with the lock flag set, counted in valid words.
+The scan restarts at that word (word 0).
+
+At P = 2 there are ceil(16/2) = 8 dwells of 520 words, and patterns 14 and 15
+are tested only in dwell 7, words 3,640 to 4,159.
+A dwell uses the results of its words 0 to 514 only, because the last five
+words' results arrive after the next load.
+Detection needs two peaks 256 words apart inside that window, so the latest
+detection is on a pilot that peaks at word 3,640 + 511 = 4,151, with the
+candidate at 3,895 and the pilot before it at 3,639, just outside the dwell.
+
+Acquisition is longest when that detecting pilot is a start pilot.
+It is not a header candidate, so the next superframe, 1,792 words later, is the
+kept one, and the superframe after that agrees and commits the format.
+A start pilot in lane 0 peaks 7 words after its superframe's first word (8 in
+lanes 1 to 3), so the kept superframe starts at word
+4,151 - 7 + 1,792 = 5,936.
+Its first word leaves 1,869 words later, at word 7,805, which is 4.36
+superframes.
+
+========================================== ================ ======
+Step                                       Words            Word
+========================================== ================ ======
+Dwells 0 to 6, then dwell 7 to detection   7 x 520 + 511    4,151
+Back to the start pilot's first word       -7               4,144
+On to the kept superframe                  +1,792           5,936
+Buffer delay to its first word             +1,869           7,805
+========================================== ================ ======
+
+In general the worst case is (ceil(16/P) - 1)·520 + 504 + 1,792 + 1,869 words,
+which is 5,725 at P = 4.
+The bound is ceil(16/P) + 1 superframes, 16,128 words at P = 2, so the schedule
+stays within it with 4.6 superframes to spare.
+``model/acquisition_sweep.py`` confirms the figure on the word-level model.
+It moves the start of a pattern 15 stream over 7,168 consecutive symbols (every
+lane and place within one superframe), and the slowest place, lane 0 with the
+comb found at word 4,151, locks after 7,805 words.
+
+The slowest place puts a pilot within a word of a dwell boundary, where the
+restart word after a rate change may move by a cycle.
+The cases ``slowest_lock_pattern15`` and ``slowest_lock_pattern14`` keep every
+pilot 8 words from a boundary, so they come 60 words short of it (7,745 words
+to the first locked word, 4.32 superframes).
 
 Clocks, resets and modes
 ------------------------

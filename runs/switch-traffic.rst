@@ -30,7 +30,7 @@ The first three segments use the new cases ``slowest_lock_pattern15`` and
 Their start pilots peak at word 4,091, as late as the case writer's 8-word
 margin from every dwell boundary allows.
 The word-level model puts that placement 60 words short of the slowest one
-(7,745 against 7,805 valid words).
+(7,745 against 7,805 valid words, ``model/acquisition_sweep.py``).
 The six others take the two streams of ``rate_switch`` in turn, with each write
 at a random line past the stream's first tagged superframe.
 
@@ -84,8 +84,10 @@ clock's first edge, and the superframe was cut at the second::
 The interface allows this, because it clears the tag queue within two core
 cycles of the switch, and the simulation accepts a locked earlier word in
 those two cycles only.
-The plan's wording (the clear comes at once, so no word written before it
-leaves with the lock flag) does not allow it.
+The plan said that the clear came at once, so that no word written before it
+left with the lock flag.
+Its Superframe buffer section now gives the behaviour seen here, and the RTL
+was left as it is.
 
 Faults
 ------

@@ -161,3 +161,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `signoff-fifth.rst <signoff-fifth.rst>`_
+   * - switch-traffic
+     - Rate-switch simulation under traffic, with the late-pattern relock cases
+     - RTL, synthesized and routed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-traffic.rst <switch-traffic.rst>`_

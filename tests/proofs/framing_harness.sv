@@ -92,8 +92,8 @@ module framing_harness (
 `endif
 
 `ifdef HEADER_TIMING
-  // A header is decoded fewer than 256 valid words after its first word. It spans 16 words,
-  // waits in the 16-word line, and the decode pipeline adds cycles but no words.
+  // A header is decoded fewer than 256 valid words after its first word. It spans 16 words
+  // and waits in the 16-word line, and the decode pipeline is a fixed number of cycles.
   logic [10:0] header_age;
 
   assign header_age = word_index - header_start_index;

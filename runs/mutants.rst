@@ -169,3 +169,213 @@ synthesized netlist and the routed DEF (``-D layout=route``) of a clean build
 of the frozen RTL, and passed all 24 items in 442 s.
 The whole sign-off ran with this bench in run ``signoff-fifth``, which drew the
 same mutants and gave the same figures (``signoff-fifth.rst``).
+
+Proofs of the survivors
+-----------------------
+
+The seven survivors of the final bench were proved equivalent to the RTL, each
+in the unit that holds its change, with the rules that its reading rests on
+written as assumptions on the unit's inputs.
+You run every proof with ``tests/proofs/run.sh``, or some of them by name
+(``tests/proofs/run.sh third_miss``).
+The script plants each patch in a copy of ``rtl/`` under ``build/proofs/NAME``
+and ends with a ``PASS`` or ``FAIL`` line per mutant.
+A counterexample, an undecided proof, a time-out past ``PROOF_BUDGET`` (900 s)
+and a proof that does not run all fail.
+Every proof runs on the CPUs in ``PROOF_CPUS`` (4-7 by default).
+
+====== =================================== ========================== ======================== =============== =====
+Mutant Patch                               Unit                       Method                   Assumptions     Time
+====== =================================== ========================== ======================== =============== =====
+11     ``square_bit1_inverted``            ``fid_peak_detector``      Equivalence checker,     none            65 s
+                                                                      after four clock ticks
+17     ``tb/faults/served_seen_low``       ``fid_reg_port`` and       Two-clock miter, abc pdr handshake,      161 s
+                                           ``fid_reg_bridge``, with a                          clocks, resets,
+                                           model of the read data                              read data
+                                           register
+95     ``tb/faults/read_hold_inverted``    as 17                      as 17                    as 17           162 s
+98     ``tag_format_not_agreeing``         ``fid_input`` and          Miter, k-induction at    none            2 s
+                                           ``fid_framing``            depth 4 with invariants
+100    ``tb/faults/expected_lane_ignored`` as 98                      as 98                    lane rule       1 s
+101    ``third_miss_keeps_candidate``      as 98                      as 98                    header timing   2 s
+109    ``write_data_every_cycle``          as 17                      as 17                    as 17           133 s
+====== =================================== ========================== ======================== =============== =====
+
+Each of the seven was proved equivalent.
+Patches without a folder are in ``tests/proofs/faults/``.
+The times are the wall time of each entry in one run of the script, with the
+reach check included.
+The abc and k-induction proofs use one core and the equivalence checker four.
+The whole run took about 9 minutes and ended with ``proofs: 7 passed, 0 failed``.
+
+The peak detector has no reset and writes every register in every cycle, so the
+equivalence checker can compare it once four clock ticks have passed.
+The other units need what the checker does not take.
+It takes no assumption on an input other than a constant, and it compares every
+output in every cycle.
+Run on the framing for mutant 98 it finds a difference on ``tag_format[0]``,
+which differs only in cycles without ``tag_push``, when the frame buffer does
+not read it.
+These units were proved with Yosys (``read_slang``), SymbiYosys and abc pdr or
+k-induction instead.
+
+What the miters compare
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each miter drives the golden and the mutant copy from the same inputs and checks
+what the next unit reads.
+
+======== =============================== =======================================
+Miter    Compared in every cycle         Compared only when read
+======== =============================== =======================================
+Register ``reg_ack``, ``reg_rdata``,     ``bus_write`` and ``bus_address`` with
+         ``rate_select``, ``bus_access`` ``bus_access``, ``bus_write_data``
+                                         with a write
+Framing  ``tag_push``, ``committed``,    ``tag_start_index``, ``tag_start_lane``
+         ``committed_format``            and ``tag_format`` with ``tag_push``
+======== =============================== =======================================
+
+The register miter runs both clocks from free inputs on the global clock of the
+solver, so their edges can fall in any order.
+The framing miter shares one ``fid_input`` between the copies, since no mutant
+changes it, so ``word_index`` counts valid words as in the block.
+
+Assumptions
+~~~~~~~~~~~
+
+============= ======================================================= ======================================
+Assumption    Rule                                                    Reason
+============= ======================================================= ======================================
+Handshake     ``reg_req`` rises only with ``reg_ack`` low, and falls  Register port rules of the interface
+              only after ``reg_ack`` or in a register reset.
+              ``reg_we``, ``reg_addr`` and ``reg_wdata`` stay stable
+              while ``reg_req`` is high. The host inputs change only
+              on a ``reg_clk`` edge.
+Clocks        At least two core clock edges fall in every ``reg_clk`` At 625 MHz or more against 100 MHz a
+              period, except a period wholly within both resets.      period holds six core edges, and the
+                                                                      rate switch gap is a few core cycles.
+                                                                      The core clock stops only while both
+                                                                      resets are held.
+Resets        ``rst_n`` and ``reg_rst_n`` reach the units through     The reset synchronizers and the
+              two-flop synchronizers that assert at once. The         power-on reset of the block
+              power-on reset is asserted while both are low. The
+              proof starts with both held for six ``reg_clk`` edges.
+Read data     ``bus_read_data`` is a register that takes a free       The read data register of
+              value on ``bus_access`` with ``bus_write`` low.         ``fid_registers``
+Lane rule     Every header decoded under one comb lock has the same   The start lane is the candidate offset
+              ``header_start_lane``.                                  plus one, and candidates come from the
+                                                                      locked slot at the locked offset
+Header timing ``header_done`` comes fewer than 256 valid words after  A header spans 16 words, waits in the
+              ``header_start_index`` (modulo 2,048).                  16-word line and then passes a decode
+                                                                      pipeline of fixed length
+============= ======================================================= ======================================
+
+The first four hold in every register miter.
+Mutant 98 needs no assumption, only the rule that ``tag_format`` is read with
+``tag_push``.
+
+Before each proof, a cover run of the same miter shows that the assumptions
+still let a write reach the core and a read return data (register miter), or a
+commit and its tag happen (framing miter).
+Under the header timing a commit takes a superframe of words, which is too deep
+for the cover run, so for mutant 101 it only reaches a passing header under
+comb lock.
+
+Invariants of the framing proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+abc pdr gave no answer on the framing miter for mutant 98 after about five
+minutes (past frame 350), and was stopped.
+The framing proofs therefore carry invariants, written as assertions in
+``framing_harness.sv`` and proved with the outputs by k-induction at depth 4:
+
+* The two copies hold the same state wherever it is in use (the kept candidate
+  while it is valid, the frame while it is held, and the counters always).
+  For mutant 101 the mutant may still hold a kept candidate that the golden copy
+  dropped, but only once its age has reached 2,047.
+* For mutant 98, in search the mutant's ``tag_format`` equals ``kept_format``.
+* For mutant 100, while a frame is held ``frame_lane`` is the lane of every
+  header since the comb lock rose.
+* For mutant 101, a count of valid words from the first word of the header that
+  started the frame equals the kept candidate's age plus at most 256. Before the
+  first decision that count is at most 1,856, and after it at least 1,792. The
+  second expected header then lies 3,584 words after the kept one, beyond the
+  2,047-word age limit, so no second decision, and no third miss, comes while
+  the candidate is still valid.
+
+Checks that the assumptions matter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each assumption was dropped once, in a copy of the miter outside the script, to
+see that the mutant is then not equivalent.
+These runs are not part of ``run.sh``.
+
+====== ============================================== ==============================================
+Mutant Dropped                                        Outcome
+====== ============================================== ==============================================
+100    Lane rule                                      BMC counterexample at step 4 on ``tag_push``
+101    Header timing                                  BMC counterexample at step 7 on ``tag_push``
+                                                      and ``committed``
+109    ``reg_wdata`` stable while ``reg_req`` is high pdr counterexample at step 48 on
+                                                      ``bus_write_data``
+17     Core clock edges (after power-up it may stop   pdr counterexample at step 52 on ``reg_ack``
+       at any time)
+95     The same                                       pdr counterexample at step 49 on ``reg_rdata``
+95     Two core edges per period, cut to one          Still proved
+====== ============================================== ==============================================
+
+In the trace for mutant 17 a register reset cuts an access that the core has
+served, and the core clock then stops with the core out of reset.
+Once the register domain leaves reset the mutant takes the next request at once,
+sees the old answer and acknowledges it without an access.
+This matches the reading of the survivor, and the interface does not allow it,
+because the core clock stops only while both resets are held.
+So no test can kill mutants 11, 17, 95, 98 and 109 while the block is used
+within the interface's rules and clock rates.
+Mutants 100 and 101 are equivalent only as long as the acquisition and the
+header decoder keep the lane rule and the header timing.
+A test could kill them only by breaking these, with two headers in different
+lanes under one comb lock, or a header decoded 256 words or more after its
+first word.
+
+Negative runs
+~~~~~~~~~~~~~
+
+The script was run on two mutants that the bench catches, in the same units:
+
+::
+
+   $ tests/proofs/run.sh read_answer_dropped deadline_bit5_inverted
+   proofs:   failed: assert (mutant_rdata == golden_rdata);
+   proofs: FAIL  mutant 91 read_answer_dropped (counterexample at step 71, .../trace.vcd, 21 s)
+   proofs: FAIL  mutant 94 deadline_bit5_inverted (undecided (UNKNOWN), 1 s)
+   proofs: 0 passed, 2 failed
+
+Mutant 91 never takes the read data on the register side, and the miter gives a
+read whose ``reg_rdata`` differs.
+Mutant 94 fails as undecided, not with a counterexample.
+Its difference shows only at a deadline about 1,860 words after a commit, far
+deeper than the four cycles of the base case, and the induction step does not
+close on it.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* The lane rule and the header timing are assumed, not proved. Proving them
+  needs the acquisition and the header decoder (with its CORDIC and Hadamard
+  stages) in the miter.
+* Metastability is not modelled. A synchronizer flop takes the value of the step
+  before its edge, so an input that changes with the edge is always seen one edge
+  late, never early.
+* The clock mux is not in the register miter. The rule of two core edges per
+  register clock rests on the clock ratio and on a rate switch gap of a few core
+  cycles, not on a proof of the mux.
+* Each patch changes the module, so it applies to every instance (mutant 11 to
+  both slots, where the mutation run changed ``g_slot[1]`` only).
+* The patch for mutant 17 ties ``served_seen`` to 0. The mutant of the mutation
+  run keeps its power-up value until the first ``reg_clk`` edge, which the
+  start-up with both resets held covers.
+* The candidate of mutant 11 is a synthesized netlist, since the checker takes no
+  second reference. Synthesis treats the square's bit 1 as a constant 0 and gives
+  that register the same power-up value (``tools/README.rst``). The first four
+  ticks after power-up are not compared.

@@ -173,8 +173,9 @@ same mutants and gave the same figures (``signoff-fifth.rst``).
 Proofs of the survivors
 -----------------------
 
-The seven survivors of the final bench were proved equivalent to the RTL, each
-in the unit that holds its change, with the rules that its reading rests on
+The seven survivors of run ``signoff-fifth`` (two in the draw over all modules
+and five in control logic) were proved equivalent to the RTL, each in the unit
+that holds its change, with the rules that its reading rests on
 written as assumptions on the unit's inputs.
 You run every proof with ``tests/proofs/run.sh``, or some of them by name
 (``tests/proofs/run.sh third_miss``).

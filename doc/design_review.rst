@@ -161,3 +161,68 @@ Second review
        core reset synchronizer, left off the scan chains.
      - Bench run ``test=both_resets``, and the four-state reset simulation
        ``tests/reset``.
+
+Release review
+--------------
+
+A third reading, of what had landed before release, found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``tests/switch`` wrote ``RATE`` only with the stream paused, so a fault
+       that damaged the stream or the tag queue while the core clock changed
+       hands under traffic passed it.
+     - High
+     - The stream runs on every core clock edge through each write and
+       hand-over, four switches each way at random phases, with every output
+       word's data, tags and latency checked, and every mux edge and
+       ``m_axis`` change tied to a clock edge. The run showed that the word
+       leaving on the new clock's first edge can still carry the lock flag,
+       which the interface allows and the plan now states.
+     - ``tests/switch`` on the RTL and both netlists (``switch-traffic``,
+       ``release-1.0``), and its faults ``late_cut`` and
+       ``clear_drops_word``, which the paused run passed.
+   * - T2
+     - Every relock segment used pattern 0 or 1, found in the first dwell, so
+       a restart at a wrong dwell or a lost dwell still relocked far inside the
+       bound.
+     - High
+     - Segments with patterns 14 and 15 (last dwell at P = 2) after reset and
+       after a switch each way, with the worst start pilot place derived in
+       ``plan.rst`` (7,805 words) and confirmed on the model.
+     - ``tests/switch`` (7,750 words, 4.32 superframes, against 16,128),
+       ``model/acquisition_sweep.py``, fault ``last_dwell_lost``.
+   * - T3
+     - The 560 ps pulse-width target had only the zero-delay simulation's
+       625 ps as a figure, and ``scan_shift`` carried no bound although both
+       rate clocks reach the join in test.
+     - Medium
+     - ``scan_shift`` carries the bound at both mux outputs. The timer checks
+       it only at register clock pins, so ``flow/pulse_width.tcl`` measures
+       both pins from their clock arrivals in every mode at SS and FF.
+     - ``make pulse-width`` in ``release-1.0``.
+   * - T4
+     - The plan did not derive P, the planned size, the acquisition bound or
+       the outline.
+     - Medium
+     - ``plan.rst`` derives each (Main sizes, Floorplan, Acquisition time).
+     - Reading of ``plan.rst``.
+   * - T5
+     - The outline was not held by the limits.
+     - Medium
+     - The limits hold the die's bounding box to at most 40,000 um2.
+     - Sign-off's ``goals`` check in ``release-1.0``.
+   * - T6
+     - Seven surviving mutants were read as equivalent without a proof.
+     - Medium
+     - Each is proved equivalent in its unit, two of them under assumptions on
+       the units ahead (``runs/mutants.rst``).
+     - ``tests/proofs/run.sh``, with two caught mutants as negative runs.

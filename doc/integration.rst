@@ -115,7 +115,7 @@ Connect them from M8.
 Nothing of the block is drawn above M7, so the top may route M8 and M9 over
 it.
 Static IR drop inside the block is 0.43% on ``VDD`` and 0.41% on ``VSS``
-(estimate, run ``signoff-third``); the drop of the top's grid adds to it
+(estimate, run ``release-1.0``); the drop of the top's grid adds to it
 within the 3% budget.
 
 Clocks and resets
@@ -130,7 +130,7 @@ clock.
 
 The core tree's insertion delay from the rate clock pins to the flops is
 292.7 ps at SS and 189.7 ps at FF in rate A, and 292.0 ps and 189.3 ps in
-rate B, with 31.8 ps of skew at SS (run ``signoff-third``).
+rate B, with 31.8 ps of skew at SS (run ``release-1.0``).
 The timing models carry these delays as the clock pins' clock-tree paths,
 so that the top can balance the equalizer's and the FEC decoder's registers
 against them.

@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts release
+	eco handoff timing-views signoff signoff-scripts release record
 
 all: place picture check-floorplan
 
@@ -260,11 +260,15 @@ signoff-scripts: $(BUILD)/final.def
 signoff: $(BUILD)/final.gds
 	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; signoff run signoff/$(DESIGN).toml || status=1; exit $$status
 
-# The same under the release bars, where an open item fails; RECORD=1 also writes the run's
-# figures to runs/signoff.csv
+# The same under the release bars, where an open item fails
+# A release compares the figures with runs/signoff.csv, which only a run of its own writes.
 release: $(BUILD)/final.gds
 	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; \
-	signoff run signoff/$(DESIGN).toml --release $(if $(RECORD),--record) || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml --release || status=1; exit $$status
+
+# A whole sign-off run that writes its figures to runs/signoff.csv
+record: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --record
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl

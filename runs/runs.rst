@@ -171,3 +171,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `switch-traffic.rst <switch-traffic.rst>`_
+   * - release-1.0
+     - GDS, full sign-off and sign-off under the release bars from a fresh clone, with the hand-off views
+     - P = 2, 80,322 cells
+     - +39.4
+     - 0
+     - +9.0 (FF)
+     - 3 gcell edges
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.0.rst <release-1.0.rst>`_

@@ -67,8 +67,10 @@ Every own check passed again in this run, and the hand-off views were written
 again.
 
 The figures equal those in ``runs/signoff.csv`` exactly (17 of 17 within the
-record's 2%, and every value the same), so the file was not written again.
-Sign-off refuses ``--record`` together with ``--release``.
+record's 2%, and every value the same).
+A first ``make release RECORD=1`` ended in ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``, after its own
+checks had passed, so ``make release`` now leaves the record to ``make record``.
 
 Own checks
 ----------

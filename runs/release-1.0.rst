@@ -71,6 +71,9 @@ record's 2%, and every value the same).
 A first ``make release RECORD=1`` ended in ``SIGNOFF ERROR: CI and releases
 compare figures with the record; write it in a run of your own``, after its own
 checks had passed, so ``make release`` now leaves the record to ``make record``.
+``signoff run --record`` on the same build then wrote ``runs/signoff.csv``
+again, the same byte for byte, and ended in SIGNOFF PASS (27 passed, record
+not compared).
 
 Own checks
 ----------

@@ -634,7 +634,9 @@ mode.
 The SRAM has a typical view only, so its arcs carry a 10% derate and its
 figures are estimates.
 No more than 32% of cells are SLVT.
-Both mux outputs carry a ``set_min_pulse_width`` of 560 ps in the rate modes.
+Both mux outputs carry a ``set_min_pulse_width`` of 560 ps in every mode, which
+``flow/pulse_width.tcl`` measures, since the timer checks it only at register
+clock pins.
 
 The design has one level and no hardened partition, so flat timing across a
 hierarchy does not apply, and the whole 3% static IR-drop budget belongs to

@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts release record
+	eco handoff timing-views signoff signoff-scripts release record eco-source eco-synth eco-layout
 
 all: place picture check-floorplan
 
@@ -176,54 +176,137 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
+# ECO 1: the released database takes the end of a superframe that a rate change cuts
+# The released RTL and scripts stay as they are. Make applies eco/eco1.patch to a copy of
+# the sources, synthesizes the patched RTL, and brings the fan-in cones of the changed
+# registers into the final database of the released design.
+ECO = eco1
+ECO_DESIGN = $(DESIGN)_$(ECO)
+ECO_BUILD = build/$(ECO_DESIGN)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools -type f))
+
+.PHONY: eco-source eco-synth eco-layout
+
+$(ECO_BUILD)/source.sum: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@scripts/content_sum $@ $(ECO_COPY_INPUTS)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sum
+	scripts/eco_copy.sh eco/$(ECO).patch $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL
+$(ECO_BUILD)/synth.sum: FORCE $(ECO_SRC)/design.json
+	@scripts/content_sum $@ $(ECO_RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
+	@echo "synth: $(ECO_DESIGN), the patched RTL"
+	$(call synthesize,$(DESIGN),$(ECO_RTL),$(MAIN_SDC),$(ECO_BUILD))
+	@grep "FLOW-040" $(ECO_BUILD)/synth.log
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+# Fan-in cones of the changed registers in the patched netlist
+$(ECO_BUILD)/cones.sum: FORCE $(ECO_BUILD)/synth.v
+	@scripts/content_sum $@ $(ECO_BUILD)/synth.v $(ECO_BUILD)/registers.tsv eco/$(ECO).registers scripts/eco_cones.py
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sum
+	python3 scripts/eco_cones.py --netlist $(ECO_BUILD)/synth.v --registers $(ECO_BUILD)/registers.tsv \
+		--changed eco/$(ECO).registers --lef-dir $(PLATFORM_DIR)/lef --out $@ > $(ECO_BUILD)/cones.log
+	@grep "cone cells" $(ECO_BUILD)/cones.log
+
+# The cones placed beside the output flag flops and routed, on the released database
+$(ECO_BUILD)/eco.sum: FORCE $(BUILD)/final.def $(ECO_BUILD)/cones.tcl
+	@scripts/content_sum $@ $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(ECO_BUILD)/cones.tcl \
+		$(MODE_SDC) $(SETTINGS) flow/$(ECO).tcl
+
+$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/eco.sum
+	@echo "eco: $(ECO_DESIGN) on the released database"
+	ECO_START=$(BUILD) $(call layout,flow/$(ECO).tcl,$(ECO_BUILD))
+	@grep "^eco:" $(ECO_BUILD)/$(ECO).log | grep -v boundary | cut -c 1-160
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+
+$(ECO_BUILD)/final.sum: FORCE $(ECO_BUILD)/fill.odb
+	@scripts/content_sum $@ $(ECO_BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) flow/final.tcl flow/clock_report.tcl
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.sum
+	@echo "final: $(ECO_DESIGN)"
+	$(call layout,flow/final.tcl,$(ECO_BUILD))
+	@grep "^final:" $(ECO_BUILD)/final.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
+	@echo "gds: $(ECO_DESIGN)"
+	$(call stream,$(ECO_BUILD)/final.def,$(DESIGN),$@,$(ECO_BUILD))
+
+eco-layout: $(ECO_BUILD)/final.gds
+
+# Worst slack of the changed paths in the released and the ECO database
+eco-paths: $(BUILD)/final.def $(ECO_BUILD)/final.def
+	$(call layout,flow/eco_paths.tcl,$(BUILD))
+	$(call layout,flow/eco_paths.tcl,$(ECO_BUILD))
+	@grep -h "^eco_paths:" $(BUILD)/eco_paths.log $(ECO_BUILD)/eco_paths.log
+
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode its
 # constraints and a timing model at each corner, written one corner a run, and the
 # rate-switch simulation of the netlist
-HANDOFF = $(BUILD)/handoff
+# They come from the ECO's database; 'make handoff-1.0' writes those of the released one.
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEW_SOURCE ?= $(ECO_SRC)
+HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
+HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
 
-$(BUILD)/handoff.sum: FORCE $(BUILD)/final.def
+$(VIEW_BUILD)/handoff.sum: FORCE $(VIEW_BUILD)/final.def
 	@scripts/content_sum $@ $(HANDOFF_INPUTS)
 
 $(TIMING_VIEWS): THREADS = 2
-$(TIMING_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/handoff.sum
+$(TIMING_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_BUILD)/handoff.sum
 	@mkdir -p $(HANDOFF)
 	HANDOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
-		$(call layout,flow/handoff.tcl,$(BUILD),handoff_$*)
-	@grep "^handoff:" $(BUILD)/handoff_$*.log
+		$(call layout,flow/handoff.tcl,$(VIEW_BUILD),handoff_$*)
+	@grep "^handoff:" $(VIEW_BUILD)/handoff_$*.log
 
 timing-views: $(TIMING_VIEWS)
 
-handoff: $(BUILD)/final.gds
-	$(MAKE) -j 6 timing-views
-	for view in odb def gds v spef; do cp $(BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
-	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
-	SWITCH_OUT=$(HANDOFF)/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
+handoff: $(VIEW_BUILD)/final.gds $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_SRC)/design.json)
+	$(MAKE) -j 6 timing-views VIEW_BUILD=$(VIEW_BUILD) VIEW_SOURCE=$(VIEW_SOURCE)
+	for view in odb def gds v spef; do cp $(VIEW_BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
+	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
+	SWITCH_OUT=$(abspath $(HANDOFF))/switch $(VIEW_SOURCE)/tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	@ls $(HANDOFF)
 
+handoff-1.0:
+	$(MAKE) handoff VIEW_BUILD=$(BUILD) VIEW_SOURCE=.
+
 # Pulse widths at the clock mux outputs against the constraints' bound, each mode and corner
-# in a run of its own
+# in a run of its own, in the released database or, with CHECK_BUILD, another
+CHECK_BUILD ?= $(BUILD)
 PULSE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pulse-width-$(mode)-$(corner)))
-.PHONY: pulse-width $(PULSE_RUNS)
+.PHONY: pulse-width handoff-1.0 eco-paths $(PULSE_RUNS)
 
 $(PULSE_RUNS): THREADS = 2
-$(PULSE_RUNS): pulse-width-%: $(BUILD)/final.def
+$(PULSE_RUNS): pulse-width-%: $(CHECK_BUILD)/final.def
 	PULSE_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) PULSE_CORNER=$(lastword $(subst -, ,$*)) \
-		$(call layout,flow/pulse_width.tcl,$(BUILD),pulse_width_$(subst -,_,$*))
+		$(call layout,flow/pulse_width.tcl,$(CHECK_BUILD),pulse_width_$(subst -,_,$*))
 
-pulse-width: $(BUILD)/final.def
-	@status=0; $(MAKE) --no-print-directory -j 6 $(PULSE_RUNS) > /dev/null || status=1; \
-	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(BUILD)/$(subst -,_,$(run)).log); \
+pulse-width: $(CHECK_BUILD)/final.def
+	@status=0; $(MAKE) --no-print-directory -j 6 $(PULSE_RUNS) CHECK_BUILD=$(CHECK_BUILD) > /dev/null || status=1; \
+	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(CHECK_BUILD)/$(subst -,_,$(run)).log); \
 	exit $$status
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
 
-layout-picture: $(BUILD)/final.png
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(ECO_BUILD))
+
+layout-picture: $(BUILD)/final.png $(ECO_BUILD)/final.png
 
 # Scan capture timing at SS and FF, register tree into core tree
 scan-capture: $(BUILD)/final.def
@@ -235,40 +318,51 @@ scan-capture: $(BUILD)/final.def
 scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-# The project's own checks: clock tree, SLVT share, utilization, scan shift and capture,
-# the rate-switch simulation of the RTL and both netlists, the four-state reset simulation
-# of the final netlist, and the pulse widths at the clock mux outputs
-PROJECT_CHECKS = status=0; \
-	python3 scripts/check_clock_tree.py --report $(BUILD)/clock_tree.rpt || status=1; \
-	python3 scripts/check_slvt_share.py --def $(BUILD)/final.def || status=1; \
-	python3 scripts/check_utilization.py --def $(BUILD)/floorplan.def --lef-dir $(PLATFORM_DIR)/lef || status=1; \
-	python3 scripts/check_utilization.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --stage later || status=1; \
-	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt || status=1; \
-	$(call layout,flow/scan_capture.tcl,$(BUILD)) || status=1; \
-	grep "^scan_capture:" $(BUILD)/scan_capture.log; \
-	! grep -q "^scan_capture: FAIL" $(BUILD)/scan_capture.log || status=1; \
-	SWITCH_OUT=$(BUILD)/sims/switch_rtl tests/switch/run.sh || status=1; \
-	SWITCH_OUT=$(BUILD)/sims/switch_synth tests/switch/run.sh --netlist $(BUILD)/synth.v || status=1; \
-	SWITCH_OUT=$(BUILD)/sims/switch tests/switch/run.sh --netlist $(BUILD)/final.v || status=1; \
-	RESET_OUT=$(BUILD)/sims/reset tests/reset/run.sh --netlist $(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory pulse-width || status=1
+# The project's own checks on one build: clock tree, SLVT share, utilization, scan shift and
+# capture, the rate-switch simulation of the RTL and both netlists, the four-state reset
+# simulation of the final netlist, and the pulse widths at the clock mux outputs
+# Arguments: the build folder, the sources' root, the floorplan's DEF.
+project_checks = \
+	echo "checks: $(1)"; \
+	python3 scripts/check_clock_tree.py --report $(1)/clock_tree.rpt || status=1; \
+	python3 scripts/check_slvt_share.py --def $(1)/final.def || status=1; \
+	python3 scripts/check_utilization.py --def $(3) --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+	python3 scripts/check_utilization.py --def $(1)/final.def --lef-dir $(PLATFORM_DIR)/lef --stage later || status=1; \
+	scripts/scan_shift.sh $(1)/final.v $(1)/scan_chains.txt || status=1; \
+	$(call layout,flow/scan_capture.tcl,$(1)) || status=1; \
+	grep "^scan_capture:" $(1)/scan_capture.log; \
+	! grep -q "^scan_capture: FAIL" $(1)/scan_capture.log || status=1; \
+	SWITCH_OUT=$(abspath $(1))/sims/switch_rtl $(2)/tests/switch/run.sh || status=1; \
+	SWITCH_OUT=$(abspath $(1))/sims/switch_synth $(2)/tests/switch/run.sh --netlist $(1)/synth.v || status=1; \
+	SWITCH_OUT=$(abspath $(1))/sims/switch $(2)/tests/switch/run.sh --netlist $(1)/final.v || status=1; \
+	RESET_OUT=$(abspath $(1))/sims/reset $(2)/tests/reset/run.sh --netlist $(1)/final.v || status=1; \
+	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1
 
-signoff-scripts: $(BUILD)/final.def
+PROJECT_CHECKS = status=0; \
+	$(call project_checks,$(BUILD),.,$(BUILD)/floorplan.def); \
+	$(call project_checks,$(ECO_BUILD),$(ECO_SRC),$(BUILD)/floorplan.def)
+
+signoff-scripts: $(BUILD)/final.def $(ECO_BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status
 
-# The whole sign-off run, the project's checks and the hand-off views, however each ends
-signoff: $(BUILD)/final.gds
-	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; signoff run signoff/$(DESIGN).toml || status=1; exit $$status
+# The whole sign-off run of the released design and of ECO 1, the project's checks and the
+# hand-off views of both, however each ends
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	@$(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml || status=1; exit $$status
 
 # The same under the release bars, where an open item fails
 # A release compares the figures with runs/signoff.csv, which only a run of its own writes.
-release: $(BUILD)/final.gds
-	@$(PROJECT_CHECKS); $(MAKE) handoff || status=1; \
-	signoff run signoff/$(DESIGN).toml --release || status=1; exit $$status
+release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	@$(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; \
+	signoff run signoff/$(DESIGN).toml --release || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml --release || status=1; exit $$status
 
-# A whole sign-off run that writes its figures to runs/signoff.csv
-record: $(BUILD)/final.gds
+# Whole sign-off runs that write their figures to runs/signoff.csv
+record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --record
+	signoff run signoff/$(ECO_DESIGN).toml --record
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
@@ -302,6 +396,6 @@ early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:

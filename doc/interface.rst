@@ -56,6 +56,38 @@ word, carry its format in ``m_axis_tuser[6:0]`` and the lock flag in
 Untagged words carry ``m_axis_tuser = 0`` and no ``m_axis_tlast``.
 The rules for tags are in ``plan.rst`` (Framing and format agreement).
 
+Rate change
+~~~~~~~~~~~
+
+A ``RATE`` write clears the tag queue and the formatter on one core clock edge,
+the clearing edge, which is the new clock's first edge in every simulation and
+at most two core cycles after the switch.
+The word that leaves on the clearing edge is the last one that the formatter
+flagged before the change, so what the decoder sees depends on that word.
+In release 1.0 a superframe that was leaving is cut without ``m_axis_tlast``.
+Release 1.1 (ECO 1) ends it with ``m_axis_tlast`` on the first word that leaves
+at or after the clearing edge, and that word carries ``m_axis_tuser = 0``, so
+the decoder sees a short packet that is not locked.
+
+=============================================== ====================================== ======================================
+Word leaving on the clearing edge               1.0                                    1.1
+=============================================== ====================================== ======================================
+Untagged (between superframes)                  Untagged, no ``tlast``                 As 1.0
+A superframe's last word                        ``tlast``, its format and lock flag    As 1.0
+A superframe's first word                       Its format and lock flag, no ``tlast``  ``tlast``, ``tuser = 0``: a one-word
+                                                                                       packet
+Any other word of a superframe                  Its format and lock flag, no ``tlast``  ``tlast``, ``tuser = 0``
+None, the last word before it untagged or the   Nothing changes                        As 1.0
+end of a superframe
+None, the last word before it inside a          The next word leaves untagged,         The next word, however late, leaves
+superframe                                      without ``tlast``                      with ``tlast`` and ``tuser = 0``
+=============================================== ====================================== ======================================
+
+In both releases every later word leaves untagged, without ``tlast`` and with
+the lock flag low, until a superframe tagged after the change starts, which
+takes a new acquisition (``plan.rst``, Acquisition time).
+Data, latency and the count of output words do not change.
+
 Register port
 -------------
 
@@ -131,7 +163,7 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               is kept
 ``RATE`` write                                The core clock switches after the synchronizers; the scan
                                               restarts, and the tag queue, framing and committed format are
-                                              cleared within two core cycles of the switch
+                                              cleared within two core cycles of the switch (Rate change)
 ``SUPERFRAMES`` read as it counts             Old or new value, whole
 ``CARRIER_PHASE`` read as it advances         The phase in the core cycle of the access; it advances by 4f on
                                               every valid word

@@ -408,10 +408,32 @@ Untagged words leave with the lane of the last tagged superframe (lane 0 after
 a reset), the lock flag low and no ``tlast``.
 The lane changes only at the start of a tagged superframe, and the first tagged
 superframe after an untagged stretch can only start while the lock flag is low.
-A rate change clears the tag queue by the new clock's second edge.
-The word that leaves on the new clock's first edge can still carry the lock
-flag of a superframe written before the change, but no later word does, and a
-superframe that is leaving at that moment is cut there, without ``tlast``.
+A rate change clears the tag queue and the formatter on the edge that takes the
+registered rate-change pulse, the new clock's first edge in simulation.
+The output flag registers load from the formatter on that edge too, so the word
+that leaves on it still carries the flags of the word before the clear.
+In 1.0 a superframe that is leaving at that moment is cut there, without
+``tlast``.
+In 1.1 (ECO 1) the flag registers also take the cut.
+A superframe is open when the last word that left carried the lock flag without
+``tlast``.
+On the clearing edge, a word that is a superframe's first or middle word, or an
+untagged word after an open superframe, leaves with ``tlast`` and ``tuser = 0``.
+If no word leaves on that edge while a superframe is open, the register
+``cut_pending`` is set, and the next word that leaves takes ``tlast`` and
+``tuser = 0`` and clears it.
+
+=========================================== ================================ ================================
+Formatter word on the clearing edge         1.0 flags                        1.1 flags
+=========================================== ================================ ================================
+Untagged, no superframe open                ``tuser = 0``                    As 1.0
+Tagged, the superframe's last               ``tlast``, ``{1, format}``       As 1.0
+Tagged, not the last                        ``{1, format}``                  ``tlast``, ``tuser = 0``
+Untagged, a superframe open                 ``tuser = 0``                    ``tlast``, ``tuser = 0``
+None, no superframe open                    Unchanged                        Unchanged
+None, a superframe open                     Unchanged; the next word         ``cut_pending`` set; the next
+                                            untagged                         word ``tlast``, ``tuser = 0``
+=========================================== ================================ ================================
 A tag that arrives within two cycles of the clear, a tag whose superframe would
 start before the one leaving has ended, and a tag for a full queue are dropped.
 Loss of comb lock leaves the queue as it is: superframes already tagged leave
@@ -656,3 +678,66 @@ At freeze the bench's runs reach 99.6% of lines and 99.4% of branches
 not reached are the phase tracker's frequency clamp (``fid_phase_tracker.sv``,
 lines 172 to 175), which no case drives to the limit.
 Coverage runs in CI with the bench and the mutation check.
+
+ECO 1
+-----
+
+Release 1.1 is release 1.0 with one functional ECO: a superframe that a rate
+change cuts ends with ``tlast`` and ``tuser = 0`` (Superframe buffer above).
+The released RTL and flow stay as they are, so make still rebuilds the 1.0
+database.
+The change is ``eco/eco1.patch``, which make applies to a copy of the RTL and
+testbenches under ``build/sacile_fid_eco1/src``.
+``flow/eco1.tcl`` then works on the final database of 1.0:
+
+#. The patched RTL is synthesized with the released script.
+#. ``scripts/eco_cones.py`` takes from that netlist the fan-in cones of the
+   registers in ``eco/eco1.registers`` (``m_axis_tlast``, ``m_axis_tuser[7:0]``
+   and the new ``cut_pending``), back to register outputs, ports and named RTL
+   nets, through buffers and inverters.
+#. The cones' gates and the new register are created in the database.
+   Each cone input is wired to the database net that carries the same register
+   or net with the same polarity, the one driven nearest the flag registers.
+   The data pins of the changed registers move to the new cones, and the gates
+   that fed only the old data pins are removed.
+#. The fillers within 3 um of the flag registers are taken out, every start
+   cell is locked, and the detailed placer puts the new cells into the freed
+   sites.
+#. The wires of every net whose pins changed are removed, and the incremental
+   global route and the detailed router route them again.
+   Antennas are checked, the rows are filled again, and the final stage writes
+   the ECO's database, DEF, netlist and parasitics as for 1.0.
+
+The sign-off configuration ``signoff/sacile_fid_eco1.toml`` includes the
+locked limits of 1.0 unchanged.
+Its ``[frozen]`` table starts at the final DEF of 1.0 and keeps the ports, pins,
+pin order, outline, placement and clock tree.
+Two kinds of exception are listed by name.
+The twelve gates of the released flag cones are removed, which counts as a
+change of placement, and ``cut_pending`` is a new sink of the flag registers'
+leaf clock net.
+``cut_pending`` is a plain flip-flop outside the scan chains, so the chains and
+their lengths stay as released.
+
+The ECO's own targets follow from the patch and were set before the routed
+run.
+
+============================ ======= ==============================================================
+Figure                       Goal    Derivation
+============================ ======= ==============================================================
+``cells_added``              18      The cones hold 17 gates, and ``cut_pending`` is one register.
+                                     Every cone input exists in the released database with the
+                                     polarity it needs, so no inverter is added, and the changed
+                                     paths keep over 40 ps of hold at FF, so no hold buffer either.
+``cells_moved``              0       Every start cell is locked while the new cells are placed.
+``nets_rerouted``            66      18 new nets (the 17 gate outputs and ``cut_pending``'s output),
+                                     12 nets removed with the dead gates, and 26 nets that gain or
+                                     lose a pin: 56 nets whose wires are removed. The router may
+                                     rip up a few neighbours to clear a marker, and 10 are allowed
+                                     for that.
+============================ ======= ==============================================================
+
+The new logic sits ahead of the output flag registers, on paths from the
+formatter's registers and the rate-change register.
+Their slack before and after the ECO is given in ``runs/eco1.rst``, for every
+mode at SS and FF (``make eco-paths``).

@@ -39,7 +39,7 @@ run() {
 
 # Judge a sign-off run by its verdict, since --only and --early end in PARTIAL
 signoff_partial() {
-  signoff run signoff/sacile_fid.toml "$@"
+  signoff run "${SIGNOFF_CONFIG:-signoff/sacile_fid.toml}" "$@"
   local status=$?
   [ $status -eq 0 ] || return $status
   return 0
@@ -77,6 +77,13 @@ tally equivalence
 # Constraints and taps of every mode on the placed design
 run early signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/early"
 tally early
+
+# The ECO's patched copy: its lock, design and bench
+run eco_source make eco-source
+tally eco_source
+SIGNOFF_CONFIG=signoff/sacile_fid_eco1.toml run eco_function \
+  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/eco_function"
+tally eco_function
 
 wait "$function_job"
 tally function

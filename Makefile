@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts release record
+	eco handoff timing-views handoff-check signoff signoff-scripts release record
 
 all: place picture check-floorplan
 
@@ -203,6 +203,25 @@ handoff: $(BUILD)/final.gds
 	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	SWITCH_OUT=$(HANDOFF)/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	@ls $(HANDOFF)
+
+# Hand-off views read back at a stand-in top against the routed block, each mode and corner
+# in a run of its own. It reads the views that BUILD holds and builds nothing first.
+CHECK_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-check-$(mode)-$(corner)))
+.PHONY: handoff-check $(CHECK_RUNS)
+
+$(CHECK_RUNS): THREADS = 2
+$(CHECK_RUNS): handoff-check-%:
+	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+		$(call layout,flow/port_timing.tcl,$(BUILD),port_timing_$(subst -,_,$*))
+	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+		$(call layout,flow/handoff_check.tcl,$(BUILD),handoff_check_$(subst -,_,$*))
+
+handoff-check:
+	@status=0; $(MAKE) --no-print-directory -j 6 $(CHECK_RUNS) > /dev/null || status=1; \
+	for run in $(subst -,_,$(CHECK_RUNS)); do \
+		grep -sh "^handoff_check:" $(BUILD)/$$run.log || { echo "$$run: no log"; status=1; }; \
+	done; \
+	exit $$status
 
 # Pulse widths at the clock mux outputs against the constraints' bound, each mode and corner
 # in a run of its own

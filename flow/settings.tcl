@@ -191,3 +191,105 @@ proc buffer_input_ports {} {
     }
     puts "port_buffers: $count inputs buffered"
 }
+
+# Hand-off check
+# A model figure may differ from the routed block's by this much (ps), a fifth of the hold
+# uncertainty. The top's input drivers load the models' lumped pin capacitance instead of
+# the routed port nets, which moves the figures by about a picosecond.
+set handoff_tolerance 2.0
+
+# Port groups and the edges that hold their pins
+set pin_edges {
+    s_axis_* west
+    m_axis_* east
+    reg_* south
+    rst_n south
+    scan_* south
+    clk_a notch
+    clk_b notch
+}
+
+proc clock_port_names {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+    }
+    return $names
+}
+
+# Setup and hold at each input and clock to output at each output, per clock
+# Every figure counts from the clock edge at the clock port, ahead of its driver, so that
+# the routed block and its timing model at a top give the same figure for the same timing.
+# An input counts from its own arrival at the port, driver included. That arrival differs
+# between rise and fall, so both edges are kept at every endpoint. A figure that rests only
+# on path exceptions is marked, since the models leave out exceptions that end at a clock.
+proc port_figures {ports} {
+    set figures {}
+    set clock_ports [clock_port_names]
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        if {[get_property $port direction] eq "input"} {
+            foreach {kind delay} {setup max hold min} {
+                set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 8]
+                foreach end $ends {
+                    if {[$end is_unconstrained] || [$end is_output_delay]} continue
+                    set clock [get_property $end endpoint_clock]
+                    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+                    set start [[$end path] start_path]
+                    set data [expr {[[$end path] arrival] - [$start arrival]}]
+                    set latency [expr {[$end target_clk_delay] + [$end crpr]}]
+                    if {$kind eq "setup"} {
+                        set value [expr {([$end margin] + $data - $latency) * 1e12}]
+                    } else {
+                        set value [expr {([$end margin] - $data + $latency) * 1e12}]
+                    }
+                    set exception [$end is_path_delay]
+                    dict lappend found [list $name $kind $clock] [list $value $exception]
+                }
+            }
+        } else {
+            foreach clock [all_clocks] {
+                foreach {kind delay} {output_max max output_min min} {
+                    set ends [find_timing_paths -from $clock -to $port -path_delay $delay -endpoint_path_count 50]
+                    foreach end $ends {
+                        if {[$end is_unconstrained]} continue
+                        set target [get_property $end endpoint_clock]
+                        if {$target eq "" || [get_name $target] ne [get_name $clock]} continue
+                        set value [expr {[[$end path] arrival] * 1e12}]
+                        dict lappend found [list $name $kind [get_name $clock]] [list $value [$end is_path_delay]]
+                    }
+                }
+            }
+        }
+    }
+    if {![info exists found]} { return {} }
+
+    # Keep the worst path of each port, check and clock, an exception only where nothing else is timed
+    dict for {key values} $found {
+        set kind [lindex $key 1]
+        set plain [lsearch -all -inline -index 1 $values 0]
+        set exception [expr {[llength $plain] == 0}]
+        if {!$exception} { set values $plain }
+        set numbers [lmap value $values { lindex $value 0 }]
+        if {$kind in {setup hold output_max}} {
+            set worst [tcl::mathfunc::max {*}$numbers]
+        } else {
+            set worst [tcl::mathfunc::min {*}$numbers]
+        }
+        lappend figures [list {*}$key $worst $exception]
+    }
+    return $figures
+}
+
+# Time every port against every clock
+# The figures do not depend on the port budgets, so a zero delay on each clock is added to
+# find the paths that the budgets of a mode leave unrelated.
+proc relate_ports_to_clocks {} {
+    set clock_ports [clock_port_names]
+    set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+    foreach clock [all_clocks] {
+        set_input_delay 0 -clock $clock -add_delay $inputs
+        set_output_delay 0 -clock $clock -add_delay [all_outputs]
+    }
+}

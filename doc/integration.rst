@@ -60,7 +60,35 @@ clocks in the models, although both resets are asynchronous and released by
 synchronizers inside the block.
 Paths through the SRAMs rest on the SRAM's typical-only view with a 10%
 derate, and are estimates.
-No top-level run has read these views yet.
+
+The models' setup and hold arcs carry the block's 5% derates, but their delay
+arcs (clock to output) are written without them.
+Apply your own derates to the block instance as to any cell
+(``set_timing_derate -early 0.95 -late 1.05``).
+Without them the top sees the block's latest output arrivals up to 33 ps too
+early and its earliest up to 30 ps too late at SS (run ``handoff-check``).
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the abstract and each mode's model at one corner
+around a stand-in top whose ports are wired straight to the block, in six runs
+side by side.
+It fails when a port has no pin in the abstract or the model, or a pin off the
+edge given below.
+At each port it compares the model's setup, hold and clock to output on each
+clock with the routed block's own timing in that mode and corner, and fails on
+an arc that the model lacks or on a difference beyond 2 ps.
+``BUILD`` names another build folder with the same files, for example
+``make handoff-check BUILD=build/sacile_fid_eco1``.
+
+In run ``handoff-check`` every pin was on its edge and every figure agreed
+within 1.2 ps in all three modes at both corners.
+The reset inputs are the exception: there the block times a bound that ignores
+clock latency, and the models a recovery arc that counts the tree, so the two
+differ by up to 250 ps.
+In ``scan_shift`` the models also have hold arcs from both resets to ``clk_a``
+and ``clk_b``, which the block does not time.
 
 Outline and placement
 ---------------------

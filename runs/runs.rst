@@ -181,3 +181,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.0.rst <release-1.0.rst>`_
+   * - handoff-check
+     - Hand-off views read at a stand-in top and compared with the routed block, every mode at SS and FF
+     - The 1.0 views (``release-1.0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `handoff-check.rst <handoff-check.rst>`_

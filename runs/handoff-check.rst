@@ -143,6 +143,14 @@ the ``rate_b`` FF model with 100 ps added to every ``cell_rise`` and
 
 The other four runs failed on the missing pin alone.
 
+A second copy, ``build/damaged_edge``, moved the ``clk_a`` pin of the abstract
+to the south edge (``RECT 119.568 0 119.592 0.6``).
+``make handoff-check-rate_a-ss BUILD=build/damaged_edge`` exited 2::
+
+    handoff_check: FAIL rate_a ss clk_a is not on the notch edge, at (119.568, 0.000)
+    handoff_check: pins on their edges: notch 1 east 74 south 115 west 65
+    handoff_check: FAIL rate_a ss, 1 failures
+
 What was not checked
 --------------------
 

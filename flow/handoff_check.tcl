@@ -148,7 +148,6 @@ foreach line [split [string trim [read $input]] "\n"] {
 close $input
 
 # Compare each figure of the model with the block's
-set tolerance $handoff_tolerance
 set report [open $out/${mode}_${corner}.rpt w]
 puts $report [format "%-20s %-10s %-8s %10s %10s %10s  %s" port check clock model block difference note]
 set largest 0.0
@@ -192,7 +191,7 @@ dict for {key figure} $block_figures {
             set largest $difference
             set largest_at "$port $check $clock"
         }
-        if {abs($difference) > $tolerance} {
+        if {abs($difference) > $handoff_tolerance} {
             fail [format "%s %s on %s differs by %.1f ps (model %.1f, block %.1f)" $port $check $clock $difference $value $block_value]
             set note "over tolerance"
         }
@@ -205,7 +204,7 @@ if {$compared == 0} {
 }
 
 puts [format "handoff_check: %s %s compared %d figures, largest difference %.1f ps (%s), tolerance %.1f ps" \
-    $mode $corner $compared $largest $largest_at $tolerance]
+    $mode $corner $compared $largest $largest_at $handoff_tolerance]
 puts [format "handoff_check: %s %s largest difference where the block times an exception %.1f ps, %d arcs in the model only" \
     $mode $corner $largest_exception $model_only]
 if {$failures == 0} {

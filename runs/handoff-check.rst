@@ -13,7 +13,8 @@ model at the top and compares the two.
 
 The views and the routed database were those of the 1.0 build (run
 ``release-1.0``), copied unchanged into the build folder.
-The figures below come from run ``handoff-check``.
+The figures below come from run ``handoff-check``, whose six runs took 70 s
+side by side.
 
 What is compared
 ----------------

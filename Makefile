@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts release record eco-source eco-synth eco-layout
+	eco handoff timing-views handoff-check signoff signoff-scripts release record eco-source eco-synth eco-layout
 
 all: place picture check-floorplan
 
@@ -278,10 +278,30 @@ handoff: $(VIEW_BUILD)/final.gds $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_
 	for view in odb def gds v spef; do cp $(VIEW_BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	SWITCH_OUT=$(abspath $(HANDOFF))/switch $(VIEW_SOURCE)/tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
+	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
 
 handoff-1.0:
 	$(MAKE) handoff VIEW_BUILD=$(BUILD) VIEW_SOURCE=.
+
+# Hand-off views read back at a stand-in top against the routed block, each mode and corner
+# in a run of its own. It reads the views that VIEW_BUILD holds and builds nothing first.
+CHECK_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-check-$(mode)-$(corner)))
+.PHONY: handoff-check $(CHECK_RUNS)
+
+$(CHECK_RUNS): THREADS = 2
+$(CHECK_RUNS): handoff-check-%:
+	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+		$(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
+	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+		$(call layout,flow/handoff_check.tcl,$(VIEW_BUILD),handoff_check_$(subst -,_,$*))
+
+handoff-check:
+	@status=0; $(MAKE) --no-print-directory -j 6 $(CHECK_RUNS) VIEW_BUILD=$(VIEW_BUILD) > /dev/null || status=1; \
+	for run in $(subst -,_,$(CHECK_RUNS)); do \
+		grep -sh "^handoff_check:" $(VIEW_BUILD)/$$run.log || { echo "$$run: no log"; status=1; }; \
+	done; \
+	exit $$status
 
 # Pulse widths at the clock mux outputs against the constraints' bound, each mode and corner
 # in a run of its own, in the released database or, with CHECK_BUILD, another

@@ -10,7 +10,7 @@ MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.
 SETTINGS = flow/settings.tcl
 
 .PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views signoff signoff-scripts release record
+	eco handoff timing-views signoff signoff-scripts release record switch-timed
 
 all: place picture check-floorplan
 
@@ -218,6 +218,27 @@ pulse-width: $(BUILD)/final.def
 	@status=0; $(MAKE) --no-print-directory -j 6 $(PULSE_RUNS) > /dev/null || status=1; \
 	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(BUILD)/$(subst -,_,$(run)).log); \
 	exit $$status
+
+# Timed rate-switch simulation of the routed netlist, at SS with the late delays and at
+# FF with the early ones. It needs only final.odb, final.spef and final.v, so BUILD can
+# name any folder that holds them, and it rebuilds no stage.
+SWITCH_CORNERS = ss ff
+SWITCH_TIMED_RUNS = $(foreach corner,$(SWITCH_CORNERS),switch-timed-$(corner))
+.PHONY: switch-timed $(SWITCH_TIMED_RUNS)
+
+$(BUILD)/final_%.sdf: THREADS = 2
+$(BUILD)/final_%.sdf: $(BUILD)/final.odb $(BUILD)/final.spef $(MAIN_SDC) $(SETTINGS) flow/sdf.tcl
+	SDF_CORNER=$* $(call layout,flow/sdf.tcl,$(BUILD),sdf_$*)
+	@grep "^sdf:" $(BUILD)/sdf_$*.log
+
+switch-timed-ss: SWITCH_DELAYS = max
+switch-timed-ff: SWITCH_DELAYS = min
+$(SWITCH_TIMED_RUNS): switch-timed-%: $(BUILD)/final_%.sdf $(BUILD)/final.v
+	SWITCH_OUT=$(BUILD)/sims/switch_timed_$* tests/switch/run.sh --netlist $(BUILD)/final.v \
+		--sdf $(BUILD)/final_$*.sdf --delays $(SWITCH_DELAYS)
+
+switch-timed:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS)
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl

@@ -7,17 +7,22 @@ root=$(cd "$here/../.." && pwd)
 start=$PWD
 cd "$root"
 
-# The simulator command (tools/) is called as "$SIMULATOR LIST TOP" and runs
-# the list in four states, with the cells' specify blocks off.
+# The simulator command (tools/) is called as "$SIMULATOR LIST TOP [PLUSARGS]" and
+# runs the list in four states, with the cells' specify blocks off unless
+# SIM_TIMING is set.
 simulator=${SIMULATOR:-tools/simulate}
 out=${SWITCH_OUT:-build/sims/switch}
 netlist=""
 fault=""
+sdf=""
+delays=max
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(cd "$start" && realpath "$2"); shift 2 ;;
     --fault) fault=$(cd "$start" && realpath "$2"); shift 2 ;;
-    *) echo "usage: tests/switch/run.sh [--netlist FILE] [--fault PATCH]"; exit 1 ;;
+    --sdf) sdf=$(cd "$start" && realpath "$2"); shift 2 ;;
+    --delays) delays=$2; shift 2 ;;
+    *) echo "usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH]"; exit 1 ;;
   esac
 done
 
@@ -74,12 +79,32 @@ if [ -n "$netlist" ]; then
 fi
 echo "tests/switch/switch_tb.sv" >> "$list"
 
+# annotate the cells' delays
+plusargs=()
+if [ -n "$sdf" ]; then
+  [ -n "$netlist" ] || { echo "[switch] FAIL: --sdf needs --netlist"; exit 1; }
+  [ -f "$sdf" ] || { echo "[switch] FAIL: no SDF file $sdf"; exit 1; }
+  case "$delays" in
+    min) plusargs=(+sdf="$sdf" +sdf_delays=MINIMUM) ;;
+    max) plusargs=(+sdf="$sdf" +sdf_delays=MAXIMUM) ;;
+    *) echo "[switch] FAIL: --delays takes min or max, not $delays"; exit 1 ;;
+  esac
+  export SIM_TIMING=1
+  echo "[switch] delays from $sdf ($delays)"
+fi
+
 # run
 echo "[switch] simulating $(grep -c . "$list") files from $list"
 log="$out/switch.log"
 status=0
-$simulator "$list" switch_tb > "$log" 2>&1 || status=$?
-grep '^\[switch\]\|^PASS\|^FAIL\|passed,' "$log" || true
+$simulator "$list" switch_tb "${plusargs[@]}" > "$log" 2>&1 || status=$?
+grep '^\[switch\]\|^simulate:\|^PASS\|^FAIL\|passed,' "$log" || true
+
+# With delays, only a synchronizer's first stage may break a timing check.
+if [ -n "$sdf" ] && grep '^simulate: timing check failures at' "$log" | grep -v 'first_stage'; then
+  echo "[switch] FAIL: timing checks fail outside the synchronizers' first stages"
+  status=1
+fi
 if [ "$status" -ne 0 ] || ! grep -q '^PASS$' "$log" || ! grep -q '^[0-9]* passed, 0 failed$' "$log"; then
   echo "[switch] FAIL (simulator exit $status, log $log)"
   tail -n 20 "$log" | grep -v '^\[switch\]\|^PASS$\|^FAIL$\|passed,' || true

@@ -175,6 +175,46 @@ module switch_tb;
   always @(posedge clk_b) rise_b = $realtime;
   always @(negedge clk_b) fall_b = $realtime;
 
+  // Annotate the netlist's delays when the run names an SDF file (+sdf=FILE, with
+  // +sdf_delays=MINIMUM or MAXIMUM). A mux edge then follows its source edge by the
+  // clock path's delay, and the outputs follow the core clock by the tree's, so edges
+  // are matched within these windows instead of at the same time.
+  realtime clock_window = 0.0;
+  realtime output_window = 0.0;
+  realtime phase_tolerance = 0.002;
+  string   sdf_file = "";
+  string   sdf_delays = "MAXIMUM";
+
+`ifdef GATE_LEVEL
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      void'($value$plusargs("sdf_delays=%s", sdf_delays));
+      $sdf_annotate(sdf_file, dut, , , sdf_delays);
+      clock_window = 0.2;
+      output_window = 0.6;
+      phase_tolerance = 0.05;
+      $display("[switch] delays annotated from %s (%s), clock window %0.3f ns, output window %0.3f ns",
+               sdf_file, sdf_delays, clock_window, output_window);
+    end
+  end
+`endif
+
+  function automatic bit follows(input realtime source_edge, input realtime window);
+    return source_edge >= 0.0 && $realtime >= source_edge && $realtime - source_edge <= window;
+  endfunction
+
+  // last rising edges at the join's inputs, the gated sources
+  realtime join_rise_a = -1.0;
+  realtime join_rise_b = -1.0;
+
+`ifdef GATE_LEVEL
+  always @(posedge dut.\u_clock_mux.u_join .A) join_rise_a = $realtime;
+  always @(posedge dut.\u_clock_mux.u_join .B) join_rise_b = $realtime;
+`else
+  always @(posedge dut.u_clock_mux.u_join.A) join_rise_a = $realtime;
+  always @(posedge dut.u_clock_mux.u_join.B) join_rise_b = $realtime;
+`endif
+
   // pulse widths and edge sources at both mux outputs
   bit       pulse_watch = 1'b0;
   realtime  shortest_high [2] = '{1.0e9, 1.0e9};
@@ -186,6 +226,8 @@ module switch_tb;
   int       unknown_values [2] = '{0, 0};
   int       edges_checked [2] = '{0, 0};
   int       foreign_edges [2] = '{0, 0};
+  realtime  least_lag [2] = '{1.0e9, 1.0e9};
+  realtime  largest_lag [2] = '{-1.0, -1.0};
 
   for (genvar n = 0; n < 2; n++) begin : g_pulse
     logic    previous = 1'bx;
@@ -194,7 +236,10 @@ module switch_tb;
 
     always @(probe[n]) begin
       realtime width;
+      realtime lag;
       bit      own_edge;
+      bit      from_a;
+      bit      from_b;
       if (!pulse_watch) begin
         previous = probe[n];
         edge_time = $realtime;
@@ -213,9 +258,20 @@ module switch_tb;
         if (!$isunknown(previous)) begin
           edges_checked[n]++;
           if (probe[n]) begin
-            own_edge = $realtime == rise_a || $realtime == rise_b;
+            from_a = follows(rise_a, clock_window);
+            from_b = follows(rise_b, clock_window);
+            lag = $realtime - (from_a ? rise_a : rise_b);
           end else begin
-            own_edge = $realtime == fall_a || $realtime == fall_b;
+            from_a = follows(fall_a, clock_window);
+            from_b = follows(fall_b, clock_window);
+            lag = $realtime - (from_a ? fall_a : fall_b);
+          end
+          own_edge = from_a || from_b;
+
+          // delay from the source port, where only one source can have made the edge
+          if (from_a != from_b) begin
+            if (lag < least_lag[n]) least_lag[n] = lag;
+            if (lag > largest_lag[n]) largest_lag[n] = lag;
           end
           if (!own_edge) begin
             foreign_edges[n]++;
@@ -262,11 +318,13 @@ module switch_tb;
   // stream outputs change only at a core clock edge, or at the clear while rst_n is low
   int      output_moves = 0;
   int      stray_output_moves = 0;
+  realtime largest_output_lag = 0.0;
 
   always @(m_axis_tdata or m_axis_tvalid or m_axis_tlast or m_axis_tuser) begin
     if (pulse_watch && rst_n === 1'b1) begin
       output_moves++;
-      if ($realtime != core_rise) begin
+      if ($realtime - core_rise > largest_output_lag) largest_output_lag = $realtime - core_rise;
+      if (!follows(core_rise, output_window)) begin
         stray_output_moves++;
         if (stray_output_moves <= 5) begin
           $display("[switch] m_axis changes at %0.3f ns, %0.3f ns after the last core clock edge", $realtime,
@@ -459,8 +517,12 @@ module switch_tb;
   always @(posedge core_clock) begin
     bit from_a;
     bit from_b;
-    from_a = $realtime == rise_a;
-    from_b = $realtime == rise_b;
+    from_a = follows(rise_a, clock_window);
+    from_b = follows(rise_b, clock_window);
+    if (from_a && from_b) begin
+      from_a = join_rise_a > join_rise_b;
+      from_b = !from_a;
+    end
     core_cycles++;
     core_rise = $realtime;
 
@@ -832,8 +894,8 @@ module switch_tb;
     // let the new clock settle and look at its phases
     while (busy_watch) @(negedge core_clock);
     expected = (to_b ? period_b : period_a) / 2.0;
-    check(last_high[1] > expected - 0.002 && last_high[1] < expected + 0.002
-          && last_low[1] > expected - 0.002 && last_low[1] < expected + 0.002,
+    check(last_high[1] > expected - phase_tolerance && last_high[1] < expected + phase_tolerance
+          && last_low[1] > expected - phase_tolerance && last_low[1] < expected + phase_tolerance,
           $sformatf("core clock runs from clk_%s after the switch", to_b ? "b" : "a"));
   endtask
 
@@ -969,7 +1031,7 @@ module switch_tb;
     end
     #300;
     repeat (16) @(negedge core_clock);
-    check(last_high[1] > period_a / 2.0 - 0.001 && last_high[1] < period_a / 2.0 + 0.001,
+    check(last_high[1] > period_a / 2.0 - phase_tolerance && last_high[1] < period_a / 2.0 + phase_tolerance,
           "core clock runs from clk_a after the last switch");
 
     // stream summary
@@ -997,13 +1059,20 @@ module switch_tb;
     check(output_moves > 1000 && stray_output_moves == 0,
           $sformatf("m_axis changes only at a rising core clock edge (%0d of %0d changes did not)",
                     stray_output_moves, output_moves));
+    $display("[switch] m_axis changes up to %0.3f ns after a rising core clock edge", largest_output_lag);
     $display("[switch] RATE writes under traffic at %0.3f to %0.3f ns after clk_a and %0.3f to %0.3f ns after clk_b",
              least_phase_a, most_phase_a, least_phase_b, most_phase_b);
 
     // pulse summary
     for (int n = 0; n < 2; n++) begin
-      $display("[switch] %s: %0d phases, shortest high %0.3f ns, shortest low %0.3f ns", probe_name[n],
+      $display("[switch] %s: %0d phases, shortest high %0.4f ns, shortest low %0.4f ns", probe_name[n],
                phases[n], shortest_high[n], shortest_low[n]);
+      $display("[switch] %s: edges %0.4f to %0.4f ns after the source clock's edge", probe_name[n],
+               least_lag[n], largest_lag[n]);
+      if (sdf_file != "") begin
+        check(least_lag[n] > 0.0 && largest_lag[n] <= clock_window,
+              $sformatf("%s: edges delayed by the annotated clock path", probe_name[n]));
+      end
       check(phases[n] > 1000 && unknown_values[n] == 0,
             $sformatf("%s known and toggling after reset", probe_name[n]));
       check(short_pulses[n] == 0 && shortest_high[n] >= MIN_PULSE_NS - 1.0e-6

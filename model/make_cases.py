@@ -250,6 +250,20 @@ def case_definitions():
                  f"and the stream runs 400 words past the start of superframe 5.",
             segments=[Segment(pattern, lead, plain_frames(6, f), tail_words=400,
                               phase_degrees=phase, frequency=frequency, noise=4.0, seed=seed)])
+
+    # Pattern 15 at the slowest place itself. The start pilot of superframe 2 peaks at
+    # word 4,151, the last that dwell 7 can use, and the pilot 512 words earlier peaks at
+    # 3,639, in the discarded tail of dwell 6 and one word before dwell 7 opens (margin
+    # -4). Play it only from a reset, where word 0 is fixed. After a rate change the
+    # restart can move by a word, which would find the comb a superframe earlier.
+    f = random_format(rng)
+    cases["slowest_place_pattern15"] = dict(
+        note=f"Pattern 15, lane 0, format 0x{f:02x}: the comb is found on the start pilot of superframe 2 "
+             f"at word 4,151, the slowest place at P = 2, with a pilot one word ahead of dwell 7. "
+             f"Play it after a reset only.",
+        dwell_margin=-4,
+        segments=[Segment(15, 2240, plain_frames(6, f), tail_words=400,
+                          phase_degrees=35.0, frequency=2.0**-15, noise=4.0, seed=403)])
     return cases
 
 
@@ -450,7 +464,7 @@ def main():
             [entry["tag"] for entry in build_case(definition, patterns, p)["frames"]] == tags
             for p in range(2, 7))
         margin = min(result["prediction"].margins)
-        if margin < 8:
+        if margin < definition.get("dwell_margin", 8):
             raise ValueError(f"{name}: a pilot lies {margin} words from a dwell boundary")
         # cross-check against the word-level model on the written stream
         if definition.get("exact"):

@@ -14,7 +14,7 @@ module switch_tb;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_WORDS = 1 << 17;
   localparam int MAX_SEGMENTS = 16;
-  localparam int CASES = 3;
+  localparam int CASES = 4;
   localparam int ACK_TIMEOUT = 100;
   localparam int IDLE_SWITCHES = 32;
   localparam int FAST_SWITCHES = 16;
@@ -938,16 +938,20 @@ module switch_tb;
   initial begin
     string       late_folder [2];
     string       mixed_folder;
+    string       slowest_folder;
     int          late [2];
     int          mixed;
+    int          slowest;
     int          part_two;
     logic [31:0] value;
     late_folder[0] = "tests/cases/slowest_lock_pattern15";
     late_folder[1] = "tests/cases/slowest_lock_pattern14";
     mixed_folder = "tests/cases/rate_switch";
+    slowest_folder = "tests/cases/slowest_place_pattern15";
     load_case(late_folder[0], late[0]);
     load_case(late_folder[1], late[1]);
     load_case(mixed_folder, mixed);
+    load_case(slowest_folder, slowest);
     if (case_switch_line[mixed] <= 0) begin
       $display("[switch] case %s has no rate switch line", mixed_folder);
       failed++;
@@ -977,10 +981,11 @@ module switch_tb;
     register_write(CONTROL_ADDRESS, 32'h1);
     $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
 
-    // late pattern from reset at rate A
+    // Play the slowest place from reset at rate A. Its pilots come within a word of a
+    // dwell boundary, so it needs the fixed word 0 that only a reset gives.
     repeat (8) @(negedge core_clock);
-    start_after_reset(late[0], case_first_line[late[0]], case_first_line[late[0]] + case_lines[late[0]],
-                      "pattern 15 from reset");
+    start_after_reset(slowest, case_first_line[slowest], case_first_line[slowest] + case_lines[slowest],
+                      "pattern 15 at the slowest place, from reset");
 
     // late patterns after a switch each way
     wait_for_line(write_line(segment_first_line[segment], mixed, part_two));

@@ -100,8 +100,10 @@ status=0
 $simulator "$list" switch_tb "${plusargs[@]}" > "$log" 2>&1 || status=$?
 grep '^\[switch\]\|^simulate:\|^PASS\|^FAIL\|passed,' "$log" || true
 
-# With delays, only a synchronizer's first stage may break a timing check.
-if [ -n "$sdf" ] && grep '^simulate: timing check failures at' "$log" | grep -v 'first_stage'; then
+# With delays, only a synchronizer's first stage may break a timing check on its data.
+# The kit's scan flop models also check SI while SE is low, where the lockup latches
+# move it with the core clock, so a failure on SI is no fault in this functional run.
+if [ -n "$sdf" ] && grep '^simulate: timing check failures at' "$log" | grep -v 'first_stage\| on SI '; then
   echo "[switch] FAIL: timing checks fail outside the synchronizers' first stages"
   status=1
 fi

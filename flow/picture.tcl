@@ -18,4 +18,13 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE_PNG)
+
+# Draw a window with the cells' names when one is given
+set area {}
+set resolution 0.2
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+    set resolution 0.005
+    lappend options -display_option [list Misc/Instances/Names true]
+}
+save_image -resolution $resolution {*}$area {*}$options $::env(PICTURE_PNG)

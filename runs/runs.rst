@@ -191,3 +191,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `handoff-check.rst <handoff-check.rst>`_
+   * - eco1-bench
+     - RTL bench and rate-switch simulation, the end of a superframe cut by a rate change
+     - RTL 1.0 and the ECO 1 RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco1-bench.rst <eco1-bench.rst>`_

@@ -279,6 +279,7 @@ handoff: $(VIEW_BUILD)/final.gds $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	SWITCH_OUT=$(abspath $(HANDOFF))/switch $(VIEW_SOURCE)/tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
+	$(if $(filter $(ECO_BUILD),$(VIEW_BUILD)),$(MAKE) --no-print-directory switch-timed)
 	@ls $(HANDOFF)
 
 handoff-1.0:
@@ -320,25 +321,26 @@ pulse-width: $(CHECK_BUILD)/final.def
 	exit $$status
 
 # Timed rate-switch simulation of the routed netlist, at SS with the late delays and at
-# FF with the early ones. It needs only final.odb, final.spef and final.v, so BUILD can
-# name any folder that holds them, and it rebuilds no stage.
+# FF with the early ones, on the hand-off's database (VIEW_BUILD, with the simulation
+# of VIEW_SOURCE). It needs only final.odb, final.spef and final.v.
 SWITCH_CORNERS = ss ff
 SWITCH_TIMED_RUNS = $(foreach corner,$(SWITCH_CORNERS),switch-timed-$(corner))
 .PHONY: switch-timed $(SWITCH_TIMED_RUNS)
 
-$(BUILD)/final_%.sdf: THREADS = 2
-$(BUILD)/final_%.sdf: $(BUILD)/final.odb $(BUILD)/final.spef $(MAIN_SDC) $(SETTINGS) flow/sdf.tcl
-	SDF_CORNER=$* $(call layout,flow/sdf.tcl,$(BUILD),sdf_$*)
-	@grep "^sdf:" $(BUILD)/sdf_$*.log
+$(VIEW_BUILD)/final_%.sdf: THREADS = 2
+$(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/sdf.tcl
+	SDF_CORNER=$* $(call layout,flow/sdf.tcl,$(VIEW_BUILD),sdf_$*)
+	@grep "^sdf:" $(VIEW_BUILD)/sdf_$*.log
 
 switch-timed-ss: SWITCH_DELAYS = max
 switch-timed-ff: SWITCH_DELAYS = min
-$(SWITCH_TIMED_RUNS): switch-timed-%: $(BUILD)/final_%.sdf $(BUILD)/final.v
-	SWITCH_OUT=$(BUILD)/sims/switch_timed_$* tests/switch/run.sh --netlist $(BUILD)/final.v \
-		--sdf $(BUILD)/final_$*.sdf --delays $(SWITCH_DELAYS)
+$(SWITCH_TIMED_RUNS): switch-timed-%: $(VIEW_BUILD)/final_%.sdf
+	SWITCH_OUT=$(abspath $(VIEW_BUILD))/sims/switch_timed_$* $(VIEW_SOURCE)/tests/switch/run.sh \
+		--netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$*.sdf --delays $(SWITCH_DELAYS)
 
-switch-timed:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS)
+switch-timed: $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_SRC)/design.json)
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS) \
+		VIEW_BUILD=$(VIEW_BUILD) VIEW_SOURCE=$(VIEW_SOURCE)
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
@@ -388,20 +390,30 @@ signoff-scripts: $(BUILD)/final.def $(ECO_BUILD)/final.def
 
 # The whole sign-off run of the released design and of ECO 1, the project's checks and the
 # hand-off views of both, however each ends
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
-	@$(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml || status=1; exit $$status
+# The checks and views run beside the two sign-off runs, and their log follows at the end.
+# RECORD=1 has both sign-off runs write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
+CHECKS_LOG = build/checks.log
+
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
+	@status=0; \
+	( $(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; cat $(CHECKS_LOG); \
+	echo "checks and views: $$(grep -c ' FAIL\|FAIL:' $(CHECKS_LOG)) lines with FAIL, see $(CHECKS_LOG)"; exit $$status
 
 # The same under the release bars, where an open item fails
-# A release compares the figures with runs/signoff.csv, which only a run of its own writes.
-release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
-	@$(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; \
+# A release compares the figures with runs/signoff.csv, which a recording run writes.
+release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
+	@status=0; \
+	( $(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --release || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml --release || status=1; exit $$status
+	signoff run signoff/$(ECO_DESIGN).toml --release || status=1; \
+	wait $$checks || status=1; cat $(CHECKS_LOG); exit $$status
 
-# Whole sign-off runs that write their figures to runs/signoff.csv
-record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+# Whole sign-off runs that write their figures to runs/signoff.csv, without the checks
+record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN).toml --record
 	signoff run signoff/$(ECO_DESIGN).toml --record
 

@@ -226,3 +226,55 @@ A third reading, of what had landed before release, found the points below.
      - Each is proved equivalent in its unit, two of them under assumptions on
        the units ahead (``runs/mutants.rst``).
      - ``tests/proofs/run.sh``, with two caught mutants as negative runs.
+
+ECO 1 review
+------------
+
+The review of release 1.0 found these before ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - E1
+     - A superframe that a rate change cuts leaves without ``tlast``, so the
+       FEC decoder joins its first part to the words that follow, and the
+       word on the clearing edge can still carry its lock flag.
+     - High
+     - ECO 1 ends it with ``tlast`` and ``tuser = 0`` on the first word that
+       leaves at or after the clearing edge, as a patch and a script on the
+       released database, signed off with its own configuration.
+     - The bench's sixteen aimed rate changes and the switch simulation's cut
+       check, both failing on 1.0 (``eco1-bench``); sign-off of
+       ``sacile_fid_eco1`` with its ``frozen`` goals (``eco1``,
+       ``release-1.1``).
+   * - E2
+     - The netlist switch simulations ran without cell delays, so the
+       shortest pulse on the netlists was the RTL's 625 ps.
+     - Medium
+     - The routed netlist runs the switch simulation with SDF delays from the
+       final database and its parasitics, at SS and at FF.
+     - ``make switch-timed`` on 1.0 (``switch-timed``) and on the ECO's
+       hand-off netlist (``eco1``): 618.0 ps at SS, 623.4 ps at FF. It also
+       showed the clearing edge one cycle late at SS, which the ECO's switch
+       check now allows.
+   * - E3
+     - No top-level run had read the hand-off views.
+     - Medium
+     - ``flow/handoff_check.tcl`` reads the abstract and each mode's model at
+       a stand-in top, checks every pin's edge and compares setup, hold and
+       clock-to-output at each port with the routed block.
+     - ``make handoff-check`` on the 1.0 views (``handoff-check``, with
+       damaged views failing) and in every ``make handoff``.
+   * - E4
+     - The slowest relock place was not simulated.
+     - Low
+     - The case ``slowest_place_pattern15`` sits at the derived place, with
+       the reason it breaks the 8-word margin, and runs after reset.
+     - ``tests/switch``: 7,805 words by the plan's count (``switch-timed``).
+

@@ -10,8 +10,22 @@ floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into
-``build/sacile_fid/handoff``; ``make signoff`` builds them too.
+``make handoff`` writes the views of release 1.1 from the ECO's final database
+into ``build/sacile_fid_eco1/handoff``; ``make signoff`` builds them too.
+``make handoff-1.0`` writes those of release 1.0 into
+``build/sacile_fid/handoff``.
+
+Changes in 1.1
+~~~~~~~~~~~~~~
+
+ECO 1 changes what ``m_axis_tlast`` and ``m_axis_tuser`` carry after a rate
+change that cuts a superframe (``interface.rst``, Rate change).
+Nothing else changes at the ports: names, pins and their places, the
+abstract, the port budgets and the scan chains are those of 1.0.
+The flags' output paths now also drive the ECO's new gates, which takes 4 to
+11 ps from their setup slack (336.3 ps left at SS in rate A, run ``eco1``),
+so the timing models of 1.1 differ from those of 1.0 in those arcs only by
+that much.
 
 ================================= ===================================================================
 File                              Contents
@@ -28,23 +42,30 @@ File                              Contents
 ``switch/switch.log``             The rate-switch simulation of the routed netlist
 ================================= ===================================================================
 
+The timed switch simulation of the 1.1 netlist, with SDF delays at SS and FF,
+is in ``build/sacile_fid_eco1/sims/switch_timed_ss`` and ``switch_timed_ff``.
+
 Each view can be built alone from a clean checkout, and every target first
 builds the stages it needs.
 
 =================================== ==========================================================
 View                                Command
 =================================== ==========================================================
-Routed database, DEF, netlist, SPEF ``make final`` (in ``build/sacile_fid/final.*``)
-GDS                                 ``make gds``
+Routed database, DEF, netlist, SPEF ``make eco-layout`` (``build/sacile_fid_eco1/final.*``);
+                                    for 1.0 ``make final`` (``build/sacile_fid/final.*``)
+GDS                                 ``make eco-layout``; for 1.0 ``make gds``
 Timing models                       ``make timing-views``, six runs side by side
 Abstract and resolved constraints   ``make timing-views`` (each mode's SDC comes with its SS
                                     model, and the abstract with the rate A one)
-Everything above, and the switch    ``make handoff``
-simulation of the routed netlist
+Everything above, the read-back and ``make handoff``; for 1.0 ``make handoff-1.0``
+the switch simulations of the
+routed netlist
 =================================== ==========================================================
 
 MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
 ``ff``.
+``make timing-views`` writes the ECO's models; add
+``VIEW_BUILD=build/sacile_fid`` for those of 1.0.
 Each timing model is written in a run with only its corner's cells loaded,
 because with both corners loaded the fast model takes the slow delays and hides
 hold misses at the top.

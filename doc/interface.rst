@@ -60,8 +60,10 @@ Rate change
 ~~~~~~~~~~~
 
 A ``RATE`` write clears the tag queue and the formatter on one core clock edge,
-the clearing edge, which is the new clock's first edge in every simulation and
-at most two core cycles after the switch.
+the clearing edge.
+It comes in the new clock's first two cycles: on its first edge in the
+simulations without cell delays, and on the second at one of the eight switches
+of the timed simulation at SS.
 The word that leaves on the clearing edge is the last one that the formatter
 flagged before the change, so what the decoder sees depends on that word.
 In release 1.0 a superframe that was leaving is cut without ``m_axis_tlast``.

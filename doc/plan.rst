@@ -409,7 +409,8 @@ a reset), the lock flag low and no ``tlast``.
 The lane changes only at the start of a tagged superframe, and the first tagged
 superframe after an untagged stretch can only start while the lock flag is low.
 A rate change clears the tag queue and the formatter on the edge that takes the
-registered rate-change pulse, the new clock's first edge in simulation.
+registered rate-change pulse, the clearing edge, in the new clock's first two
+cycles (``interface.rst``, Rate change).
 The output flag registers load from the formatter on that edge too, so the word
 that leaves on it still carries the flags of the word before the clear.
 In 1.0 a superframe that is leaving at that moment is cut there, without

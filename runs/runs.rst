@@ -201,3 +201,23 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `eco1-bench.rst <eco1-bench.rst>`_
+   * - switch-timed
+     - Rate-switch simulation of the routed 1.0 netlist with SDF delays at SS and FF, and the slowest-place case
+     - The 1.0 database (``release-1.0``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-timed.rst <switch-timed.rst>`_
+   * - eco1-trial, eco1
+     - ECO 1 on the 1.0 database to GDS, its own checks, sign-off of ``sacile_fid_eco1`` (first full run before the bench part of the patch)
+     - P = 2, 80,328 cells, 18 added, 12 removed
+     - +39.4
+     - 0
+     - +8.9 (FF)
+     - n/a (incremental)
+     - 0 router
+     - 39,566 (die)
+     - `eco1.rst <eco1.rst>`_

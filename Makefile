@@ -349,7 +349,12 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(ECO_BUILD))
 
-layout-picture: $(BUILD)/final.png $(ECO_BUILD)/final.png
+# The ECO's cells beside the flag registers, with the cells' names
+$(ECO_BUILD)/eco_window.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ PICTURE_AREA="109 28 114.5 32" \
+		$(call picture,flow/picture.tcl,$(ECO_BUILD))
+
+layout-picture: $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_window.png
 
 # Scan capture timing at SS and FF, register tree into core tree
 scan-capture: $(BUILD)/final.def

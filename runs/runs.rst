@@ -221,3 +221,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router
      - 39,566 (die)
      - `eco1.rst <eco1.rst>`_
+   * - release-1.1
+     - GDS of 1.0 and ECO 1, full sign-off of both (recording) and under the release bars from a fresh clone, with both hand-offs
+     - P = 2, 80,322 cells (1.0), 80,328 (ECO 1)
+     - +39.4
+     - 0
+     - +8.9 (FF, ECO 1)
+     - 3 gcell edges (1.0)
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.1.rst <release-1.1.rst>`_

@@ -3,7 +3,7 @@ ECO 1 testbench: a superframe cut by a rate change
 
 A RATE write switches the core clock, and the rate change clears the tag
 queue and the formatter on one core clock edge, the clearing edge, which in
-simulation is the new clock's first edge.
+the simulations without cell delays is the new clock's first edge.
 In release 1.0 a superframe that is leaving at that moment is cut without
 ``m_axis_tlast``, so the FEC decoder joins its first part to the untagged
 words after it.
@@ -175,26 +175,33 @@ Switch simulation
 
 ``tests/switch`` switches under traffic, so a word always leaves on the
 clearing edge there.
-At the hand-over edge the word must end a tagged superframe that it continues
-or starts with ``tlast`` and ``tuser`` 00, and only a superframe's own last word
-may leave locked.
-These two checks replace the 1.0 acceptance of a cut within two cycles of a
-switch and of a locked earlier word in those cycles.
+In the new clock's first two cycles, a word that continues or starts a tagged
+superframe either leaves with its flags, before the clear, or ends it with
+``tlast`` and ``tuser`` 00, and no word taken before the switch may leave
+locked after that.
+A superframe that ends early any other way fails the run.
+These checks replace the 1.0 acceptance of a cut without ``tlast`` within two
+cycles of a switch.
+A first version held the cut to the new clock's first edge, as in every run
+without delays; the timed run of the ECO's routed netlist at SS then showed
+one clearing edge on the second (``eco1.rst``), so the check takes the two
+cycles that the interface allows.
 The simulator ran with 2 threads and seed 1.
 
 ============================================== ==================================================== =====
 Command                                        Result                                               Time
 ============================================== ==================================================== =====
 ``tests/switch/run.sh`` on 1.0                 58 passed, 1 failed: "a tagged superframe ends early 1.2 s
-                                               only on a clearing edge, with tlast and tuser 00
-                                               (8 did not)"
-``tests/switch/run.sh --fault <ECO 1 patch>``  59 passed; 8 cuts, each ending on the clearing edge  1.3 s
+                                               only with tlast and tuser 00 in the first 2 cycles
+                                               of a switch (8 did not)"
+``tests/switch/run.sh --fault <ECO 1 patch>``  59 passed; 8 cuts, all in the new clock's cycle 0    1.3 s
 ``--netlist``, synthesized ECO 1 RTL           59 passed; 8 cuts, each ending on the clearing edge  11 s
 ``--fault tests/switch/faults/late_cut.patch`` 56 passed, 3 failed, the locked-word check among     2.3 s
                                                them (16 words)
 ============================================== ==================================================== =====
 
-The 1.0 run printed, for example::
+The last two rows ran the first version, and so did the 1.0 run that
+printed, for example::
 
    [switch] output word 7797 on the clearing edge cuts a tagged superframe after 129 words with tuser ff, tlast 0
 

@@ -111,4 +111,7 @@ Not checked
 -----------
 
 * ``lock`` in the clone (it passed in the working tree).
-* ``make ci`` ran in a clone of its own, not in this one (``runs/runs.rst``).
+* ``make ci`` ran in a clone of its own, not in this one: through
+  ``.ci/run`` with an empty HOME at commit ``e225339``, 11 of 11 checks passed
+  in 7 minutes, the ECO's ``design`` and ``bench`` on the patched copy among
+  them.

@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=workload_a +cases=rate_a_workload",
       "+test=throughput_b +cases=corrupted_header",
-      "+test=rate_switch +cases=rate_switch",
+      "+test=rate_switch +cases=rate_switch +watchdog_us=300",
       "+test=resets_a +cases=phase_beyond_100",
       "+test=resets_b +cases=format_change",
       "+test=sequence +cases=lane1_start,lane2_start,lane3_start,kept_expiry",

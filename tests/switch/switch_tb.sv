@@ -609,12 +609,25 @@ module switch_tb;
     if (pulse_watch && rst_n === 1'b1 && m_axis_tvalid === 1'b1) check_output();
   end
 
+  // lane of a superframe that the case tags and that starts at output word j, or -1
+  function automatic int tagged_start_lane(input int j);
+    int frame;
+    if (taken_case[j] < 0) return -1;
+    for (int l = 0; l < 4; l++) begin
+      frame = find_frame(taken_case[j], taken_word[j], l);
+      if (frame >= 0 && frames[frame][14:8] != 0) return l;
+    end
+    return -1;
+  endfunction
+
   function automatic void check_output();
     int  j;
     int  gap;
     int  found;
     int  frame;
     bit  locked;
+    bit  in_window;
+    bit  ends_cut;
     j = words_out;
     words_out++;
     if (j + OUTPUT_DELAY >= words_taken || j + OUTPUT_DELAY + 1 >= MAX_WORDS) begin
@@ -634,10 +647,23 @@ module switch_tb;
 
     locked = m_axis_tuser[7] === 1'b1;
 
-    // The tag queue is cleared within two core cycles of a switch, so a word
-    // taken before it may leave locked only in the new clock's first two cycles.
-    if (locked && taken_epoch[j] != handovers) begin
-      if (taken_epoch[j] == handovers - 1 && core_cycles - handover_cycle < CLEAR_CYCLES) begin
+    // The clearing edge comes within the new clock's first two cycles. A tagged
+    // superframe that the word on it continues or starts ends there with tlast
+    // and tuser 0, unless the word is the superframe's last, which leaves tagged.
+    in_window = handover_cycle >= 0 && core_cycles - handover_cycle < CLEAR_CYCLES;
+    ends_cut = 1'b0;
+    if (in_window && m_axis_tlast === 1'b1 && m_axis_tuser === 8'h00) begin
+      if (in_frame && frame_count + 1 < SUPERFRAME_WORDS) ends_cut = 1'b1;
+      if (!in_frame && tagged_start_lane(j) >= 0) begin
+        ends_cut = 1'b1;
+        lane = tagged_start_lane(j);
+        frame_count = 0;
+      end
+    end
+
+    // words taken before a switch leave unlocked once the clearing edge has passed
+    if (locked && taken_epoch[j] != handovers && !ends_cut) begin
+      if (in_window) begin
         early_locked++;
         $display("[switch] output word %0d, taken before the switch, leaves locked in its cycle %0d", j,
                  core_cycles - handover_cycle);
@@ -651,7 +677,13 @@ module switch_tb;
       end
     end
 
-    if (locked) begin
+    if (ends_cut) begin
+      total_cuts++;
+      if (segment >= 0) cuts[segment]++;
+      $display("[switch] tagged superframe cut after %0d words: output word %0d in cycle %0d of the new clock has tlast, tuser 00",
+               frame_count, j, core_cycles - handover_cycle);
+      in_frame = 1'b0;
+    end else if (locked) begin
       if (!in_frame) begin
         // start of a tagged superframe: find its lane from the data
         found = -1;
@@ -701,16 +733,11 @@ module switch_tb;
       end
     end else begin
       if (in_frame) begin
-        // a tagged superframe ends early only at a switch
+        // a tagged superframe ends early only with tlast and tuser 0 at a switch
         total_cuts++;
         if (segment >= 0) cuts[segment]++;
-        if (handover_cycle < 0 || core_cycles - handover_cycle > CLEAR_CYCLES) begin
-          report(bad_cuts, $sformatf("tagged superframe cut after %0d words at output word %0d, %0d cycles after the last switch",
-                                     frame_count, j, core_cycles - handover_cycle));
-        end else begin
-          $display("[switch] tagged superframe cut after %0d words, in cycle %0d of the new clock", frame_count,
-                   core_cycles - handover_cycle);
-        end
+        report(bad_cuts, $sformatf("tagged superframe ends early after %0d words at output word %0d (tuser %02x, tlast %b), %0d cycles after the last switch",
+                                   frame_count, j, m_axis_tuser, m_axis_tlast, core_cycles - handover_cycle));
         in_frame = 1'b0;
       end
       if (m_axis_tuser !== 8'h00 || m_axis_tlast !== 1'b0) begin
@@ -1053,10 +1080,12 @@ module switch_tb;
     check(user_errors == 0 && frame_errors == 0 && start_errors == 0,
           $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                     start_errors, frame_errors, user_errors));
-    check(bad_cuts == 0, $sformatf("a tagged superframe ends early only within %0d cycles of a switch (%0d did not)",
-                                   CLEAR_CYCLES, bad_cuts));
+    check(bad_cuts == 0,
+          $sformatf("a tagged superframe ends early only with tlast and tuser 00 in the first %0d cycles of a switch (%0d did not)",
+                    CLEAR_CYCLES,
+                    bad_cuts));
     check(total_stale == 0,
-          $sformatf("no word taken before a switch leaves locked after the clear (%0d did; %0d in the first %0d cycles)",
+          $sformatf("no word taken before a switch leaves locked after the clearing edge (%0d did; %0d in the first %0d cycles)",
                     total_stale, early_locked, CLEAR_CYCLES));
     check(idle_in_switch == 0 && late_swaps == 0,
           $sformatf("s_axis_tvalid high on every core clock edge through each switch under traffic (%0d were not, %0d late)",

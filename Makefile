@@ -9,30 +9,45 @@ MAIN_SDC = constraints/rate_a.sdc
 MODE_SDC = constraints/rate_a.sdc constraints/rate_b.sdc constraints/scan_shift.sdc
 SETTINGS = flow/settings.tcl
 
-.PHONY: all synth floorplan global_place place picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views handoff-check signoff signoff-scripts release record eco-source eco-synth eco-layout switch-timed
+# Rate A period in ps
+# The layout is closed at the 850 MHz grade and signs off at 800 MHz as well. The mode
+# constraints read CLK_A_PERIOD, and a trial may give synthesis a period of its own.
+CLK_A_PERIOD ?= 1176
+SYNTH_CLK_A_PERIOD ?= $(CLK_A_PERIOD)
+export CLK_A_PERIOD
+SYNTH_PERIOD = $(BUILD)/synth_period.txt
+LAYOUT_PERIOD = $(BUILD)/layout_period.txt
+
+.PHONY: all synth floorplan global_place place path-classes picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
+	eco handoff timing-views handoff-check signoff signoff-scripts release record switch-timed
 
 all: place picture check-floorplan
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stage
 # depends on a stamp of sums that scripts/content_sum rewrites only when a sum differs.
 
-# Synthesis
-$(BUILD)/synth.sum: FORCE
+# Periods
+# Each file changes only with its period, so that a new period reruns the stages after it.
+$(SYNTH_PERIOD) $(LAYOUT_PERIOD): FORCE
 	@mkdir -p $(BUILD)
-	@scripts/content_sum $@ $(RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk
+	@echo $(if $(filter $(SYNTH_PERIOD),$@),$(SYNTH_CLK_A_PERIOD),$(CLK_A_PERIOD)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE $(SYNTH_PERIOD)
+	@scripts/content_sum $@ $(RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk $(SYNTH_PERIOD)
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
-	@echo "synth: $(DESIGN) at the rate A clock"
-	$(call synthesize,$(DESIGN),$(RTL),$(MAIN_SDC),$(BUILD))
+	@echo "synth: $(DESIGN) at a rate A period of $(SYNTH_CLK_A_PERIOD) ps"
+	CLK_A_PERIOD=$(SYNTH_CLK_A_PERIOD) $(call synthesize,$(DESIGN),$(RTL),$(MAIN_SDC),$(BUILD))
 	@grep "FLOW-040" $(BUILD)/synth.log
 
 synth: $(BUILD)/synth.v
 
 # Floorplan, supply grid, pins and scan flops
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(MAIN_SDC) $(SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(MAIN_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-$(BUILD)/floorplan.sum: FORCE $(BUILD)/synth.v
+$(BUILD)/floorplan.sum: FORCE $(BUILD)/synth.v $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(FLOORPLAN_INPUTS)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
@@ -43,9 +58,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 floorplan: $(BUILD)/floorplan.odb
 
 # Global placement and scan stitching
-GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan.odb $(MAIN_SDC) $(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan.odb $(MAIN_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/global_place.tcl flow/scan_stitch.tcl
 
-$(BUILD)/global_place.sum: FORCE $(BUILD)/floorplan.odb
+$(BUILD)/global_place.sum: FORCE $(BUILD)/floorplan.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(GLOBAL_PLACE_INPUTS)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sum
@@ -56,9 +71,9 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.sum
 global_place: $(BUILD)/global_place.odb
 
 # Repair and detailed placement
-PLACE_INPUTS = $(BUILD)/global_place.odb $(MAIN_SDC) $(SETTINGS) flow/detail_place.tcl
+PLACE_INPUTS = $(BUILD)/global_place.odb $(MAIN_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/detail_place.tcl
 
-$(BUILD)/place.sum: FORCE $(BUILD)/global_place.odb
+$(BUILD)/place.sum: FORCE $(BUILD)/global_place.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(PLACE_INPUTS)
 
 $(BUILD)/placed.odb: $(BUILD)/place.sum
@@ -68,22 +83,27 @@ $(BUILD)/placed.odb: $(BUILD)/place.sum
 
 place: $(BUILD)/placed.odb
 
+# Worst paths by class in every mode at SS and FF, on the placed design or PATHS_STAGE's
+path-classes: $(BUILD)/placed.odb
+	$(call layout,flow/path_classes.tcl,$(BUILD),path_classes_$(or $(PATHS_STAGE),placed))
+	@grep "^path_classes:" $(BUILD)/path_classes_$(or $(PATHS_STAGE),placed).log
+
 # Stages from the clock tree to the GDS
 # Each stage starts from the database of the one before it and reruns, with all that
 # follows, when that database or its own scripts change.
 .PHONY: cts repair groute route antenna fill final gds layout-picture scan-capture scan-shift signoff-scripts signoff
 
-CTS_INPUTS = $(BUILD)/placed.odb $(MODE_SDC) $(SETTINGS) flow/cts.tcl
-REPAIR_INPUTS = $(BUILD)/cts.odb $(MODE_SDC) $(SETTINGS) flow/repair.tcl
-GROUTE_INPUTS = $(BUILD)/repair.odb $(MODE_SDC) $(SETTINGS) flow/groute.tcl
+CTS_INPUTS = $(BUILD)/placed.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/cts.tcl
+REPAIR_INPUTS = $(BUILD)/cts.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/repair.tcl
+GROUTE_INPUTS = $(BUILD)/repair.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/groute.tcl
 ROUTE_INPUTS = $(BUILD)/groute.odb $(SETTINGS) flow/route.tcl
-ECO_INPUTS = $(BUILD)/route.odb $(MODE_SDC) $(SETTINGS) flow/eco.tcl
+ECO_INPUTS = $(BUILD)/route.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/eco.tcl
 ANTENNA_INPUTS = $(BUILD)/eco.odb $(SETTINGS) flow/antenna.tcl
 FILL_INPUTS = $(BUILD)/antenna.odb $(SETTINGS) flow/fill.tcl
-FINAL_INPUTS = $(BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) flow/final.tcl flow/clock_report.tcl
+FINAL_INPUTS = $(BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/final.tcl flow/clock_report.tcl
 
 # Clock tree
-$(BUILD)/cts.sum: FORCE $(BUILD)/placed.odb
+$(BUILD)/cts.sum: FORCE $(BUILD)/placed.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(CTS_INPUTS)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
@@ -94,7 +114,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 cts: $(BUILD)/cts.odb
 
 # Timing repair in every mode at SS and FF
-$(BUILD)/repair.sum: FORCE $(BUILD)/cts.odb
+$(BUILD)/repair.sum: FORCE $(BUILD)/cts.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(REPAIR_INPUTS)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.sum
@@ -105,7 +125,7 @@ $(BUILD)/repair.odb: $(BUILD)/repair.sum
 repair: $(BUILD)/repair.odb
 
 # Global route and repair on the routes
-$(BUILD)/groute.sum: FORCE $(BUILD)/repair.odb
+$(BUILD)/groute.sum: FORCE $(BUILD)/repair.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(GROUTE_INPUTS)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.sum
@@ -127,7 +147,7 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 route: $(BUILD)/route.odb
 
 # Timing ECO on the extracted wires, which keeps the routed design where it meets timing
-$(BUILD)/eco.sum: FORCE $(BUILD)/route.odb
+$(BUILD)/eco.sum: FORCE $(BUILD)/route.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(ECO_INPUTS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
@@ -159,7 +179,7 @@ $(BUILD)/fill.odb: $(BUILD)/fill.sum
 fill: $(BUILD)/fill.odb
 
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.sum: FORCE $(BUILD)/fill.odb
+$(BUILD)/final.sum: FORCE $(BUILD)/fill.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(FINAL_INPUTS)
 
 $(BUILD)/final.def: $(BUILD)/final.sum
@@ -176,85 +196,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
-# ECO 1: the released database takes the end of a superframe that a rate change cuts
-# The released RTL and scripts stay as they are. Make applies eco/eco1.patch to a copy of
-# the sources, synthesizes the patched RTL, and brings the fan-in cones of the changed
-# registers into the final database of the released design.
-ECO = eco1
-ECO_DESIGN = $(DESIGN)_$(ECO)
-ECO_BUILD = build/$(ECO_DESIGN)
-ECO_SRC = $(ECO_BUILD)/src
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools -type f))
-
-.PHONY: eco-source eco-synth eco-layout
-
-$(ECO_BUILD)/source.sum: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@scripts/content_sum $@ $(ECO_COPY_INPUTS)
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sum
-	scripts/eco_copy.sh eco/$(ECO).patch $(ECO_SRC)
-
-eco-source: $(ECO_SRC)/design.json
-
-# Synthesis of the patched RTL
-$(ECO_BUILD)/synth.sum: FORCE $(ECO_SRC)/design.json
-	@scripts/content_sum $@ $(ECO_RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
-	@echo "synth: $(ECO_DESIGN), the patched RTL"
-	$(call synthesize,$(DESIGN),$(ECO_RTL),$(MAIN_SDC),$(ECO_BUILD))
-	@grep "FLOW-040" $(ECO_BUILD)/synth.log
-
-eco-synth: $(ECO_BUILD)/synth.v
-
-# Fan-in cones of the changed registers in the patched netlist
-$(ECO_BUILD)/cones.sum: FORCE $(ECO_BUILD)/synth.v
-	@scripts/content_sum $@ $(ECO_BUILD)/synth.v $(ECO_BUILD)/registers.tsv eco/$(ECO).registers scripts/eco_cones.py
-
-$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sum
-	python3 scripts/eco_cones.py --netlist $(ECO_BUILD)/synth.v --registers $(ECO_BUILD)/registers.tsv \
-		--changed eco/$(ECO).registers --lef-dir $(PLATFORM_DIR)/lef --out $@ > $(ECO_BUILD)/cones.log
-	@grep "cone cells" $(ECO_BUILD)/cones.log
-
-# The cones placed beside the output flag flops and routed, on the released database
-$(ECO_BUILD)/eco.sum: FORCE $(BUILD)/final.def $(ECO_BUILD)/cones.tcl
-	@scripts/content_sum $@ $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(ECO_BUILD)/cones.tcl \
-		$(MODE_SDC) $(SETTINGS) flow/$(ECO).tcl
-
-$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/eco.sum
-	@echo "eco: $(ECO_DESIGN) on the released database"
-	ECO_START=$(BUILD) $(call layout,flow/$(ECO).tcl,$(ECO_BUILD))
-	@grep "^eco:" $(ECO_BUILD)/$(ECO).log | grep -v boundary | cut -c 1-160
-	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-
-$(ECO_BUILD)/final.sum: FORCE $(ECO_BUILD)/fill.odb
-	@scripts/content_sum $@ $(ECO_BUILD)/fill.odb $(MODE_SDC) $(SETTINGS) flow/final.tcl flow/clock_report.tcl
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.sum
-	@echo "final: $(ECO_DESIGN)"
-	$(call layout,flow/final.tcl,$(ECO_BUILD))
-	@grep "^final:" $(ECO_BUILD)/final.log
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
-	@echo "gds: $(ECO_DESIGN)"
-	$(call stream,$(ECO_BUILD)/final.def,$(DESIGN),$@,$(ECO_BUILD))
-
-eco-layout: $(ECO_BUILD)/final.gds
-
-# Worst slack of the changed paths in the released and the ECO database
-eco-paths: $(BUILD)/final.def $(ECO_BUILD)/final.def
-	$(call layout,flow/eco_paths.tcl,$(BUILD))
-	$(call layout,flow/eco_paths.tcl,$(ECO_BUILD))
-	@grep -h "^eco_paths:" $(BUILD)/eco_paths.log $(ECO_BUILD)/eco_paths.log
-
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode its
 # constraints and a timing model at each corner, written one corner a run, and the
 # rate-switch simulation of the netlist
-# They come from the ECO's database; 'make handoff-1.0' writes those of the released one.
-VIEW_BUILD ?= $(ECO_BUILD)
-VIEW_SOURCE ?= $(ECO_SRC)
+VIEW_BUILD ?= $(BUILD)
 HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
@@ -273,17 +218,14 @@ $(TIMING_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_BUILD)/handoff.sum
 
 timing-views: $(TIMING_VIEWS)
 
-handoff: $(VIEW_BUILD)/final.gds $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_SRC)/design.json)
-	$(MAKE) -j 6 timing-views VIEW_BUILD=$(VIEW_BUILD) VIEW_SOURCE=$(VIEW_SOURCE)
+handoff: $(VIEW_BUILD)/final.gds
+	$(MAKE) -j 6 timing-views VIEW_BUILD=$(VIEW_BUILD)
 	for view in odb def gds v spef; do cp $(VIEW_BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
-	SWITCH_OUT=$(abspath $(HANDOFF))/switch $(VIEW_SOURCE)/tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
+	SWITCH_OUT=$(abspath $(HANDOFF))/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
-	$(if $(filter $(ECO_BUILD),$(VIEW_BUILD)),$(MAKE) --no-print-directory switch-timed)
+	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
-
-handoff-1.0:
-	$(MAKE) handoff VIEW_BUILD=$(BUILD) VIEW_SOURCE=.
 
 # Hand-off views read back at a stand-in top against the routed block, each mode and corner
 # in a run of its own. It reads the views that VIEW_BUILD holds and builds nothing first.
@@ -308,7 +250,7 @@ handoff-check:
 # in a run of its own, in the released database or, with CHECK_BUILD, another
 CHECK_BUILD ?= $(BUILD)
 PULSE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pulse-width-$(mode)-$(corner)))
-.PHONY: pulse-width handoff-1.0 eco-paths $(PULSE_RUNS)
+.PHONY: pulse-width $(PULSE_RUNS)
 
 $(PULSE_RUNS): THREADS = 2
 $(PULSE_RUNS): pulse-width-%: $(CHECK_BUILD)/final.def
@@ -321,8 +263,8 @@ pulse-width: $(CHECK_BUILD)/final.def
 	exit $$status
 
 # Timed rate-switch simulation of the routed netlist, at SS with the late delays and at
-# FF with the early ones, on the hand-off's database (VIEW_BUILD, with the simulation
-# of VIEW_SOURCE). It needs only final.odb, final.spef and final.v.
+# FF with the early ones, on the hand-off's database (VIEW_BUILD). It needs only
+# final.odb, final.spef and final.v.
 SWITCH_CORNERS = ss ff
 SWITCH_TIMED_RUNS = $(foreach corner,$(SWITCH_CORNERS),switch-timed-$(corner))
 .PHONY: switch-timed $(SWITCH_TIMED_RUNS)
@@ -335,26 +277,17 @@ $(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/
 switch-timed-ss: SWITCH_DELAYS = max
 switch-timed-ff: SWITCH_DELAYS = min
 $(SWITCH_TIMED_RUNS): switch-timed-%: $(VIEW_BUILD)/final_%.sdf
-	SWITCH_OUT=$(abspath $(VIEW_BUILD))/sims/switch_timed_$* $(VIEW_SOURCE)/tests/switch/run.sh \
+	SWITCH_OUT=$(abspath $(VIEW_BUILD))/sims/switch_timed_$* tests/switch/run.sh \
 		--netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$*.sdf --delays $(SWITCH_DELAYS)
 
-switch-timed: $(if $(filter $(ECO_SRC),$(VIEW_SOURCE)),$(ECO_SRC)/design.json)
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS) \
-		VIEW_BUILD=$(VIEW_BUILD) VIEW_SOURCE=$(VIEW_SOURCE)
+switch-timed:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS) VIEW_BUILD=$(VIEW_BUILD)
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
 
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(ECO_BUILD))
-
-# The ECO's cells beside the flag registers, with the cells' names
-$(ECO_BUILD)/eco_window.png: $(ECO_BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ PICTURE_AREA="109 28 114.5 32" \
-		$(call picture,flow/picture.tcl,$(ECO_BUILD))
-
-layout-picture: $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_window.png
+layout-picture: $(BUILD)/final.png
 
 # Scan capture timing at SS and FF, register tree into core tree
 scan-capture: $(BUILD)/final.def
@@ -387,40 +320,40 @@ project_checks = \
 	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1
 
 PROJECT_CHECKS = status=0; \
-	$(call project_checks,$(BUILD),.,$(BUILD)/floorplan.def); \
-	$(call project_checks,$(ECO_BUILD),$(ECO_SRC),$(BUILD)/floorplan.def)
+	$(call project_checks,$(BUILD),.,$(BUILD)/floorplan.def)
 
-signoff-scripts: $(BUILD)/final.def $(ECO_BUILD)/final.def
+signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status
 
-# The whole sign-off run of the released design and of ECO 1, the project's checks and the
-# hand-off views of both, however each ends
+# The whole sign-off run at 800 MHz and in the 850 MHz grade, the project's checks and the
+# hand-off views, however each ends
 # The checks and views run beside the two sign-off runs, and their log follows at the end.
 # RECORD=1 has both sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
+GRADE = $(DESIGN)_850
 CHECKS_LOG = build/checks.log
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
+signoff: $(BUILD)/final.gds
 	@status=0; \
-	( $(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	( $(PROJECT_CHECKS); $(MAKE) handoff || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; cat $(CHECKS_LOG); \
 	echo "checks and views: $$(grep -c ' FAIL\|FAIL:' $(CHECKS_LOG)) lines with FAIL, see $(CHECKS_LOG)"; exit $$status
 
 # The same under the release bars, where an open item fails
 # A release compares the figures with runs/signoff.csv, which a recording run writes.
-release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
+release: $(BUILD)/final.gds
 	@status=0; \
-	( $(PROJECT_CHECKS); $(MAKE) handoff handoff-1.0 || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	( $(PROJECT_CHECKS); $(MAKE) handoff || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml --release || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml --release || status=1; \
+	signoff run signoff/$(GRADE).toml --release || status=1; \
 	wait $$checks || status=1; cat $(CHECKS_LOG); exit $$status
 
 # Whole sign-off runs that write their figures to runs/signoff.csv, without the checks
-record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json
+record: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --record
-	signoff run signoff/$(ECO_DESIGN).toml --record
+	signoff run signoff/$(GRADE).toml --record
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
@@ -454,6 +387,6 @@ early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 
 FORCE:

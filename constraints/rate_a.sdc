@@ -1,10 +1,21 @@
 # Sacile-FID constraints, rate A
 # Times in ps and loads in fF, the units of the ASAP7 Liberty.
 
+# Rate A period
+# CLK_A_PERIOD gives the clk_a period in ps: 1250 at 800 MHz, 1176 in the 850 MHz grade.
+# Each sign-off configuration sets it in its modes' variables, and the flow sets it for
+# synthesis and layout. It sets the clk_a clock, its 3% setup uncertainty and every bound
+# below that is written as one clk_a cycle.
+if {[info exists ::CLK_A_PERIOD]} {
+    set clk_a_period $::CLK_A_PERIOD
+} else {
+    set clk_a_period $::env(CLK_A_PERIOD)
+}
+
 # Rate clocks
 # clk_a drives the core through the mux; clk_b still clocks the mux's own flops.
-create_clock -name clk_a -period 1250 [get_ports clk_a]
-set_clock_uncertainty -setup 37.5 [get_clocks clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+set_clock_uncertainty -setup [expr {$clk_a_period * 3 / 100.0}] [get_clocks clk_a]
 set_clock_uncertainty -hold 10 [get_clocks clk_a]
 
 create_clock -name clk_b -period 1600 [get_ports clk_b]
@@ -45,9 +56,12 @@ set_load 4.0 [all_outputs]
 # Budgets count from the mean clock arrival at the core registers.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_a]
-set_input_delay {*}$core_clock -max 500 [get_ports {s_axis_tdata[*] s_axis_tvalid}]
+# 40% of the period for inputs and 50% for outputs
+set s_axis_budget [expr {$clk_a_period * 4 / 10.0}]
+set m_axis_budget [expr {$clk_a_period / 2.0}]
+set_input_delay {*}$core_clock -max $s_axis_budget [get_ports {s_axis_tdata[*] s_axis_tvalid}]
 set_input_delay {*}$core_clock -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid}]
-set_output_delay {*}$core_clock -max 625 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$core_clock -max $m_axis_budget [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
 
 # Register port
@@ -59,9 +73,9 @@ set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan ports
 # The chains start and end on core flops, so the ports are timed against the core clock.
-set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max $s_axis_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $m_axis_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # Scan hops between the trees
@@ -70,7 +84,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 # Here it crosses between unrelated clocks, so it keeps a bound of one core cycle.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_max_delay 1250 -ignore_clock_latency -from $lockup_latches
+    set_max_delay $clk_a_period -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }
 
@@ -78,7 +92,7 @@ if {[llength $lockup_latches]} {
 # The select is a reg_clk register read by two-flop synchronizers in the mux and in the
 # register file. The bound keeps its copies within one destination cycle of each other.
 set rate_select [get_cells u_reg_port.rate_select*]
-set_max_delay 1250 -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
 set_false_path -hold -from $rate_select -to [get_clocks clk_a]
 set_max_delay 1600 -ignore_clock_latency -from $rate_select -to [get_clocks clk_b]
 set_false_path -hold -from $rate_select -to [get_clocks clk_b]
@@ -88,9 +102,9 @@ set_false_path -hold -from $rate_select -to [get_clocks clk_b]
 # side rises only once the other is seen low. The bound keeps that hand-over within a cycle.
 set enable_a [get_cells u_clock_mux.enable_a*]
 set enable_b [get_cells u_clock_mux.enable_b*]
-set_max_delay 1250 -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
 set_false_path -hold -from $enable_a -to [get_clocks clk_b]
-set_max_delay 1250 -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 
 # Register bridge, register side to core
@@ -98,14 +112,14 @@ set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 # from before the request rises until the answer, and are taken only behind the
 # synchronized request, so one core cycle bounds their skew.
 set bridge_to_core [get_cells {u_reg_bridge.request* u_reg_bridge.hold_*}]
-set_max_delay 1250 -ignore_clock_latency -from $bridge_to_core -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $bridge_to_core -to [get_clocks clk_a]
 set_false_path -hold -from $bridge_to_core -to [get_clocks clk_a]
 
 # Register bridge, core to register side
 # served and answer are synchronized into reg_clk. The read data is held from the access
 # until the request falls and is taken only behind the synchronized answer.
 set bridge_to_register [get_cells {u_reg_bridge.served* u_reg_bridge.answer* u_reg_bridge.read_hold*}]
-set_max_delay 1250 -ignore_clock_latency -from $bridge_to_register -to [get_clocks reg_clk]
+set_max_delay $clk_a_period -ignore_clock_latency -from $bridge_to_register -to [get_clocks reg_clk]
 set_false_path -hold -from $bridge_to_register -to [get_clocks reg_clk]
 
 # Resets
@@ -113,7 +127,7 @@ set_false_path -hold -from $bridge_to_register -to [get_clocks reg_clk]
 # they reach (the power-on reset, both low together, also in clk_a and clk_b). The bound
 # keeps the release within one cycle of each synchronizer's clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $resets -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $resets -to [get_clocks clk_a]
 set_max_delay 1600 -ignore_clock_latency -from $resets -to [get_clocks clk_b]
 set_max_delay 10000 -ignore_clock_latency -from $resets -to [get_clocks reg_clk]
 set_false_path -hold -from $resets

@@ -1,10 +1,21 @@
 # Sacile-FID constraints, rate B
 # Times in ps and loads in fF, the units of the ASAP7 Liberty.
 
+# Rate A period
+# CLK_A_PERIOD gives the clk_a period in ps: 1250 at 800 MHz, 1176 in the 850 MHz grade.
+# Each sign-off configuration sets it in its modes' variables, and the flow sets it for
+# synthesis and layout. It sets the clk_a clock, its 3% setup uncertainty and every bound
+# below that is written as one clk_a cycle.
+if {[info exists ::CLK_A_PERIOD]} {
+    set clk_a_period $::CLK_A_PERIOD
+} else {
+    set clk_a_period $::env(CLK_A_PERIOD)
+}
+
 # Rate clocks
 # clk_b drives the core through the mux; clk_a still clocks the mux's own flops.
-create_clock -name clk_a -period 1250 [get_ports clk_a]
-set_clock_uncertainty -setup 37.5 [get_clocks clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+set_clock_uncertainty -setup [expr {$clk_a_period * 3 / 100.0}] [get_clocks clk_a]
 set_clock_uncertainty -hold 10 [get_clocks clk_a]
 
 create_clock -name clk_b -period 1600 [get_ports clk_b]
@@ -78,7 +89,7 @@ if {[llength $lockup_latches]} {
 # The select is a reg_clk register read by two-flop synchronizers in the mux and in the
 # register file. The bound keeps its copies within one destination cycle of each other.
 set rate_select [get_cells u_reg_port.rate_select*]
-set_max_delay 1250 -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
 set_false_path -hold -from $rate_select -to [get_clocks clk_a]
 set_max_delay 1600 -ignore_clock_latency -from $rate_select -to [get_clocks clk_b]
 set_false_path -hold -from $rate_select -to [get_clocks clk_b]
@@ -88,9 +99,9 @@ set_false_path -hold -from $rate_select -to [get_clocks clk_b]
 # side rises only once the other is seen low. The bound keeps that hand-over within a cycle.
 set enable_a [get_cells u_clock_mux.enable_a*]
 set enable_b [get_cells u_clock_mux.enable_b*]
-set_max_delay 1250 -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
 set_false_path -hold -from $enable_a -to [get_clocks clk_b]
-set_max_delay 1250 -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 
 # Register bridge, register side to core
@@ -113,7 +124,7 @@ set_false_path -hold -from $bridge_to_register -to [get_clocks reg_clk]
 # they reach (the power-on reset, both low together, also in clk_a and clk_b). The bound
 # keeps the release within one cycle of each synchronizer's clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $resets -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $resets -to [get_clocks clk_a]
 set_max_delay 1600 -ignore_clock_latency -from $resets -to [get_clocks clk_b]
 set_max_delay 10000 -ignore_clock_latency -from $resets -to [get_clocks reg_clk]
 set_false_path -hold -from $resets

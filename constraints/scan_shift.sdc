@@ -1,6 +1,17 @@
 # Sacile-FID constraints, scan shift
 # Times in ps and loads in fF, the units of the ASAP7 Liberty.
 
+# Rate A period
+# CLK_A_PERIOD gives the clk_a period in ps: 1250 at 800 MHz, 1176 in the 850 MHz grade.
+# Each sign-off configuration sets it in its modes' variables, and the flow sets it for
+# synthesis and layout. It sets the clk_a clock, its 3% setup uncertainty and every bound
+# below that is written as one clk_a cycle.
+if {[info exists ::CLK_A_PERIOD]} {
+    set clk_a_period $::CLK_A_PERIOD
+} else {
+    set clk_a_period $::env(CLK_A_PERIOD)
+}
+
 # Scan clock
 # scan_clk reaches the core tree and the register tree through their scan muxes.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -9,8 +20,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Rate clocks
 # They keep running in test and clock only the mux's enable and synchronizer flops.
-create_clock -name clk_a -period 1250 [get_ports clk_a]
-set_clock_uncertainty -setup 37.5 [get_clocks clk_a]
+create_clock -name clk_a -period $clk_a_period [get_ports clk_a]
+set_clock_uncertainty -setup [expr {$clk_a_period * 3 / 100.0}] [get_clocks clk_a]
 set_clock_uncertainty -hold 10 [get_clocks clk_a]
 
 create_clock -name clk_b -period 1600 [get_ports clk_b]
@@ -54,7 +65,7 @@ set_output_delay {*}$scan_clock -min 0 $outputs
 # Rate select into clk_a and clk_b
 # The select register runs on scan_clk here and is still read by the mux's synchronizers.
 set rate_select [get_cells u_reg_port.rate_select*]
-set_max_delay 1250 -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
 set_false_path -hold -from $rate_select -to [get_clocks clk_a]
 set_max_delay 1600 -ignore_clock_latency -from $rate_select -to [get_clocks clk_b]
 set_false_path -hold -from $rate_select -to [get_clocks clk_b]
@@ -63,9 +74,9 @@ set_false_path -hold -from $rate_select -to [get_clocks clk_b]
 # Each side's enable is read through a synchronizer in the other rate clock.
 set enable_a [get_cells u_clock_mux.enable_a*]
 set enable_b [get_cells u_clock_mux.enable_b*]
-set_max_delay 1250 -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_a -to [get_clocks clk_b]
 set_false_path -hold -from $enable_a -to [get_clocks clk_b]
-set_max_delay 1250 -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 
 # Power-on reset into the mux
@@ -73,7 +84,7 @@ set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 # The ports already carry the tester's 4 ns budget here, so the bound is that budget
 # plus one cycle of each rate clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 5250 -ignore_clock_latency -from $resets -to [get_clocks clk_a]
+set_max_delay [expr {4000 + $clk_a_period}] -ignore_clock_latency -from $resets -to [get_clocks clk_a]
 set_false_path -hold -from $resets -to [get_clocks clk_a]
 set_max_delay 5600 -ignore_clock_latency -from $resets -to [get_clocks clk_b]
 set_false_path -hold -from $resets -to [get_clocks clk_b]

@@ -78,12 +78,13 @@ tally equivalence
 run early signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/early"
 tally early
 
-# The ECO's patched copy: its lock, design and bench
-run eco_source make eco-source
-tally eco_source
-SIGNOFF_CONFIG=signoff/sacile_fid_eco1.toml run eco_function \
-  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/eco_function"
-tally eco_function
+# The 850 MHz grade: its lock, design and bench, and its constraints and taps on the placed design
+SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_function \
+  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/grade_function"
+tally grade_function
+SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_early \
+  signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/grade_early"
+tally grade_early
 
 wait "$function_job"
 tally function

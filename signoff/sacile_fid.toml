@@ -1,78 +1,23 @@
-# Sacile-FID sign-off
-include = "signoff/sacile_fid.limits.toml"
+# Sacile-FID sign-off, rate A at 800 MHz
+include = ["signoff/sacile_fid.limits.toml", "signoff/layout.toml"]
 design = "design.json"
 
-# The layout judged; -D layout=placed runs the netlist checks on the placed DEF
-[vars]
-layout = "final"
-
-[files]
-synth = "build/sacile_fid/synth.v"
-def = "build/sacile_fid/$layout.def"
-gds = "build/sacile_fid/final.gds"
-
-# Modes, the main one first
+# Modes, the main one first; CLK_A_PERIOD is the rate A period in ps
 [[mode]]
 name = "rate_a"
 sdc = ["constraints/rate_a.sdc"]
+vars = { CLK_A_PERIOD = "1250" }
 
 [[mode]]
 name = "rate_b"
 sdc = ["constraints/rate_b.sdc"]
+vars = { CLK_A_PERIOD = "1250" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
-
-# Superframe buffer SRAM
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+vars = { CLK_A_PERIOD = "1250" }
 
 # Two of the eight SRAMs are accessed each cycle at 4 mW and six idle at 0.2 mW
 [power]
 macro_mw.fakeram_256x64 = 1.15
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped to scan flops and stitched into 16 chains after placement"
-
-# Lockup latches of the scan chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a DLLx1 at each scan hop between the register tree and the later core tree holds the shift data for half a cycle"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.rate_select"]
-reason = "the rate select on reg_clk is read by a two-flop synchronizer in clk_a and in clk_b"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
-reason = "each side's mux enable is seen by the other rate clock through a two-flop synchronizer before that side may rise"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.served", "u_reg_bridge.answer"]
-reason = "the bridge's four-phase handshake: the request into the core clock, served and the answer back into reg_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.hold_address", "u_reg_bridge.hold_write", "u_reg_bridge.hold_data"]
-reason = "address, write flag and data are held from before the request rises until the answer, and are taken only behind the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.read_hold"]
-reason = "the read data is held from the access until the request falls, and is taken only behind the synchronized answer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in every domain that it reaches"

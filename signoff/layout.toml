@@ -1,58 +1,20 @@
-# Sacile-FID ECO 1 sign-off
-include = "signoff/sacile_fid_eco1.limits.toml"
-design = "build/sacile_fid_eco1/src/design.json"
+# Sacile-FID sign-off: the layout and the design's own entries, shared by the
+# configuration at 800 MHz (sacile_fid) and the 850 MHz grade (sacile_fid_850),
+# which judge the same files
 
-# The ECO's database, and the patched RTL's netlist as the reference of equivalence
+# The layout judged; -D layout=placed runs the netlist checks on the placed DEF
+[vars]
+layout = "final"
+
 [files]
-synth = "build/sacile_fid_eco1/synth.v"
-def = "build/sacile_fid_eco1/final.def"
-gds = "build/sacile_fid_eco1/final.gds"
-
-# Everything but the patched cones stays as released
-[frozen]
-start = "build/sacile_fid/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "_112620_", "_112621_", "_112622_", "_112623_", "_112624_", "_112625_",
-  "_112626_", "_112627_", "_112628_", "_112629_", "_112630_", "_124275_",
-  "u_frame_buffer.cut_pending$_DFFE_PP_",
-]
-reason = "the twelve gates of the released output-flag cones fed only the old data pins and are removed; cut_pending is the register that the change adds, a new sink of the flags' leaf clock net"
-
-# The ECO's own targets, from the patch (plan, ECO 1)
-[[goal]]
-figure = "cells_added"
-max = 18
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 66
-
-# Modes, the main one first
-[[mode]]
-name = "rate_a"
-sdc = ["constraints/rate_a.sdc"]
-
-[[mode]]
-name = "rate_b"
-sdc = ["constraints/rate_b.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+synth = "build/sacile_fid/synth.v"
+def = "build/sacile_fid/$layout.def"
+gds = "build/sacile_fid/final.gds"
 
 # Superframe buffer SRAM
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-# Two of the eight SRAMs are accessed each cycle at 4 mW and six idle at 0.2 mW
-[power]
-macro_mw.fakeram_256x64 = 1.15
 
 # Scan chains
 [[inserted]]

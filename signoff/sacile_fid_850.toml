@@ -1,0 +1,24 @@
+# Sacile-FID sign-off, the 850 MHz grade: rate A at 850 MHz for 3.4 GBd
+include = ["signoff/sacile_fid_850.limits.toml", "signoff/layout.toml"]
+design = "design.json"
+
+# Modes, the main one first; CLK_A_PERIOD is the rate A period in ps
+[[mode]]
+name = "rate_a"
+sdc = ["constraints/rate_a.sdc"]
+vars = { CLK_A_PERIOD = "1176" }
+
+[[mode]]
+name = "rate_b"
+sdc = ["constraints/rate_b.sdc"]
+vars = { CLK_A_PERIOD = "1176" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+vars = { CLK_A_PERIOD = "1176" }
+
+# Two of the eight SRAMs are accessed each cycle at 4.25 mW (the 800 MHz energy per access
+# at 850 MHz) and six idle at 0.2 mW
+[power]
+macro_mw.fakeram_256x64 = 1.2125

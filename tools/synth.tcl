@@ -1,7 +1,7 @@
 # Sacile-FID synthesis
 
 # The make include passes the design through the environment:
-# SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDE, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS
+# SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDE, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS, CLK_A_PERIOD
 # and, for trials, SYNTH_PERIOD_PS (one period for every clock).
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -47,7 +47,9 @@ foreach dir $include_dirs { read_rtl -include $dir }
 read_rtl -top $top {*}[setting SYNTH_FILES]
 
 # Read the rate A constraints
-# The SDC sources the port budget helper from /opt/signoff.
+# The SDC sources the port budget helper from /opt/signoff and takes the rate A period
+# from CLK_A_PERIOD, which must be set, since a line that fails is only a warning here.
+setting CLK_A_PERIOD
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # Keep the hand-placed kit cells of the clock path

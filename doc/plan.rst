@@ -415,7 +415,7 @@ The output flag registers load from the formatter on that edge too, so the word
 that leaves on it still carries the flags of the word before the clear.
 In 1.0 a superframe that is leaving at that moment is cut there, without
 ``tlast``.
-In 1.1 (ECO 1) the flag registers also take the cut.
+From release 1.1 the flag registers also take the cut.
 A superframe is open when the last word that left carried the lock flag without
 ``tlast``.
 On the clearing edge, a word that is a superframe's first or middle word, or an
@@ -680,65 +680,15 @@ not reached are the phase tracker's frequency clamp (``fid_phase_tracker.sv``,
 lines 172 to 175), which no case drives to the limit.
 Coverage runs in CI with the bench and the mutation check.
 
-ECO 1
------
+Release 1.1 and ECO 1
+---------------------
 
-Release 1.1 is release 1.0 with one functional ECO: a superframe that a rate
-change cuts ends with ``tlast`` and ``tuser = 0`` (Superframe buffer above).
-The released RTL and flow stay as they are, so make still rebuilds the 1.0
-database.
-The change is ``eco/eco1.patch``, which make applies to a copy of the RTL and
-testbenches under ``build/sacile_fid_eco1/src``.
-``flow/eco1.tcl`` then works on the final database of 1.0:
-
-#. The patched RTL is synthesized with the released script.
-#. ``scripts/eco_cones.py`` takes from that netlist the fan-in cones of the
-   registers in ``eco/eco1.registers`` (``m_axis_tlast``, ``m_axis_tuser[7:0]``
-   and the new ``cut_pending``), back to register outputs, ports and named RTL
-   nets, through buffers and inverters.
-#. The cones' gates and the new register are created in the database.
-   Each cone input is wired to the database net that carries the same register
-   or net with the same polarity, the one driven nearest the flag registers.
-   The data pins of the changed registers move to the new cones, and the gates
-   that fed only the old data pins are removed.
-#. The fillers within 3 um of the flag registers are taken out, every start
-   cell is locked, and the detailed placer puts the new cells into the freed
-   sites.
-#. The wires of every net whose pins changed are removed, and the incremental
-   global route and the detailed router route them again.
-   Antennas are checked, the rows are filled again, and the final stage writes
-   the ECO's database, DEF, netlist and parasitics as for 1.0.
-
-The sign-off configuration ``signoff/sacile_fid_eco1.toml`` includes the
-locked limits of 1.0 unchanged.
-Its ``[frozen]`` table starts at the final DEF of 1.0 and keeps the ports, pins,
-pin order, outline, placement and clock tree.
-Two kinds of exception are listed by name.
-The twelve gates of the released flag cones are removed, which counts as a
-change of placement, and ``cut_pending`` is a new sink of the flag registers'
-leaf clock net.
-``cut_pending`` is a plain flip-flop outside the scan chains, so the chains and
-their lengths stay as released.
-
-The ECO's own targets follow from the patch and were set before the routed
-run.
-
-============================ ======= ==============================================================
-Figure                       Goal    Derivation
-============================ ======= ==============================================================
-``cells_added``              18      The cones hold 17 gates, and ``cut_pending`` is one register.
-                                     Every cone input exists in the released database with the
-                                     polarity it needs, so no inverter is added, and the changed
-                                     paths keep over 40 ps of hold at FF, so no hold buffer either.
-``cells_moved``              0       Every start cell is locked while the new cells are placed.
-``nets_rerouted``            66      18 new nets (the 17 gate outputs and ``cut_pending``'s output),
-                                     12 nets removed with the dead gates, and 26 nets that gain or
-                                     lose a pin: 56 nets whose wires are removed. The router may
-                                     rip up a few neighbours to clear a marker, and 10 are allowed
-                                     for that.
-============================ ======= ==============================================================
-
-The new logic sits ahead of the output flag registers, on paths from the
-formatter's registers and the rate-change register.
-Their slack before and after the ECO is given in ``runs/eco1.rst``, for every
-mode at SS and FF (``make eco-paths``).
+Release 1.1 brought the cut superframe's ``tlast`` (Superframe buffer above) as
+a functional ECO on the final database of 1.0, with the RTL and flow of 1.0
+left as they were.
+From 1.2 the change is part of the RTL and the testbench, ``cut_pending`` is
+an ordinary register that the flow scans and stitches, and the layout is
+built from the RTL as a whole.
+The ECO's scripts, its sign-off configuration with the ``frozen`` goals
+(18 cells added, none moved, 66 nets rerouted) and its records stay with
+release 1.1's commit (``runs/eco1.rst``, ``runs/release-1.1.rst``).

@@ -435,6 +435,7 @@ None, no superframe open                    Unchanged                        Unc
 None, a superframe open                     Unchanged; the next word         ``cut_pending`` set; the next
                                             untagged                         word ``tlast``, ``tuser = 0``
 =========================================== ================================ ================================
+
 A tag that arrives within two cycles of the clear, a tag whose superframe would
 start before the one leaving has ended, and a tag for a full queue are dropped.
 Loss of comb lock leaves the queue as it is: superframes already tagged leave
@@ -586,8 +587,12 @@ The outline is an L: the die's bounding box less the north-east notch
 (40% of the width by 45% of the height), which holds the channel's
 clock-generation block and is covered by placement and routing blockages on
 M1 to M7.
-The die is sized from the first synthesis so that the standard cells with scan
+The die was sized from the first synthesis so that the standard cells with scan
 fill 54% of the free area, which is the L less the SRAM block and its halos.
+From release 1.2 the core keeps release 1.1's size (``frozen_core`` in
+``flow/settings.tcl``), so that the outline, notch, pins, SRAM places and grid
+stay as the top knows them, and each netlist's start is measured against the
+same free area of 22,268.9 um2, within 54 +/- 1%.
 
 ============================================ ======================================
 Step                                         Value at P = 2
@@ -664,6 +669,105 @@ clock pins.
 The design has one level and no hardened partition, so flat timing across a
 hierarchy does not apply, and the whole 3% static IR-drop budget belongs to
 this level.
+
+The 850 MHz grade
+-----------------
+
+Release 1.2 is one layout that signs off twice: under the limits above, with
+rate A at 800 MHz, and in a grade with rate A at 850 MHz for 3.4 GBd.
+Rate B, the register and scan clocks, the modes, ports and register map are
+the same in both.
+
+============================== ========== ==============
+Item                           800 MHz    850 MHz grade
+============================== ========== ==============
+clk_a period, every mode       1.25 ns    1.176 ns
+Setup uncertainty, 3%          37.5 ps    35.28 ps
+Hold uncertainty               10 ps      10 ps
+``s_axis`` input delay, 40%    500 ps     470.4 ps
+``m_axis`` output delay, 50%   625 ps     588 ps
+Rate A high and low phase      625 ps     588 ps
+Shortest core clock pulse      560 ps     560 ps
+SRAM while accessed            4 mW       4.25 mW
+SRAM on average                1.15 mW    1.2125 mW
+============================== ========== ==============
+
+One set of mode constraints serves both.
+``CLK_A_PERIOD`` (ps) gives the clk_a clock in all three modes, its
+uncertainty, the rate A port budgets, and the fifteen crossing and reset bounds
+that are one clk_a cycle (1250 and 5250 ps at 800 MHz, 1176 and 5176 ps in the
+grade); each sign-off configuration sets it in its modes' variables, and the
+layout is built at 1176 ps.
+An SRAM access takes the same energy at either clock, 4 mW x 1.25 ns = 5 pJ,
+so an accessed SRAM draws 5 pJ / 1.176 ns = 4.25 mW in the grade.
+With two of the eight accessed and six idle at 0.2 mW, each SRAM averages
+(2 x 4.25 + 6 x 0.2) / 8 = 1.2125 mW.
+
+What binds
+~~~~~~~~~~
+
+Release 1.1's netlist placed with the grade's constraints (run ``read-850``)
+missed by 33.0 ps in both vectoring CORDICs, in the stage of steps 5 to 7, and
+met everywhere else, the phase accumulators by 9.9 ps and the peak detectors by
+12.5 ps.
+The released flow gained 36 ps from placement to the routed layout at
+800 MHz, with timing repair after the tree, so a placed figure near 0 would
+leave no margin.
+Each class is taken where its cause lies.
+
+================================= ========== ==============================================
+Class                             read-850   What it takes
+================================= ========== ==============================================
+Vectoring CORDIC                  -33.0 ps   The stage made faster within its cycle in the
+                                             RTL, synthesis at 1176 ps and setup repair
+                                             with SLVT at placement
+Phase accumulator                 +9.9 ps    Synthesis at 1176 ps; no cycle may be added
+Peak detectors                    +12.5 ps   Setup repair at placement
+Header rotation CORDICs           +39.1 ps   Setup repair at placement (a ripple adder of
+                                             synthesis at 1176 ps fell to -40.3 ps)
+Hadamard, partial sums, frame     +83 ps     Nothing
+buffer, SRAM read, ports          or more
+Scan mux low phase                565.0 ps   The path from clk_a shortened (Clock pulse
+                                             below)
+================================= ========== ==============================================
+
+Synthesis alone does not see the placed wires: at 1176 ps it expected 8 ps to
+spare and the placement then missed by 40.7 ps.
+A tighter synthesis period, or a synthesis without the kit's slow full adder,
+grows the cells by 1% to 13% (55.1% to 60% of the free area at the start,
+against 54 +/- 1%), so the flow repairs setup at placement instead, where
+threshold swaps cost no area.
+
+Stage rules
+~~~~~~~~~~~
+
+No cycle may be added between the input stage and the phase accumulator
+update, because the loop's timing is specified (a correction lands 12 valid
+words after its pilot) and the testbench compares the carrier phase and
+frequency registers exactly.
+A stage on that path is made faster within its cycle.
+At most two cycles may be added between the header flop line's output and
+``header_done``, which comes at most 62 valid words after the superframe start
+against the framing's 64-word deadline.
+The output latency, ports and register map stay as they are.
+Each RTL change names the report that calls for it, and a change to a pipeline
+is reviewed, with its findings in ``design_review.rst``.
+
+Clock pulse
+~~~~~~~~~~~
+
+The high and low phases of rate A are 588 ps, 28 ps above the 560 ps bound.
+On release 1.1's routed database the path ahead of the scan mux took 23.0 ps
+from the low phase at SS (``read-850``), the spread between the latest fall and
+the earliest rise through the port's driver, the rate root buffer, the gate,
+the join and the scan mux.
+The mux drove 1.7 fF of trunk wire to the core tree's root buffer, and each
+rate root was a BUFx24 that drives only its gate and one buffer.
+The clock tree stage therefore puts the core root buffer beside the scan mux
+and gives each rate root a BUFx4f, which shortens both edges alike.
+The figures are taken without credit for the path that the two edges share.
+The duty cycle of PLL A that the block tolerates follows from the static
+figure (``integration.rst``).
 
 Verification and RTL freeze
 ---------------------------

@@ -208,6 +208,25 @@ $root_b setLocation [dbu [site_x [expr {$gate_b_x + 0.3}]]] [dbu [row_y 1]]
 $root_a setPlacementStatus FIRM
 $root_b setPlacementStatus FIRM
 
+# Shorten the rate clocks' way to the scan mux
+# A core clock pulse at the mux outputs loses the derated spread of every cell ahead of them,
+# 23 ps at SS in release 1.1, against 588 ps phases at 850 MHz. Each rate root drives only
+# its gate and one buffer, so a small buffer does in place of the tree's BUFx24. The core
+# tree's root buffer goes beside the scan mux, so that the mux drives its pin and no trunk.
+set small_root [$db findMaster $clock_rate_root_buffer]
+$root_a swapMaster $small_root
+$root_b swapMaster $small_root
+set core_root_net [[[$block findInst $core_clock_root] findITerm Y] getNet]
+set core_root_buffer ""
+foreach iterm [$core_root_net getITerms] {
+    if {[$iterm isInputSignal]} { set core_root_buffer [$iterm getInst] }
+}
+if {$core_root_buffer eq "" || [llength [$core_root_net getITerms]] != 2} {
+    error "cts: the scan mux does not drive one root buffer"
+}
+put [$core_root_buffer getName] $middle_x 3 PLACED
+puts "cts: rate roots now $clock_rate_root_buffer; core root [$core_root_buffer getName] beside the scan mux"
+
 # Rule the trunk
 # The trunk is every net of the core and register trees that drives no register. The
 # router keeps such nets to the clock layers, M5 to M7.

@@ -17,6 +17,13 @@ buffer_input_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup in rate A with ideal clocks
+# At 850 MHz the placed netlist misses by up to 40 ps on wires that synthesis did not see.
+# The repair may swap thresholds, which costs no area, besides sizing and buffering.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 # Save the placed design

@@ -59,6 +59,8 @@ set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
 set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
 set core_height [snap [expr {$core_width * $aspect}] [expr {2 * $row_height}]]
+puts "floorplan: the target would size the core [format %.3f $core_width] x [format %.3f $core_height] um"
+lassign $frozen_core core_width core_height
 
 # Keep the lower leg tall enough for the SRAM block
 set leg_height [expr {(1.0 - $notch_height_share) * ($core_height + 2 * $core_margin) - $core_margin}]

@@ -16,7 +16,7 @@ if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
 # Sort the registers into classes by their names
-# A register belongs to the first class whose pattern matches.
+# A register belongs to the first class whose pattern matches its name without escapes.
 set register_classes {
     cordic_vector     {^g_tracker\[[0-9]+\]\.u_phase_tracker\.u_cordic\.}
     phase_accumulator {^g_tracker\[[0-9]+\]\.u_phase_tracker\.(phase|frequency)\[}
@@ -34,8 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]]} continue
     set name [$inst getName]
+    set plain [string map {\\ ""} $name]
     foreach {class pattern} $register_classes {
-        if {[regexp $pattern $name]} {
+        if {[regexp $pattern $plain]} {
             dict lappend members $class $name
             break
         }

@@ -108,6 +108,9 @@ set core_margin 2.16
 # block and its halos. The notch at the north-east holds the clock-generation block.
 set utilization 0.54
 set aspect 1.03
+# The core of release 1.1, sized then by the target above from release 1.0's netlist, is
+# kept so that the outline, notch, pins, SRAM places and grid stay as the top knows them.
+set frozen_core {191.592 197.640}
 set notch_width_share 0.40
 set notch_height_share 0.45
 
@@ -131,6 +134,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 # to the far corner leave little of the 350 ps insertion budget.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_rate_root_buffer BUFx4f_ASAP7_75t_SL
 set clock_flavour SL
 set clock_max_skew 40
 set clock_max_slew 70

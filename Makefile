@@ -246,15 +246,16 @@ handoff-check:
 	done; \
 	exit $$status
 
-# Pulse widths at the clock mux outputs against the constraints' bound, each mode and corner
-# in a run of its own, in the released database or, with CHECK_BUILD, another
+# Pulse widths at the clock mux outputs against the constraints' bound, each mode, corner and
+# rate A period in a run of its own, in the final database or, with CHECK_BUILD, another
 CHECK_BUILD ?= $(BUILD)
-PULSE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pulse-width-$(mode)-$(corner)))
+PULSE_PERIODS = 1250 1176
+PULSE_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach period,$(PULSE_PERIODS),pulse-width-$(mode)-$(corner)-$(period))))
 .PHONY: pulse-width $(PULSE_RUNS)
 
 $(PULSE_RUNS): THREADS = 2
 $(PULSE_RUNS): pulse-width-%: $(CHECK_BUILD)/final.def
-	PULSE_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) PULSE_CORNER=$(lastword $(subst -, ,$*)) \
+	PULSE_MODE=$(word 1,$(subst -, ,$*)) PULSE_CORNER=$(word 2,$(subst -, ,$*)) CLK_A_PERIOD=$(word 3,$(subst -, ,$*)) \
 		$(call layout,flow/pulse_width.tcl,$(CHECK_BUILD),pulse_width_$(subst -,_,$*))
 
 pulse-width: $(CHECK_BUILD)/final.def
@@ -300,27 +301,31 @@ scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
 # The project's own checks on one build: clock tree, SLVT share, utilization, scan shift and
-# capture, the rate-switch simulation of the RTL and both netlists, the four-state reset
-# simulation of the final netlist, and the pulse widths at the clock mux outputs
-# Arguments: the build folder, the sources' root, the floorplan's DEF.
+# capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
+# the four-state reset simulation of the final netlist, and the pulse widths at the clock
+# mux outputs at both periods. The argument is the build folder.
+SWITCH_PERIODS = 1250 1176
 project_checks = \
 	echo "checks: $(1)"; \
 	python3 scripts/check_clock_tree.py --report $(1)/clock_tree.rpt || status=1; \
 	python3 scripts/check_slvt_share.py --def $(1)/final.def || status=1; \
-	python3 scripts/check_utilization.py --def $(3) --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+	python3 scripts/check_utilization.py --def $(1)/floorplan.def --lef-dir $(PLATFORM_DIR)/lef || status=1; \
 	python3 scripts/check_utilization.py --def $(1)/final.def --lef-dir $(PLATFORM_DIR)/lef --stage later || status=1; \
 	scripts/scan_shift.sh $(1)/final.v $(1)/scan_chains.txt || status=1; \
 	$(call layout,flow/scan_capture.tcl,$(1)) || status=1; \
 	grep "^scan_capture:" $(1)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(1)/scan_capture.log || status=1; \
-	SWITCH_OUT=$(abspath $(1))/sims/switch_rtl $(2)/tests/switch/run.sh || status=1; \
-	SWITCH_OUT=$(abspath $(1))/sims/switch_synth $(2)/tests/switch/run.sh --netlist $(1)/synth.v || status=1; \
-	SWITCH_OUT=$(abspath $(1))/sims/switch $(2)/tests/switch/run.sh --netlist $(1)/final.v || status=1; \
-	RESET_OUT=$(abspath $(1))/sims/reset $(2)/tests/reset/run.sh --netlist $(1)/final.v || status=1; \
+	for period in $(SWITCH_PERIODS); do \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period tests/switch/run.sh --clk-a-period $$period || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period tests/switch/run.sh --clk-a-period $$period \
+			--netlist $(1)/synth.v || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period tests/switch/run.sh --clk-a-period $$period \
+			--netlist $(1)/final.v || status=1; \
+	done; \
+	RESET_OUT=$(abspath $(1))/sims/reset tests/reset/run.sh --netlist $(1)/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1
 
-PROJECT_CHECKS = status=0; \
-	$(call project_checks,$(BUILD),.,$(BUILD)/floorplan.def)
+PROJECT_CHECKS = status=0; $(call project_checks,$(BUILD))
 
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set mode $::env(PULSE_MODE)
 set corner $::env(PULSE_CORNER)
+set period_a $::env(CLK_A_PERIOD)
 set sdc [dict get $mode_sdc $mode]
 if {[info exists ::env(PULSE_SDC)]} {
     set sdc $::env(PULSE_SDC)
@@ -10,7 +11,7 @@ if {[info exists ::env(PULSE_SDC)]} {
 set failures 0
 
 proc fail {text} {
-    puts "pulse_width: FAIL $::mode $::corner $text"
+    puts "pulse_width: FAIL $::mode $::corner clk_a $::period_a ps $text"
     incr ::failures
 }
 
@@ -92,8 +93,8 @@ dict for {name required} $bounds {
         set low [expr {$low_time + [arrival $pin min rise] - [arrival $pin max fall]}]
         foreach {phase width} [list high $high low $low] {
             set slack [expr {$width - $required}]
-            puts [format "pulse_width: %s %s %s %s %s width %.1f required %.1f slack %.1f" \
-                $mode $corner $name [get_name $clock] $phase $width $required $slack]
+            puts [format "pulse_width: %s %s clk_a %s ps %s %s %s width %.1f required %.1f slack %.1f" \
+                $mode $corner $period_a $name [get_name $clock] $phase $width $required $slack]
             if {$slack < 0} {
                 fail "$name [get_name $clock] $phase slack [format %.1f $slack]"
             }
@@ -105,8 +106,8 @@ dict for {name required} $bounds {
 }
 
 if {$failures == 0} {
-    puts "pulse_width: PASS $mode $corner"
+    puts "pulse_width: PASS $mode $corner clk_a $period_a ps"
 } else {
-    puts "pulse_width: FAIL $mode $corner, $failures failures"
+    puts "pulse_width: FAIL $mode $corner clk_a $period_a ps, $failures failures"
     exit 1
 }

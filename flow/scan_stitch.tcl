@@ -119,6 +119,8 @@ set lockup [$db findMaster $lockup_master]
 set latches 0
 set report [open $build/scan_chains.txt w]
 puts $report "chain\tflops\tlockup_latches\tinverted\tfirst\tlast"
+set order_report [open $build/scan_chain_order.txt w]
+puts $order_report "chain\tposition\tinstance\tkind"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [dict get $chains $chain]
 
@@ -132,10 +134,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_tree core
     set previous_inst ""
     set hops 0
+    set position 0
     foreach entry $order {
         lassign $entry tree inst
         if {$previous_inst ne "" && $tree ne $previous_tree} {
             set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$hops"]
+            puts $order_report "$chain\t[expr {$position - 1}]\t[$latch getName]\tlockup"
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
             set net [odb::dbNet_create $block "scan_lockup_${chain}_${hops}_q"]
@@ -147,6 +151,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         [$inst findITerm SI] connect $net
         set net [output_net $inst]
+        puts $order_report "$chain\t$position\t[$inst getName]\tflop"
+        incr position
         set previous_tree $tree
         set previous_inst $inst
     }
@@ -186,4 +192,30 @@ global_connect
 
 puts $report "# $latches lockup latches; each SDFH flop inverts (QN only), so a chain with an odd flop count inverts"
 close $report
+puts $order_report "# position 0 is the flop after scan_in, and a lockup latch takes the position of the flop before it, whose bit it passes on within the same cycle"
+close $order_report
+
+# Check the order file against the chain file
+set counts {}
+set file [open $build/scan_chain_order.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\d+)\t\d+\t\S+\t(flop|lockup)$} $line -> chain kind]} { dict incr counts "$chain $kind" }
+}
+close $file
+set file [open $build/scan_chains.txt]
+set listed 0
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\d+)\t(\d+)\t(\d+)\t} $line -> chain flops hops]} continue
+    foreach {kind count} [list flop $flops lockup $hops] {
+        set found 0
+        if {[dict exists $counts "$chain $kind"]} { set found [dict get $counts "$chain $kind"] }
+        if {$found != $count} {
+            error "scan_stitch: chain $chain has $found $kind lines in scan_chain_order.txt against $count in scan_chains.txt"
+        }
+    }
+    incr listed
+}
+close $file
+if {$listed != $scan_chains} { error "scan_stitch: scan_chains.txt lists $listed chains, not $scan_chains" }
+puts "scan_stitch: scan_chain_order.txt agrees with scan_chains.txt on $listed chains"
 puts "scan_stitch: $scan_chains chains of up to $length flops, $latches lockup latches"

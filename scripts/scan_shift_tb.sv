@@ -5,6 +5,7 @@
 module scan_shift_tb;
 
   `include "scan_chains.svh"
+  `include "scan_probes.svh"
 
   localparam int CYCLES = MAX_LENGTH + 64;
 
@@ -60,6 +61,8 @@ module scan_shift_tb;
   int checked [16];
   int mismatches [16];
   int failures;
+  int probe_checked [$];
+  int probe_mismatches [$];
 
   // draw a pattern for each chain from a 16-bit LFSR
   initial begin
@@ -72,6 +75,10 @@ module scan_shift_tb;
       end
       checked[chain] = 0;
       mismatches[chain] = 0;
+    end
+    foreach (probe_name[probe]) begin
+      probe_checked.push_back(0);
+      probe_mismatches.push_back(0);
     end
   end
 
@@ -94,6 +101,26 @@ module scan_shift_tb;
           end
         end
       end
+
+      // compare each probe with the bit that has reached its position
+      // After the edges of cycles 0 to cycle-1, flop p holds the bit driven in cycle
+      // cycle-1-p, inverted once by each flop before it and once more by its own QN.
+      foreach (probe_name[probe]) begin
+        int position;
+        logic expected;
+        position = probe_position[probe];
+        if (cycle > position) begin
+          expected = pattern[probe_chain[probe]][cycle - 1 - position] ^ !position[0];
+          probe_checked[probe]++;
+          if (probe_output(probe) !== expected) begin
+            if (probe_mismatches[probe] < 4) begin
+              $display("[scan_shift] probe %s cycle %0d: QN %b, expected %b", probe_name[probe], cycle,
+                       probe_output(probe), expected);
+            end
+            probe_mismatches[probe]++;
+          end
+        end
+      end
       #2.5 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
       if (cycle % 200 == 0) $display("[scan_shift] cycle %0d", cycle);
@@ -105,8 +132,16 @@ module scan_shift_tb;
                checked[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || checked[chain] < 64) failures++;
     end
+    foreach (probe_name[probe]) begin
+      bit passed;
+      passed = probe_mismatches[probe] == 0 && probe_checked[probe] >= 64;
+      $display("[scan_shift] probe %s: chain %0d, position %0d, %0d cycles checked, %s", probe_name[probe],
+               probe_chain[probe], probe_position[probe], probe_checked[probe],
+               passed ? "PASS" : $sformatf("%0d mismatches, FAIL", probe_mismatches[probe]));
+      if (!passed) failures++;
+    end
     if (failures == 0) $display("PASS");
-    else $error("FAIL: %0d chains", failures);
+    else $error("FAIL: %0d chains or probes", failures);
     $finish;
   end
 

@@ -574,6 +574,14 @@ The register-domain flops get ``scan_clk`` through their own scan mux about
 and a lockup latch (DLLx1) sits at each hop between the trees.
 No chain outlet (a chain's last flop, or the flop ahead of a lockup latch) is a
 synchronizer's first stage, which may feed only its second stage.
+The stitcher writes ``scan_chain_order.txt`` beside ``scan_chains.txt``, with
+one line for each flop and lockup latch in shift order: the chain, the position
+from ``scan_in`` (0 for the first flop), the instance and its kind.
+A lockup latch passes on the bit of the flop ahead of it within the same cycle
+and takes that flop's position.
+The scan shift simulation finds named flops (``u_frame_buffer.cut_pending`` by
+default) in that file and checks in each shift cycle that the QN of the flop at
+position p holds the bit driven p + 1 cycles earlier, inverted when p is even.
 Clock gates are ICG cells behind ``fid_clock_gate``, with ``scan_en`` on the
 test enable.
 They gate the pattern file and register file by write, each hypothesis slot

@@ -23,6 +23,9 @@ detailed_placement
 # The repair may swap thresholds, which costs no area, besides sizing and buffering.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair the limits again after the setup repair's changes
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -26,8 +26,13 @@ repair_design
 repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers come after the first limit repair; one drove 0.322 ns against the 0.32 ns
-# slew limit at sign-off, so the limits are repaired again with a margin.
+# slew limit at sign-off, so the limits are repaired again with a margin. The timer gives
+# a net under case analysis no slew, so scan_en is freed in rate A for this repair: a
+# BUFx2 that the setup repair left on it drove 41 fF, 0.35 ns at sign-off.
+set_mode [lindex $mode_sdc 0]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 buffer_input_ports
 detailed_placement
 check_placement

@@ -22,3 +22,5 @@ vars = { CLK_A_PERIOD = "1176" }
 # at 850 MHz) and six idle at 0.2 mW
 [power]
 macro_mw.fakeram_256x64 = 1.2125
+# The workload runs rate A at the grade's period
+workload = "test=workload_a,cases=rate_a_workload +period_ns=1.176"

@@ -196,27 +196,55 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
-# Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode its
-# constraints and a timing model at each corner, written one corner a run, and the
-# rate-switch simulation of the netlist
+# Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode and
+# rate A period its constraints and a timing model at each corner, written one corner a
+# run, and the rate-switch simulation of the netlist
+# The 800 MHz set keeps the release names and the 850 MHz grade's set adds _850.
 VIEW_BUILD ?= $(BUILD)
 HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
-TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_PERIODS = 1250 1176
+VIEW_NAME_1250 = $(DESIGN)
+VIEW_NAME_1176 = $(DESIGN)_850
+timing_view_set = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(VIEW_NAME_$(1))_$(mode)_$(corner).lib))
+TIMING_VIEWS_1250 = $(call timing_view_set,1250)
+TIMING_VIEWS_1176 = $(call timing_view_set,1176)
+TIMING_VIEWS = $(TIMING_VIEWS_1250) $(TIMING_VIEWS_1176)
+RESOLVED_SDC = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_NAME_$(period))_$(mode).sdc))
+ABSTRACT = $(HANDOFF)/$(DESIGN).lef
 HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
 
 $(VIEW_BUILD)/handoff.sum: FORCE $(VIEW_BUILD)/final.def
 	@scripts/content_sum $@ $(HANDOFF_INPUTS)
 
-$(TIMING_VIEWS): THREADS = 2
-$(TIMING_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_BUILD)/handoff.sum
+# Timing models
+# Each run takes its period on its own command line. The make variable CLK_A_PERIOD
+# feeds the layout's sums, so setting it for a sub-make would rebuild the layout.
+$(TIMING_VIEWS_1250): VIEW_PERIOD = 1250
+$(TIMING_VIEWS_1176): VIEW_PERIOD = 1176
+VIEW_STEM = $(patsubst $(VIEW_NAME_$(VIEW_PERIOD))_%,%,$*)
+VIEW_CORNER = $(lastword $(subst _, ,$(VIEW_STEM)))
+
+$(TIMING_VIEWS) $(ABSTRACT): THREADS = 2
+$(TIMING_VIEWS): $(HANDOFF)/%.lib: $(VIEW_BUILD)/handoff.sum
 	@mkdir -p $(HANDOFF)
-	HANDOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	CLK_A_PERIOD=$(VIEW_PERIOD) HANDOFF_VIEW=timing HANDOFF_NAME=$(VIEW_NAME_$(VIEW_PERIOD)) \
+		HANDOFF_MODE=$(patsubst %_$(VIEW_CORNER),%,$(VIEW_STEM)) HANDOFF_CORNER=$(VIEW_CORNER) \
 		$(call layout,flow/handoff.tcl,$(VIEW_BUILD),handoff_$*)
 	@grep "^handoff:" $(VIEW_BUILD)/handoff_$*.log
 
-timing-views: $(TIMING_VIEWS)
+# Resolved constraints, written by each mode's SS run
+$(RESOLVED_SDC): $(HANDOFF)/%.sdc: $(HANDOFF)/%_ss.lib
+	@test -s $@ || { echo "handoff: FAIL, $@ was not written"; exit 1; }
+
+# Abstract, which does not depend on the clocks
+$(ABSTRACT): $(VIEW_BUILD)/handoff.sum
+	@mkdir -p $(HANDOFF)
+	HANDOFF_VIEW=abstract $(call layout,flow/handoff.tcl,$(VIEW_BUILD),handoff_abstract)
+	@grep "^handoff:" $(VIEW_BUILD)/handoff_abstract.log
+
+timing-views: $(TIMING_VIEWS) $(RESOLVED_SDC) $(ABSTRACT)
 
 handoff: $(VIEW_BUILD)/final.gds
 	$(MAKE) -j 6 timing-views VIEW_BUILD=$(VIEW_BUILD)
@@ -227,22 +255,28 @@ handoff: $(VIEW_BUILD)/final.gds
 	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
 
-# Hand-off views read back at a stand-in top against the routed block, each mode and corner
-# in a run of its own. It reads the views that VIEW_BUILD holds and builds nothing first.
-CHECK_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-check-$(mode)-$(corner)))
+# Hand-off views read back at a stand-in top against the routed block, each mode, corner
+# and rate A period in a run of its own. It reads the views that VIEW_BUILD holds and
+# builds nothing first.
+CHECK_RUNS = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),handoff-check-$(mode)-$(corner)-$(period))))
+CHECK_LOGS = $(foreach run,$(subst -,_,$(CHECK_RUNS)),$(VIEW_BUILD)/$(run).log)
+CHECK_PERIOD = $(word 3,$(subst -, ,$*))
+CHECK_SETTINGS = CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CLK_A_PERIOD=$(CHECK_PERIOD) CHECK_NAME=$(VIEW_NAME_$(CHECK_PERIOD))
 .PHONY: handoff-check $(CHECK_RUNS)
 
 $(CHECK_RUNS): THREADS = 2
 $(CHECK_RUNS): handoff-check-%:
-	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
-		$(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
-	CHECK_MODE=$(patsubst %-$(lastword $(subst -, ,$*)),%,$*) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
-		$(call layout,flow/handoff_check.tcl,$(VIEW_BUILD),handoff_check_$(subst -,_,$*))
+	$(CHECK_SETTINGS) $(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
+	$(CHECK_SETTINGS) $(call layout,flow/handoff_check.tcl,$(VIEW_BUILD),handoff_check_$(subst -,_,$*))
 
+# Old logs are removed first, so that a run that stops early cannot show an earlier PASS.
 handoff-check:
-	@status=0; $(MAKE) --no-print-directory -j 6 $(CHECK_RUNS) VIEW_BUILD=$(VIEW_BUILD) > /dev/null || status=1; \
-	for run in $(subst -,_,$(CHECK_RUNS)); do \
-		grep -sh "^handoff_check:" $(VIEW_BUILD)/$$run.log || { echo "$$run: no log"; status=1; }; \
+	@rm -f $(CHECK_LOGS); status=0; \
+	$(MAKE) --no-print-directory -k -j 6 $(CHECK_RUNS) VIEW_BUILD=$(VIEW_BUILD) > /dev/null || status=1; \
+	for log in $(CHECK_LOGS); do \
+		grep -sh "^handoff_check:" $$log || echo "$$(basename $$log .log): no log"; \
+		grep -sq "^handoff_check: PASS" $$log || status=1; \
 	done; \
 	exit $$status
 

@@ -3,16 +3,18 @@
 source flow/settings.tcl
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set view_name $::env(CHECK_NAME)
+set period $::env(CLK_A_PERIOD)
 set views $build/handoff
 set out $build/handoff_check
 set failures 0
 
 proc fail {text} {
-    puts "handoff_check: FAIL $::mode $::corner $text"
+    puts "handoff_check: FAIL $::view_name $::mode $::corner $text"
     incr ::failures
 }
 
-# Read the kit, the abstract and the mode's timing model at one corner
+# Read the kit, the abstract and the set's timing model of the mode at one corner
 # The kit's cells of that corner give the drivers that the constraints put on the inputs.
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -23,10 +25,10 @@ if {$corner eq "ss"} {
     set libs $fast_libs
 }
 foreach lib $libs { read_liberty $lib }
-read_liberty $views/${design}_${mode}_${corner}.lib
+read_liberty $views/${view_name}_${mode}_${corner}.lib
 read_verilog tests/handoff/stand_in_top.v
 link_design stand_in_top
-puts "handoff_check: $mode $corner read $views/$design.lef and ${design}_${mode}_${corner}.lib"
+puts "handoff_check: $view_name $mode $corner read $views/$design.lef and ${view_name}_${mode}_${corner}.lib"
 
 # Find the L in the abstract
 # The blockages cover the L and stop half a row above the notch's south edge.
@@ -114,10 +116,15 @@ foreach port [get_ports *] {
 }
 puts "handoff_check: $model_pins ports found in the timing model"
 
-# Take the mode's clocks, drivers, loads and on-chip variation
+# Take the clocks, drivers, loads and on-chip variation from the set's resolved constraints
 # The models' delay arcs are written without the derates, and take the top's like any cell.
 # Budgets name registers inside the block, so each port is timed against every clock instead.
-set input [open [dict get $mode_sdc $mode]]
+set resolved_sdc $views/${view_name}_${mode}.sdc
+if {![file exists $resolved_sdc]} {
+    fail "no resolved constraints in $resolved_sdc"
+    exit 1
+}
+set input [open $resolved_sdc]
 foreach line [split [read $input] "\n"] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_driving_cell|set_load) } $line] ||
         [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
@@ -128,8 +135,15 @@ close $input
 set_propagated_clock [all_clocks]
 relate_ports_to_clocks
 
+# Check the rate A period
+set clock_period [get_property [get_clocks clk_a] period]
+if {abs($clock_period - $period) > 0.001} {
+    fail [format "clk_a has a period of %.1f ps in %s, not %s ps" $clock_period $resolved_sdc $period]
+}
+puts [format "handoff_check: %s %s %s clk_a at %.1f ps" $view_name $mode $corner $clock_period]
+
 # Read the routed block's figures of this mode and corner
-set block_table $out/block_${mode}_${corner}.tsv
+set block_table $out/block_${view_name}_${mode}_${corner}.tsv
 if {![file exists $block_table]} {
     fail "no block figures in $block_table"
     exit 1
@@ -148,7 +162,7 @@ foreach line [split [string trim [read $input]] "\n"] {
 close $input
 
 # Compare each figure of the model with the block's
-set report [open $out/${mode}_${corner}.rpt w]
+set report [open $out/${view_name}_${mode}_${corner}.rpt w]
 puts $report [format "%-20s %-10s %-8s %10s %10s %10s  %s" port check clock model block difference note]
 set largest 0.0
 set largest_at "none"
@@ -166,7 +180,7 @@ foreach figure [port_figures [get_ports *]] {
     set key [list $port $check $clock]
     if {![dict exists $block_figures $key]} {
         puts $report [format "%-20s %-10s %-8s %10.1f %10s %10s  %s" $port $check $clock $value - - "model only"]
-        puts "handoff_check: $mode $corner note: the model has a $check arc at $port on $clock that the block does not time"
+        puts "handoff_check: $view_name $mode $corner note: the model has a $check arc at $port on $clock that the block does not time"
         incr model_only
         continue
     }
@@ -203,13 +217,13 @@ if {$compared == 0} {
     fail "no figure compared"
 }
 
-puts [format "handoff_check: %s %s compared %d figures, largest difference %.1f ps (%s), tolerance %.1f ps" \
-    $mode $corner $compared $largest $largest_at $handoff_tolerance]
-puts [format "handoff_check: %s %s largest difference where the block times an exception %.1f ps, %d arcs in the model only" \
-    $mode $corner $largest_exception $model_only]
+puts [format "handoff_check: %s %s %s compared %d figures, largest difference %.1f ps (%s), tolerance %.1f ps" \
+    $view_name $mode $corner $compared $largest $largest_at $handoff_tolerance]
+puts [format "handoff_check: %s %s %s largest difference where the block times an exception %.1f ps, %d arcs in the model only" \
+    $view_name $mode $corner $largest_exception $model_only]
 if {$failures == 0} {
-    puts "handoff_check: PASS $mode $corner"
+    puts "handoff_check: PASS $view_name $mode $corner"
 } else {
-    puts "handoff_check: FAIL $mode $corner, $failures failures"
+    puts "handoff_check: FAIL $view_name $mode $corner, $failures failures"
     exit 1
 }

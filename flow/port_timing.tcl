@@ -3,8 +3,9 @@
 source flow/settings.tcl
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set view_name $::env(CHECK_NAME)
 set out $build/handoff_check
-set table $out/block_${mode}_${corner}.tsv
+set table $out/block_${view_name}_${mode}_${corner}.tsv
 file mkdir $out
 file delete $table
 
@@ -32,4 +33,4 @@ set figures [port_figures [get_ports *]]
 set output [open $table w]
 foreach figure $figures { puts $output [join $figure "\t"] }
 close $output
-puts "port_timing: $mode $corner [llength $figures] figures of [llength [get_ports *]] ports"
+puts "port_timing: $view_name $mode $corner at clk_a [format %.1f [get_property [get_clocks clk_a] period]] ps, [llength $figures] figures of [llength [get_ports *]] ports"

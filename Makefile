@@ -252,6 +252,7 @@ handoff: $(VIEW_BUILD)/final.gds
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	SWITCH_OUT=$(abspath $(HANDOFF))/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
+	$(if $(LEF_REFERENCE),$(MAKE) --no-print-directory lef-compare VIEW_BUILD=$(VIEW_BUILD))
 	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
 
@@ -263,7 +264,7 @@ CHECK_LOGS = $(foreach run,$(subst -,_,$(CHECK_RUNS)),$(VIEW_BUILD)/$(run).log)
 CHECK_PERIOD = $(word 3,$(subst -, ,$*))
 CHECK_SETTINGS = CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	CLK_A_PERIOD=$(CHECK_PERIOD) CHECK_NAME=$(VIEW_NAME_$(CHECK_PERIOD))
-.PHONY: handoff-check $(CHECK_RUNS)
+.PHONY: handoff-check lef-compare $(CHECK_RUNS)
 
 $(CHECK_RUNS): THREADS = 2
 $(CHECK_RUNS): handoff-check-%:
@@ -279,6 +280,11 @@ handoff-check:
 		grep -sq "^handoff_check: PASS" $$log || status=1; \
 	done; \
 	exit $$status
+
+# Abstract against a reference abstract, such as the last release's
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: FAIL, no reference abstract given (LEF_REFERENCE)"; exit 1; }
+	python3 scripts/compare_lef.py $(LEF_REFERENCE) $(ABSTRACT)
 
 # Pulse widths at the clock mux outputs against the constraints' bound, each mode, corner and
 # rate A period in a run of its own, in the final database or, with CHECK_BUILD, another

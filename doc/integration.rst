@@ -10,68 +10,89 @@ floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 from the ECO's final database
-into ``build/sacile_fid_eco1/handoff``; ``make signoff`` builds them too.
-``make handoff-1.0`` writes those of release 1.0 into
-``build/sacile_fid/handoff``.
+``make handoff`` writes the views of release 1.2 from the final database into
+``build/sacile_fid/handoff``, and ``make signoff`` builds them too.
+Release 1.2 is one layout for two rate A clocks, so the abstract, GDS,
+netlist and parasitics serve both, while the constraints and timing models of
+each mode come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of
+earlier releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the
+name.
 
-Changes in 1.1
+==================================== ==================================================================
+File                                 Contents
+==================================== ==================================================================
+``sacile_fid.odb``                   The routed database, in the place-and-route tool's format
+``sacile_fid.def``                   The routed design as DEF
+``sacile_fid.gds``                   The layout, cells merged; the SRAMs stay empty cells of their own
+``sacile_fid.lef``                   Abstract: pins, supply pins, and blockages on M1 to M7 over the L
+``sacile_fid.v``                     The routed netlist, with scan stitched
+``sacile_fid.spef``                  Parasitics of the routed wires
+``sacile_fid_MODE.sdc``              The constraints of each mode at 800 MHz, port budgets resolved
+``sacile_fid_MODE_CORNER.lib``       A timing model of each mode at SS and at FF, at 800 MHz
+``sacile_fid_850_MODE.sdc``          The constraints of each mode in the 850 MHz grade
+``sacile_fid_850_MODE_CORNER.lib``   A timing model of each mode at SS and at FF, in the grade
+``sacile_fid_scan_chains.txt``       Length and inversion of each scan chain
+``switch/switch.log``                The rate-switch simulation of the routed netlist
+==================================== ==================================================================
+
+MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
+``ff``.
+The timed switch simulations of the routed netlist, with SDF delays at SS and
+FF, are in ``build/sacile_fid/sims/switch_timed_ss`` and ``switch_timed_ff``.
+
+Changes in 1.2
 ~~~~~~~~~~~~~~
 
-ECO 1 changes what ``m_axis_tlast`` and ``m_axis_tuser`` carry after a rate
-change that cuts a superframe (``interface.rst``, Rate change).
-Nothing else changes at the ports: names, pins and their places, the
-abstract, the port budgets and the scan chains are those of 1.0.
-The flags' output paths now also drive the ECO's new gates, which takes 4 to
-11 ps from their setup slack (336.3 ps left at SS in rate A, run ``eco1``),
-so the timing models of 1.1 differ from those of 1.0 in those arcs only by
-that much.
+The layout is built from the RTL with ECO 1 of release 1.1 folded in, which
+sets what ``m_axis_tlast`` and ``m_axis_tuser`` carry after a rate change that
+cuts a superframe (``interface.rst``, Rate change).
+It is closed with ``clk_a`` at 1176 ps and keeps the outline and notch of 1.1.
+The pins stay on their edges, but their places along each edge come from the
+layout, so compare the abstract with that of 1.1 before you reuse the top's
+wiring (Comparing the abstract, below).
+The views of the 850 MHz grade are new.
 
-================================= ===================================================================
-File                              Contents
-================================= ===================================================================
-``sacile_fid.odb``                The routed database, in the place-and-route tool's format
-``sacile_fid.def``                The routed design as DEF
-``sacile_fid.gds``                The layout, cells merged; the SRAMs stay empty cells of their own
-``sacile_fid.lef``                Abstract: pins, supply pins, and blockages on M1 to M7 over the L
-``sacile_fid.v``                  The routed netlist, with scan stitched
-``sacile_fid.spef``               Parasitics of the routed wires
-``sacile_fid_MODE.sdc``           The constraints of each mode, with the port budgets resolved
-``sacile_fid_MODE_CORNER.lib``    A timing model of each mode at SS and at FF
-``sacile_fid_scan_chains.txt``    Length and inversion of each scan chain
-``switch/switch.log``             The rate-switch simulation of the routed netlist
-================================= ===================================================================
-
-The timed switch simulation of the 1.1 netlist, with SDF delays at SS and FF,
-is in ``build/sacile_fid_eco1/sims/switch_timed_ss`` and ``switch_timed_ff``.
+Building the views
+~~~~~~~~~~~~~~~~~~
 
 Each view can be built alone from a clean checkout, and every target first
 builds the stages it needs.
 
-=================================== ==========================================================
+=================================== ==============================================================
 View                                Command
-=================================== ==========================================================
-Routed database, DEF, netlist, SPEF ``make eco-layout`` (``build/sacile_fid_eco1/final.*``);
-                                    for 1.0 ``make final`` (``build/sacile_fid/final.*``)
-GDS                                 ``make eco-layout``; for 1.0 ``make gds``
-Timing models                       ``make timing-views``, six runs side by side
-Abstract and resolved constraints   ``make timing-views`` (each mode's SDC comes with its SS
-                                    model, and the abstract with the rate A one)
-Everything above, the read-back and ``make handoff``; for 1.0 ``make handoff-1.0``
-the switch simulations of the
-routed netlist
-=================================== ==========================================================
+=================================== ==============================================================
+Routed database, DEF, netlist, SPEF ``make final`` (``build/sacile_fid/final.*``)
+GDS                                 ``make gds``
+One timing model                    ``make build/sacile_fid/handoff/sacile_fid_850_rate_a_ss.lib``,
+                                    for example (an SS model's run also writes its mode's SDC)
+The abstract                        ``make build/sacile_fid/handoff/sacile_fid.lef``
+Every model, SDC and the abstract   ``make -j 6 timing-views`` (13 runs)
+Everything above, the read-back,    ``make handoff``, with ``LEF_REFERENCE`` for the comparison
+the switch simulations and the
+comparison of the abstract
+=================================== ==============================================================
 
-MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
-``ff``.
-``make timing-views`` writes the ECO's models; add
-``VIEW_BUILD=build/sacile_fid`` for those of 1.0.
-Each timing model is written in a run with only its corner's cells loaded,
-because with both corners loaded the fast model takes the slow delays and hides
-hold misses at the top.
+Each timing model is written in a run of its own with only its corner's cells
+loaded, because with both corners loaded the fast model takes the slow delays
+and hides hold misses at the top.
+The run gets its rate A period on its own command line.
+Leave ``CLK_A_PERIOD`` at its default for these targets, because it sets the
+layout's period and another value rebuilds the layout.
+The abstract does not depend on the clocks and is written once, in a run that
+loads no timing.
+``VIEW_BUILD`` names another folder that holds ``final.odb``, ``final.spef``
+and ``final.def`` (and ``final.gds``, ``final.v`` and ``scan_chains.txt`` for
+``make handoff``).
+The targets then read those files and build no layout.
+
 The models are written from the mode's constraints without
 ``set_driving_cell``, so no input arc carries a driver's delay; the written SDC
 files put the block's own driver (``BUFx2_ASAP7_75t_R``) back at the end.
+The two sets of models differ only in their library names and in the
+``minimum_period`` arc of ``clk_a``, which includes the setup uncertainty.
+The two sets of constraints differ in the ``clk_a`` period, its setup
+uncertainty, the rate A port budgets and the block's bounds of one ``clk_a``
+cycle.
 
 Note that the models leave out the block's exceptions that end at a clock (the
 bounds on the rate select, the mux enables, the register bridge and the
@@ -92,24 +113,63 @@ early and its earliest up to 30 ps too late at SS (run ``handoff-check``).
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and each mode's model at one corner
-around a stand-in top whose ports are wired straight to the block, in six runs
-side by side.
-It fails when a port has no pin in the abstract or the model, or a pin off the
-edge given below.
+``make handoff-check`` reads the abstract, and the model and resolved SDC of
+each mode at one corner and one rate A period, around a stand-in top whose
+ports are wired straight to the block.
+It runs the 12 combinations alone, at 2 threads and six side by side, and
+fails unless all 12 pass.
+The top takes its clocks, uncertainties, drivers, loads and global derates
+from the resolved SDC, and a run fails when that SDC gives ``clk_a`` another
+period than its set's.
+A run also fails when a port has no pin in the abstract or the model, or a pin
+off the edge given below.
 At each port it compares the model's setup, hold and clock to output on each
-clock with the routed block's own timing in that mode and corner, and fails on
-an arc that the model lacks or on a difference beyond 2 ps.
-``BUILD`` names another build folder with the same files, for example
-``make handoff-check BUILD=build/sacile_fid_eco1``.
-
-In run ``handoff-check`` every pin was on its edge and every figure agreed
-within 1.2 ps in all three modes at both corners.
+clock with the routed block's own timing in that mode, corner and period, and
+fails on an arc that the model lacks or on a difference beyond 2 ps.
 The reset inputs are the exception: there the block times a bound that ignores
 clock latency, and the models a recovery arc that counts the tree, so the two
-differ by up to 250 ps.
+differ by about the tree's insertion delay and are reported only.
 In ``scan_shift`` the models also have hold arcs from both resets to ``clk_a``
 and ``clk_b``, which the block does not time.
+The target reads the views that ``VIEW_BUILD`` holds and builds nothing first.
+
+Run ``handoff-850`` read back the views of release 1.1's layout and of two
+layouts built at 1176 ps, at both periods.
+
+======================================= ========= ============ ====================================
+Layout                                  Runs      Largest      Result
+                                        passed    difference
+======================================= ========= ============ ====================================
+Release 1.1                             12 of 12  1.2 ps       800 MHz views as released
+Two layouts built at 1176 ps            0 of 12   3.4 ps       Setup and hold of ``s_axis_tdata``
+                                                               over the tolerance in every run
+======================================= ========= ============ ====================================
+
+The figures of each layout were the same at both periods within 0.1 ps.
+On the layouts built at 1176 ps every figure over the tolerance is at a stream
+input whose port net runs 82 um or more from its pin to its port buffer.
+The model's lumped pin capacitance leaves out that wire's resistance, and its
+setup figures there are up to 3.4 ps optimistic and its hold figures up to
+3.1 ps pessimistic.
+
+Comparing the abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make lef-compare LEF_REFERENCE=FILE`` compares ``sacile_fid.lef`` in
+``VIEW_BUILD`` with a reference abstract, such as that of the last release.
+It compares the macro's class, size and origin, and each pin's direction, use,
+layers and shapes, and fails on any difference there.
+The obstructions are summarized by layer (count and bounding box), and any
+change in their shapes is reported but does not fail.
+
+In run ``handoff-850`` the abstract of release 1.0's layout, rebuilt, was equal
+to that of release 1.1.
+The abstracts of the two layouts built so far at 1176 ps keep the size,
+origin and obstructions of 1.1, and its rate clock, reset, scan and supply
+pins, but 172 of their 258 pins have moved along their edges: all stream pins
+(up to 41.3 um on the west edge and 24.6 um on the east edge) and 33 of the
+register port's, ``reg_clk`` among them (up to 4.6 um).
+The comparison with the final layout of 1.2 has not been made yet.
 
 Outline and placement
 ---------------------
@@ -170,7 +230,7 @@ within the 3% budget.
 Clocks and resets
 -----------------
 
-``clk_a`` (800 MHz) and ``clk_b`` (625 MHz) come from the clock-generation
+``clk_a`` (800 MHz, or 850 MHz in the grade) and ``clk_b`` (625 MHz) come from the clock-generation
 block, and ``reg_clk`` (100 MHz) and ``scan_clk`` (100 MHz) from the top.
 All four are asynchronous to each other.
 The equalizer and the FEC decoder must be clocked from the same source as the
@@ -218,6 +278,36 @@ synchronizers, and the block bounds only their skew to each synchronizer's
 clock (one cycle).
 The outputs are timed with 4 fF of load, and the inputs are driven by a
 ``BUFx2_ASAP7_75t_R``.
+
+The 850 MHz grade
+-----------------
+
+In the 850 MHz grade rate A runs at 3.4 GBd.
+The block is the same, and the top changes only what concerns ``clk_a``.
+
+=============================== ================================ ====================================
+Item                            800 MHz                          850 MHz grade
+=============================== ================================ ====================================
+``clk_a`` period, all modes     1250 ps                          1176 ps
+``clk_a`` setup uncertainty     37.5 ps                          35.28 ps
+``clk_a`` hold uncertainty      10 ps                            10 ps
+``s_axis_*`` input budget       500 ps                           470.4 ps
+``m_axis_*`` output budget      625 ps                           588 ps
+Timing models                   ``sacile_fid_MODE_CORNER.lib``   ``sacile_fid_850_MODE_CORNER.lib``
+Constraints                     ``sacile_fid_MODE.sdc``          ``sacile_fid_850_MODE.sdc``
+=============================== ================================ ====================================
+
+In ``rate_a`` the scan ports take the stream budgets, 470.4 ps for
+``scan_in`` and 588 ps for ``scan_out``.
+The block's crossing and reset bounds that follow the ``clk_a`` cycle are
+1176 ps in the grade's constraints (5176 ps for the resets in ``scan_shift``,
+the tester's 4 ns and one cycle).
+Rate B, the register and scan clocks, their budgets, the input driver, the
+output load and the derates are as at 800 MHz.
+
+The shortest high or low phase at the clock mux outputs must stay at or above
+560 ps, so the duty-cycle error of PLL A that the block tolerates is the
+static pulse-width slack at the scan mux divided by the period.
 
 Scan
 ----

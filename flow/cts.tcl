@@ -217,15 +217,23 @@ set small_root [$db findMaster $clock_rate_root_buffer]
 $root_a swapMaster $small_root
 $root_b swapMaster $small_root
 set core_root_net [[[$block findInst $core_clock_root] findITerm Y] getNet]
-set core_root_buffer ""
+set root_loads {}
 foreach iterm [$core_root_net getITerms] {
-    if {[$iterm isInputSignal]} { set core_root_buffer [$iterm getInst] }
+    if {[$iterm isInputSignal]} { lappend root_loads [$iterm getInst] }
 }
-if {$core_root_buffer eq "" || [llength [$core_root_net getITerms]] != 2} {
-    error "cts: the scan mux does not drive one root buffer"
+if {[llength $root_loads] == 1 && [string match BUF* [[[lindex $root_loads 0] getMaster] getName]]} {
+    set core_root_buffer [lindex $root_loads 0]
+} else {
+    # Give the tree one root when the builder split it at the mux
+    # insert_buffer numbers the names that it is given, so the buffer is taken as returned
+    set inserted [insert_buffer -buffer_cell $clock_root_buffer -net [$core_root_net getName] \
+        -buffer_name clkbuf_core_root -net_name clknet_core_root]
+    set core_root_buffer [$block findInst [get_full_name $inserted]]
+    foreach pin {A Y} { [[$core_root_buffer findITerm $pin] getNet] setSigType CLOCK }
 }
 put [$core_root_buffer getName] $middle_x 3 PLACED
-puts "cts: rate roots now $clock_rate_root_buffer; core root [$core_root_buffer getName] beside the scan mux"
+puts "cts: core root [$core_root_buffer getName] beside the scan mux, before [llength $root_loads] loads"
+puts "cts: rate roots now $clock_rate_root_buffer"
 
 # Rule the trunk
 # The trunk is every net of the core and register trees that drives no register. The

@@ -137,32 +137,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Build the supply grid
 source flow/pdn.tcl
 
-# Place the pins by interface
-set pins_west {}
-set pins_east {}
-set pins_south {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    switch -glob -- $name {
-        s_axis_* { lappend pins_west $name }
-        m_axis_* { lappend pins_east $name }
-        reg_* - rst_n - scan_* { lappend pins_south $name }
-    }
+# Place the pins where release 1.1 has them
+# The top keeps its abstract, so every signal pin takes its release 1.1 place, layer and
+# size from flow/pins.tcl, and a port that the file does not name stops the floorplan.
+set placed_pins {}
+rename place_pin place_pin_as_given
+proc place_pin {args} {
+    lappend ::placed_pins [lindex $args [expr {[lsearch $args -pin_name] + 1}]]
+    place_pin_as_given {*}$args
 }
-set_io_pin_constraint -pin_names $pins_west -region left:*
-set_io_pin_constraint -pin_names $pins_east -region right:[format %.3f $core_margin]-[format %.3f [expr {$notch_y - 1.0}]]
-set_io_pin_constraint -pin_names $pins_south -region bottom:[format %.3f $core_margin]-[format %.3f [expr {$block_x - 2.0}]]
-
-# Put the rate clocks on the notch's south-facing edge, next to its inner corner
-# Each pin is a minimum-width M5 bar on an M5 track, so that the router can reach it.
-set m5_pitch 0.048
-set m5_offset 0.012
-set clock_x [expr {$m5_offset + round(($notch_x + 2.0 - $m5_offset) / $m5_pitch) * $m5_pitch}]
-foreach clock {clk_a clk_b} {
-    place_pin -pin_name $clock -layer M5 -location [list $clock_x [expr {$notch_y - 0.3}]] -pin_size {0.024 0.6}
-    set clock_x [expr {$clock_x + 40 * $m5_pitch}]
+source flow/pins.tcl
+rename place_pin {}
+rename place_pin_as_given place_pin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed_pins} { error "floorplan: flow/pins.tcl has no place for [$bterm getName]" }
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+puts "floorplan: [llength $placed_pins] pins placed as in release 1.1"
 
 # Swap the flops for their scan twins
 source flow/scan_swap.tcl

@@ -34,6 +34,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 buffer_input_ports
+place_port_buffers
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -196,6 +196,44 @@ proc buffer_input_ports {} {
     puts "port_buffers: $count inputs buffered"
 }
 
+# Put each input's buffer at its pin
+# The placer pulls a port buffer toward its loads, up to 100 um from a west pin, and the
+# timing models' lumped pin load then misses that wire by up to 3.4 ps at the top. Each
+# input on the west or south edge that drives one buffer gets it in the row next to the
+# pin; the legalizer takes it from there.
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+        set buffer [lindex $loads 0]
+        set pin [$bterm getBBox]
+        set width [[$buffer getMaster] getWidth]
+        if {[$pin xMin] <= [$core xMin]} {
+            set x [$core xMin]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } elseif {[$pin yMin] <= [$core yMin]} {
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+            set y [$core yMin]
+        } else {
+            continue
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    puts "port_buffers: $count input buffers put at their pins"
+}
+
 # Hand-off check
 # A model figure may differ from the routed block's by this much (ps), a fifth of the hold
 # uncertainty. The top's input drivers load the models' lumped pin capacitance instead of

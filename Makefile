@@ -250,7 +250,11 @@ handoff: $(VIEW_BUILD)/final.gds
 	$(MAKE) -j 6 timing-views VIEW_BUILD=$(VIEW_BUILD)
 	for view in odb def gds v spef; do cp $(VIEW_BUILD)/final.$$view $(HANDOFF)/$(DESIGN).$$view; done
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
-	SWITCH_OUT=$(abspath $(HANDOFF))/switch tests/switch/run.sh --netlist $(HANDOFF)/$(DESIGN).v
+	cp $(VIEW_BUILD)/scan_chain_order.txt $(HANDOFF)/$(DESIGN)_scan_chain_order.txt
+	for period in $(SWITCH_PERIODS); do \
+		SWITCH_OUT=$(abspath $(HANDOFF))/switch_$$period tests/switch/run.sh --clk-a-period $$period \
+			--netlist $(HANDOFF)/$(DESIGN).v || exit 1; \
+	done
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
 	$(if $(LEF_REFERENCE),$(MAKE) --no-print-directory lef-compare VIEW_BUILD=$(VIEW_BUILD))
 	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)

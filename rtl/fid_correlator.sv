@@ -20,7 +20,8 @@ module fid_correlator
   output logic [SLOTS-1:0]              peak_hit,
   output logic [SLOTS*2-1:0]            peak_offset,
   output logic [SLOTS*CORR_WIDTH-1:0]   peak_corr_i,
-  output logic [SLOTS*CORR_WIDTH-1:0]   peak_corr_q
+  output logic [SLOTS*CORR_WIDTH-1:0]   peak_corr_q,
+  output logic [SLOTS*FIRST_SIGNS-1:0]  peak_signs
 );
 
   localparam int LATENCY = 5;
@@ -85,14 +86,15 @@ module fid_correlator
     );
 
     fid_peak_detector u_peak_detector (
-      .clk       (slot_clk),
-      .corr_i    (corr_i),
-      .corr_q    (corr_q),
-      .threshold (peak_threshold),
-      .hit       (hit),
-      .offset    (peak_offset[2*p +: 2]),
-      .peak_i    (peak_corr_i[p*CORR_WIDTH +: CORR_WIDTH]),
-      .peak_q    (peak_corr_q[p*CORR_WIDTH +: CORR_WIDTH])
+      .clk        (slot_clk),
+      .corr_i     (corr_i),
+      .corr_q     (corr_q),
+      .threshold  (peak_threshold),
+      .hit        (hit),
+      .offset     (peak_offset[2*p +: 2]),
+      .peak_i     (peak_corr_i[p*CORR_WIDTH +: CORR_WIDTH]),
+      .peak_q     (peak_corr_q[p*CORR_WIDTH +: CORR_WIDTH]),
+      .peak_signs (peak_signs[p*FIRST_SIGNS +: FIRST_SIGNS])
     );
 
     // Count the active cycles since the slot's clock started. The slot's own stages are

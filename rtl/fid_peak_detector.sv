@@ -10,7 +10,8 @@ module fid_peak_detector
   output logic                             hit,
   output logic [1:0]                       offset,
   output logic [CORR_WIDTH-1:0]            peak_i,
-  output logic [CORR_WIDTH-1:0]            peak_q
+  output logic [CORR_WIDTH-1:0]            peak_q,
+  output logic [FIRST_SIGNS-1:0]           peak_signs
 );
 
   localparam int SQUARE_WIDTH = 2*CORR_WIDTH - 3;
@@ -27,6 +28,7 @@ module fid_peak_detector
   logic                           greater [4][4];
   logic [3:0]                     best;
   logic [3:0]                     above;
+  logic [FIRST_SIGNS-1:0]         signs [4];
 
   // Square each component. A correlation never passes 8,192 in magnitude, so a square
   // fits 27 bits and the power 28.
@@ -73,6 +75,14 @@ module fid_peak_detector
     end
   end
 
+  // Find the signs of the vectoring CORDIC's first steps for each offset beside the
+  // magnitude, so that the CORDIC's first stage starts with them known.
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      signs[o] = cordic_first_signs(delayed_i[o], delayed_q[o]);
+    end
+  end
+
   // register the winner
   always_ff @(posedge clk) begin
     hit <= |(best & above);
@@ -85,6 +95,10 @@ module fid_peak_detector
             | ({CORR_WIDTH{best[1]}} & delayed_q[1])
             | ({CORR_WIDTH{best[2]}} & delayed_q[2])
             | ({CORR_WIDTH{best[3]}} & delayed_q[3]);
+    peak_signs <= ({FIRST_SIGNS{best[0]}} & signs[0])
+                | ({FIRST_SIGNS{best[1]}} & signs[1])
+                | ({FIRST_SIGNS{best[2]}} & signs[2])
+                | ({FIRST_SIGNS{best[3]}} & signs[3]);
   end
 
 endmodule

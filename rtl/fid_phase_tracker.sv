@@ -14,6 +14,7 @@ module fid_phase_tracker
   input  logic [WORD_INDEX_WIDTH-1:0] measure_index,
   input  logic [CORR_WIDTH-1:0]       corr_i,
   input  logic [CORR_WIDTH-1:0]       corr_q,
+  input  logic [FIRST_SIGNS-1:0]      corr_signs,
   input  logic [3:0]                  kp,
   input  logic [3:0]                  ki,
   output logic [PHASE_WIDTH-1:0]      phase,
@@ -46,6 +47,7 @@ module fid_phase_tracker
     .valid_in  (measure),
     .x_in      (corr_i),
     .y_in      (corr_q),
+    .signs_in  (corr_signs),
     .valid_out (angle_valid),
     .angle     (angle)
   );

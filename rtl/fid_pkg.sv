@@ -33,6 +33,7 @@ package fid_pkg;
   parameter int ANGLE_WIDTH = 16;
   parameter int PHASE_WIDTH = 24;
   parameter int FREQUENCY_WIDTH = 20;
+  parameter int FIRST_SIGNS = 3;
 
   // header decoder widths
   parameter int CORDIC_ROTATE_WIDTH = 16;
@@ -40,6 +41,30 @@ package fid_pkg;
   parameter int SOFT_WIDTH = 12;
   parameter int BIN_WIDTH = 18;
   parameter int FORMAT_WIDTH = 7;
+
+  // Find the signs of the quarter turn and steps 0 and 1 of the vectoring CORDIC, 1 where y
+  // is not negative, quarter turn first. After the quarter turn y is -x or x, so step 0 takes
+  // its sign from x alone, and y after step 0 is x or -x plus y or -y, whose sign gives step 1.
+  function automatic logic [FIRST_SIGNS-1:0] cordic_first_signs(input logic [CORR_WIDTH-1:0] corr_i,
+                                                                input logic [CORR_WIDTH-1:0] corr_q);
+    logic signed [CORR_WIDTH:0] x;
+    logic signed [CORR_WIDTH:0] y;
+    logic signed [CORR_WIDTH:0] y_turned;
+    logic                       quarter_positive;
+    logic                       step_zero_positive;
+    logic                       x_negative;
+    logic                       y_negative;
+
+    x = (CORR_WIDTH+1)'(signed'(corr_i));
+    y = (CORR_WIDTH+1)'(signed'(corr_q));
+    quarter_positive = !y[CORR_WIDTH];
+    step_zero_positive = quarter_positive ? (x[CORR_WIDTH] || x == '0) : !x[CORR_WIDTH];
+    x_negative = quarter_positive;
+    y_negative = quarter_positive == step_zero_positive;
+    y_turned = (x_negative ? ~x : x) + (y_negative ? ~y : y)
+             + (CORR_WIDTH+1)'(x_negative) + (CORR_WIDTH+1)'(y_negative);
+    return {quarter_positive, step_zero_positive, !y_turned[CORR_WIDTH]};
+  endfunction
 
   // register defaults
   parameter logic [31:0] BLOCK_ID = 32'h5AC1_F1D0;

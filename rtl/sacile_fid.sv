@@ -229,6 +229,7 @@ module sacile_fid
   logic [P*2-1:0]              peak_offset;
   logic [P*CORR_WIDTH-1:0]     peak_corr_i;
   logic [P*CORR_WIDTH-1:0]     peak_corr_q;
+  logic [P*FIRST_SIGNS-1:0]    peak_signs;
 
   fid_correlator u_correlator (
     .clk            (core_clk),
@@ -245,7 +246,8 @@ module sacile_fid
     .peak_hit       (peak_hit),
     .peak_offset    (peak_offset),
     .peak_corr_i    (peak_corr_i),
-    .peak_corr_q    (peak_corr_q)
+    .peak_corr_q    (peak_corr_q),
+    .peak_signs     (peak_signs)
   );
 
   // acquisition control
@@ -301,6 +303,7 @@ module sacile_fid
       .measure_index (result_index),
       .corr_i        (peak_corr_i[p*CORR_WIDTH +: CORR_WIDTH]),
       .corr_q        (peak_corr_q[p*CORR_WIDTH +: CORR_WIDTH]),
+      .corr_signs    (peak_signs[p*FIRST_SIGNS +: FIRST_SIGNS]),
       .kp            (kp),
       .ki            (ki),
       .phase         (slot_phase[p*PHASE_WIDTH +: PHASE_WIDTH]),

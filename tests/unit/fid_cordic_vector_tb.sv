@@ -14,6 +14,11 @@ module fid_cordic_vector_tb;
   logic [CORR_WIDTH-1:0] y_in = '0;
   logic valid_out;
   logic [ANGLE_WIDTH-1:0] angle;
+  logic [FIRST_SIGNS-1:0] signs;
+
+  // Find the first signs as the peak detector does ahead of its register, with no cycle
+  // between, so that the pair is checked against the model.
+  assign signs = cordic_first_signs(x_in, y_in);
 
   fid_cordic_vector dut (
     .clk       (clk),
@@ -22,6 +27,7 @@ module fid_cordic_vector_tb;
     .valid_in  (valid_in),
     .x_in      (x_in),
     .y_in      (y_in),
+    .signs_in  (signs),
     .valid_out (valid_out),
     .angle     (angle)
   );

@@ -244,9 +244,56 @@ With n = 12, x and y are 18 bits and the angle z 16 bits (a turn is 2^16).
 * ``A[i] = round(atan(2^-i) · 2^16 / 2π)``.
 * The result θ is z, modulo 2^16.
 
-The 13 steps run at most three a cycle, so the CORDIC takes five cycles.
-The quarter-turn step is folded into micro-step 0, which gives the same
-results, and the stages hold two, three, three, two and two steps.
+The CORDIC takes five cycles, and no cycle chains more than two micro-steps
+whose signs wait on the step before.
+Section 2.3 of the thesis (Hybrid CORDIC algorithm) names that wait as the
+algorithm's bottleneck.
+The sign of a micro-step needs the step before it to be complete, so the adds
+within a cycle follow one another.
+
+===== =======================================================================
+Stage Steps
+===== =======================================================================
+0     ±90 degree step and micro-steps 0 and 1 as one sum, then micro-step 2
+1     Micro-steps 3 and 4
+2     Micro-steps 5 and 6
+3     Micro-steps 7 and 8
+4     Micro-steps 9 and 10 and the sign of 11, which sets the last angle
+===== =======================================================================
+
+The peak detector finds the signs of the ±90 degree step and of micro-steps 0
+and 1 for each of its four offsets, beside the magnitude, and registers the
+winning offset's three signs with its correlation.
+The ±90 degree step takes the sign of CQ, micro-step 0 follows from the signs of
+CI and CQ, and micro-step 1 takes the sign of y after micro-step 0, which is
+±CI ± CQ.
+They take no cycle of their own, because the magnitude and the comparison of the
+offsets take longer.
+
+With these signs known when stage 0 starts, micro-steps 0 and 1 become one sum
+each for x and y.
+After micro-step 0, x1 and y1 are each ±CI ± CQ.
+Because 2·x1 is even, ``x1 + (y1 >>> 1) = (2·x1 + y1) >>> 1`` and
+``x1 - (y1 >>> 1) = (2·x1 - y1 + 1) >>> 1``, and y2 follows in the same way.
+In each of these sums one component appears three times and the other once, so
+the sum is one carry-save row ahead of one adder, and its result is that of the
+two steps taken one after the other.
+
+Each stage adds the angles of the previous stage's last micro-step, from its
+registered sign, and of its own first one, so that no angle sum waits for a
+sign found in the same cycle.
+The last stage sums the angle for each of the four sign pairs of micro-steps 10
+and 11 from the start of its cycle and picks one when the signs are known.
+
+Release 1.1 held two, three, three, two and two steps a cycle, with the ±90
+degree step folded into micro-step 0, so stages 1 and 2 chained three
+micro-steps each.
+Placed at the 850 MHz grade, the stage of micro-steps 5 to 7 missed by 33.0 ps
+(run ``read-850``).
+The present arrangement takes one chained micro-step out of those stages, for a
+carry-save row in stage 0 and the sign logic in the peak detector, which
+together take less area than the faster adders that the old stages needed
+(run ``cordic-850``).
 
 The loop works on a 24-bit phase φ (a turn is 2^24) and a signed 20-bit
 frequency f in 2^-24 turn per symbol.
@@ -287,7 +334,7 @@ Step                                                  Cycles
 ===================================================== ======
 Window and partial sums                               1
 Hypothesis sums at four offsets                       2
-Magnitude and peak decision                           2
+Magnitude, peak decision and first CORDIC signs       2
 Vectoring CORDIC, ±90 degree step and 12 steps        5
 Phase error and loop filter                           1
 Phase accumulator update                              1

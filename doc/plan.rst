@@ -786,6 +786,11 @@ Scan mux low phase                565.0 ps   The path from clk_a shortened (Cloc
                                              below)
 ================================= ========== ==============================================
 
+The vectoring CORDIC now chains at most two micro-steps a cycle (Phase tracker
+and vectoring CORDIC above) and placed at +39.0 ps with the placement repair,
+against +36.0 ps for release 1.1's arrangement on the same flow (run
+``cordic-850``).
+
 Synthesis alone does not see the placed wires: at 1176 ps it expected 8 ps to
 spare and the placement then missed by 40.7 ps.
 A tighter synthesis period, or a synthesis without the kit's slow full adder,

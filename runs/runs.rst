@@ -231,3 +231,63 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.1.rst <release-1.1.rst>`_
+   * - read-850
+     - Detailed placement, worst paths by class in every mode
+     - Release 1.1's netlist (synthesis at 1250 ps) placed at 1176 ps
+     - -33.0
+     - -271
+     - +5.0 (FF, ideal clocks)
+     - not run
+     - not run
+     - 18,119
+     - `read-850.rst <read-850.rst>`_
+   * - grade-synthesis
+     - Detailed placement, synthesis at 1176 and 1100 ps, and without the full adder
+     - Release 1.1's RTL, 72,775 to 85,630 cells
+     - -46.3 to +20.3
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 12,176 to 13,800 (cells with scan)
+     - `grade-closure.rst <grade-closure.rst>`_
+   * - grade-a1
+     - Final database, the 1.1 core kept, setup repair at placement, shorter clock path
+     - Release 1.1's RTL at 1176 ps, 80,966 cells
+     - +35.3
+     - 0
+     - +5.9 (FF); +12.0 after the scan_en fix
+     - 15 gcell edges
+     - 0 router
+     - 18,592
+     - `grade-closure.rst <grade-closure.rst>`_
+   * - signoff-850-first, signoff-850-fixes
+     - Whole sign-off of ``sacile_fid_850``, then power, IR, electrical and slack after the fixes
+     - The ``grade-a1`` layout in ``build/sacile_fid``
+     - +44.8; +55.0 after
+     - 0
+     - +4.9 (FF); +11.1 after
+     - n/a
+     - 0 deck
+     - 39,566 (die)
+     - `signoff-850-first.rst <signoff-850-first.rst>`_
+   * - cordic-850
+     - Unit proofs, every-input comparison, placement with and without repair
+     - The vectoring CORDIC of two micro-steps a cycle, 72,463 cells
+     - +39.0 (CORDIC class, placed)
+     - 0
+     - +11.3 (CORDIC class, FF)
+     - not run
+     - not run
+     - 12,166 (cells with scan)
+     - `cordic-850.rst <cordic-850.rst>`_
+   * - handoff-850
+     - Timing views and read-back at both rate A periods, abstract compared with 1.1's
+     - Release 1.1's layout and two 1176 ps trial layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `handoff-850.rst <handoff-850.rst>`_

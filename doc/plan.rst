@@ -264,11 +264,15 @@ Stage Steps
 The peak detector finds the signs of the ±90 degree step and of micro-steps 0
 and 1 for each of its four offsets, beside the magnitude, and registers the
 winning offset's three signs with its correlation.
-The ±90 degree step takes the sign of CQ, micro-step 0 follows from the signs of
-CI and CQ, and micro-step 1 takes the sign of y after micro-step 0, which is
-±CI ± CQ.
-They take no cycle of their own, because the magnitude and the comparison of the
-offsets take longer.
+The ±90 degree step is positive when CQ ≥ 0.
+Micro-step 0 is then positive when CI ≤ 0, and after a negative ±90 degree step
+when CI ≥ 0, since it takes the sign of the turned y, which is -CI or CI.
+Micro-step 1 takes the sign of y after micro-step 0, which is ±CI ± CQ, and is
+positive when that y ≥ 0.
+They take no cycle of their own.
+Synthesis's estimate puts the sign path some 13 ps behind the comparison of the
+offsets, but placed, both leave over 40 ps (run ``cordic-850``), and the
+placement repair takes the sign path with the rest.
 
 With these signs known when stage 0 starts, micro-steps 0 and 1 become one sum
 each for x and y.
@@ -291,9 +295,12 @@ micro-steps each.
 Placed at the 850 MHz grade, the stage of micro-steps 5 to 7 missed by 33.0 ps
 (run ``read-850``).
 The present arrangement takes one chained micro-step out of those stages, for a
-carry-save row in stage 0 and the sign logic in the peak detector, which
-together take less area than the faster adders that the old stages needed
-(run ``cordic-850``).
+carry-save row in stage 0 and the sign logic in the peak detector, at about the
+same area (10 um2 less in the whole design, within synthesis's variation from
+run to run, run ``cordic-850``).
+Its slowest placed paths are now the 16-bit angle sums of stages 3 and 4, which
+synthesis builds as ripples of full adders; they need the placement's setup
+repair, which left the CORDIC class at +39.0 ps.
 
 The loop works on a 24-bit phase φ (a turn is 2^24) and a signed 20-bit
 frequency f in 2^-24 turn per symbol.

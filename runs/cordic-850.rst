@@ -57,8 +57,13 @@ The stage registers of the CORDIC now hold other steps than in release 1.1, so
 they have no partner to be proved against one to one.
 The proof is therefore in three parts: the peak detector's release 1.1 outputs
 are proved unchanged, the CORDIC's angles are compared with release 1.1's for
-every input, and the unit test and the testbench check the latency, the stages'
-hold across idle cycles and the loop around the CORDIC.
+every input, and the unit test and the testbench check the latency and the loop
+around the CORDIC.
+A fourth part, added after the change was reviewed, proves that the registered
+signs are those of the registered winner.
+The stages' hold across idle cycles is not checked: both benches keep the
+CORDIC's inputs still between measurements and compare only valid angles, and a
+CORDIC that loads in every cycle passed them, which costs power only.
 
 =================== ========================================= ================================
 Check               Run                                       Result
@@ -111,6 +116,9 @@ Timing
 The CORDIC alone, synthesized at a range of periods with its inputs 80 ps after
 the clock (``tools/unit_synthesis.sh``), shows what each arrangement can reach
 before placement.
+The peak register's clock to output is about 123 ps in place, so stage 0 reaches
+less than the table says for its period; in the whole design it is not among the
+worst paths.
 Slack is synthesis's own estimate.
 
 ========= ======================= =======================
@@ -126,7 +134,8 @@ Period    Release 1.1             This change
 
 The worst stage now meets 600 ps where release 1.1's met 800 ps and missed
 700 ps, and the CORDIC is 41 um2 smaller at 1176 ps.
-The peak detector alone grew from 391.7 to 426.0 um2 at 1176 ps.
+The peak detector alone grew from 391.7 to 426.0 um2 at 1176 ps, so a slot
+saves about 7 um2, which is within synthesis's variation from run to run.
 
 The whole design was then synthesized and placed as the baselines were, setup
 in rate A at SS and hold at FF, in ps, with ideal clocks.

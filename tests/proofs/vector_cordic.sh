@@ -6,16 +6,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-    echo "usage: tests/proofs/vector_cordic.sh [--patch FILE] GOLDEN_COMMIT" >&2
+    echo "usage: tests/proofs/vector_cordic.sh [--patch FILE] [--no-exhaustive] GOLDEN_COMMIT" >&2
     echo "  GOLDEN_COMMIT holds a CORDIC that finds its own first signs, such as release 1.1 (0b1eb31)" >&2
     echo "  --patch plants a fault in a copy of the RTL, to see the checks fail" >&2
+    echo "  --no-exhaustive leaves out the comparison of every input, for a fault in the peak detector" >&2
     exit 4
 }
 
 patch_file=""
+exhaustive=1
 while [[ $# -gt 0 ]]; do
     case $1 in
         --patch) patch_file=$(realpath -e "$2"); shift 2 ;;
+        --no-exhaustive) exhaustive=0; shift ;;
         -*) usage ;;
         *) break ;;
     esac
@@ -69,7 +72,32 @@ else
     result FAIL "peak_detector_ports (not proved, see $out/peak_detector)"
 fi
 
+# Prove the registered signs those of the registered winner
+# The earlier detector, with the signs found from its peak register by the package's
+# function, stands as the reference. With the comparison below, which gives the CORDIC
+# the same function's signs, this covers the signs from the correlation to the angle.
+step "peak detector's signs against those of its registered winner"
+mkdir -p "$out"/signs/golden "$out"/signs/candidate
+cp "$out"/candidate/rtl/fid_pkg.sv "$out"/signs/golden/
+cp "$out"/golden/rtl/fid_peak_detector.sv "$out"/signs/golden/
+cp tests/proofs/peak_detector_signs_reference.sv "$out"/signs/golden/peak_detector_signs.sv
+cp "$out"/candidate/rtl/fid_pkg.sv "$out"/candidate/rtl/fid_peak_detector.sv "$out"/signs/candidate/
+cp tests/proofs/peak_detector_signs.sv "$out"/signs/candidate/peak_detector_signs.sv
+if EQUIVALENCE_CPUS=$cpus tools/unit_equivalence.sh --out "$out"/peak_signs --top peak_detector_signs \
+    "$out"/signs/golden "$out"/signs/candidate fid_pkg.sv fid_peak_detector.sv peak_detector_signs.sv \
+    | sed 's/^/vector_cordic:   /'; then
+    result PASS "peak_detector_signs (equivalent)"
+else
+    result FAIL "peak_detector_signs (not proved, see $out/peak_signs)"
+fi
+
 # Build the comparison of every input, with the earlier CORDIC renamed
+if [[ $exhaustive -eq 0 ]]; then
+    step "the comparison of every input is left out (--no-exhaustive)"
+    echo "vector_cordic: $passed passed, $failed failed, the comparison of every input not run ($((SECONDS - start)) s)"
+    [[ $failed -eq 0 ]] && exit 3
+    exit 1
+fi
 step "building the comparison of every input"
 sed 's/^module fid_cordic_vector\b/module golden_fid_cordic_vector/' "$out"/golden/rtl/fid_cordic_vector.sv \
     > "$out"/golden_fid_cordic_vector.sv

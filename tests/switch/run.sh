@@ -16,15 +16,32 @@ netlist=""
 fault=""
 sdf=""
 delays=max
+period=1250
+seed=${SIM_SEED:-1}
+plan=full
+usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(cd "$start" && realpath "$2"); shift 2 ;;
     --fault) fault=$(cd "$start" && realpath "$2"); shift 2 ;;
     --sdf) sdf=$(cd "$start" && realpath "$2"); shift 2 ;;
     --delays) delays=$2; shift 2 ;;
-    *) echo "usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH]"; exit 1 ;;
+    --clk-a-period) period=$2; shift 2 ;;
+    --seed) seed=$2; shift 2 ;;
+    --plan) plan=$2; shift 2 ;;
+    *) echo "$usage"; exit 1 ;;
   esac
 done
+
+# check the run settings
+case "$period$seed" in
+  *[!0-9]*) echo "[switch] FAIL: --clk-a-period and --seed take whole numbers"; exit 1 ;;
+esac
+case "$plan" in
+  full|aimed) ;;
+  *) echo "[switch] FAIL: --plan takes full or aimed, not $plan"; exit 1 ;;
+esac
+export SIM_SEED=$seed
 
 # refuse to run without the simulator or the kit
 if ! command -v "${simulator%% *}" > /dev/null; then
@@ -79,37 +96,46 @@ if [ -n "$netlist" ]; then
 fi
 echo "tests/switch/switch_tb.sv" >> "$list"
 
-# annotate the cells' delays
-plusargs=()
+# pass the run settings, and annotate the cells' delays
+plusargs=(+clk_a_period_ps="$period" +seed="$seed" +plan="$plan")
 if [ -n "$sdf" ]; then
   [ -n "$netlist" ] || { echo "[switch] FAIL: --sdf needs --netlist"; exit 1; }
   [ -f "$sdf" ] || { echo "[switch] FAIL: no SDF file $sdf"; exit 1; }
   case "$delays" in
-    min) plusargs=(+sdf="$sdf" +sdf_delays=MINIMUM) ;;
-    max) plusargs=(+sdf="$sdf" +sdf_delays=MAXIMUM) ;;
+    min) plusargs+=(+sdf="$sdf" +sdf_delays=MINIMUM) ;;
+    max) plusargs+=(+sdf="$sdf" +sdf_delays=MAXIMUM) ;;
     *) echo "[switch] FAIL: --delays takes min or max, not $delays"; exit 1 ;;
   esac
   export SIM_TIMING=1
   echo "[switch] delays from $sdf ($delays)"
 fi
 
-# run
-echo "[switch] simulating $(grep -c . "$list") files from $list"
+# run, showing the bench's lines as they come
+echo "[switch] simulating $(grep -c . "$list") files from $list, clk_a period $period ps, seed $seed, plan $plan"
 log="$out/switch.log"
-status=0
-$simulator "$list" switch_tb "${plusargs[@]}" > "$log" 2>&1 || status=$?
-grep '^\[switch\]\|^simulate:\|^PASS\|^FAIL\|passed,' "$log" || true
+begun=$SECONDS
+set +e
+$simulator "$list" switch_tb "${plusargs[@]}" 2>&1 | tee "$log" \
+  | grep --line-buffered '^\[switch\]\|^simulate:\|^PASS\|^FAIL\|passed,'
+status=${PIPESTATUS[0]}
+set -e
+took=$((SECONDS - begun))
+counts=$(grep '^[0-9]* passed, [0-9]* failed$' "$log" | tail -n 1 || true)
+summary="clk_a period $period ps, seed $seed, plan $plan, ${counts:-no check count}, $took s"
 
 # With delays, only a synchronizer's first stage may break a timing check on its data.
 # The kit's scan flop models also check SI while SE is low, where the lockup latches
 # move it with the core clock, so a failure on SI is no fault in this functional run.
-if [ -n "$sdf" ] && grep '^simulate: timing check failures at' "$log" | grep -v 'first_stage\| on SI '; then
+# A reset synchronizer also takes the asynchronous release on its second stage, whose
+# data is still the reset value then, so a failure on that stage's RESETN is allowed.
+allowed='first_stage\| on SI \|\(reset_sync\|reset_sync_[ab]\|power_on_sync\)\.second_stage[^ ]* on RESETN '
+if [ -n "$sdf" ] && grep '^simulate: timing check failures at' "$log" | grep -v "$allowed"; then
   echo "[switch] FAIL: timing checks fail outside the synchronizers' first stages"
   status=1
 fi
 if [ "$status" -ne 0 ] || ! grep -q '^PASS$' "$log" || ! grep -q '^[0-9]* passed, 0 failed$' "$log"; then
-  echo "[switch] FAIL (simulator exit $status, log $log)"
   tail -n 20 "$log" | grep -v '^\[switch\]\|^PASS$\|^FAIL$\|passed,' || true
+  echo "[switch] FAIL: $summary (simulator exit $status, log $log)"
   exit 1
 fi
-echo "[switch] PASS"
+echo "[switch] PASS: $summary"

@@ -13,20 +13,31 @@ module switch_tb;
   localparam int MAX_LINES = 1 << 16;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_WORDS = 1 << 17;
-  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_SEGMENTS = 32;
   localparam int CASES = 4;
   localparam int ACK_TIMEOUT = 100;
-  localparam int IDLE_SWITCHES = 32;
-  localparam int FAST_SWITCHES = 16;
   localparam int RANDOM_SWITCHES = 6;
   localparam int BUSY_CYCLES_AFTER = 64;
   localparam int CLEAR_CYCLES = 2;
+  localparam int AIM_LEAD_WORDS = 48;
+  localparam int AIM_CANDIDATES = 40;
 
   localparam logic [9:0] ID_ADDRESS = 10'h000;
   localparam logic [9:0] CONTROL_ADDRESS = 10'h001;
   localparam logic [9:0] RATE_ADDRESS = 10'h002;
   localparam logic [9:0] PATTERN_ADDRESS = 10'h040;
   localparam logic [31:0] BLOCK_ID = 32'h5AC1_F1D0;
+
+  // Places of a superframe that a clearing edge can meet. The first four are
+  // the aimed ones.
+  localparam int PLACE_FIRST = 0;
+  localparam int PLACE_LAST = 1;
+  localparam int PLACE_GAP_INSIDE = 2;
+  localparam int PLACE_GAP_AFTER_LAST = 3;
+  localparam int PLACE_INSIDE = 4;
+  localparam int PLACE_UNTAGGED = 5;
+  localparam int PLACE_GAP_UNTAGGED = 6;
+  localparam int PLACES = 7;
 
   // ports
   logic        clk_a = 1'b0;
@@ -76,7 +87,7 @@ module switch_tb;
 
   // probe both mux outputs at the cells' pins
   wire [1:0] probe;
-  string probe_name [2] = '{"rate mux (OR2 output)", "scan mux (AO22 output)"};
+  string probe_name [2] = '{"u_clock_mux.u_join/Y", "u_clock_mux.u_scan_select.u_select/Y"};
 
 `ifdef GATE_LEVEL
   assign probe[0] = dut.\u_clock_mux.u_join .Y;
@@ -88,35 +99,78 @@ module switch_tb;
 
   wire core_clock = probe[1];
 
-  // The seed draws clk_b's start and an offset of up to 200 ppm from 1.6 ns, and
-  // reg_clk's start and an offset of up to 1,000 ppm from 10 ns. The rate clocks
+  // The clearing edge is the core clock edge that takes the registered rate
+  // change. The first stages of the three synchronizers of the select (the
+  // mux's clk_a and clk_b sides and the core's) show when the select reaches
+  // each of them and when each is clocked, which is all the aiming needs.
+  wire       rate_change_seen;
+  wire [2:0] sync_data;
+  wire [2:0] sync_clock;
+
+`ifdef GATE_LEVEL
+  assign rate_change_seen = !dut.\u_registers.rate_change$_DFF_P_ .QN;
+  assign sync_data[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .D;
+  assign sync_clock[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .CLK;
+  assign sync_data[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .D;
+  assign sync_clock[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .CLK;
+  assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
+  assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
+`else
+  assign rate_change_seen = dut.u_registers.rate_change;
+  assign sync_data[0] = dut.u_clock_mux.rate_select;
+  assign sync_clock[0] = dut.u_clock_mux.clk_a;
+  assign sync_data[1] = dut.u_clock_mux.rate_select;
+  assign sync_clock[1] = dut.u_clock_mux.clk_b;
+  assign sync_data[2] = dut.u_registers.rate_select;
+  assign sync_clock[2] = dut.u_registers.clk;
+`endif
+
+  // run settings
+  int    period_a_ps = 1250;
+  int    seed = 1;
+  string plan = "full";
+  bit    aimed_plan = 1'b0;
+
+  // The seed draws the three clocks' starts, an offset of up to 200 ppm from 1.6 ns
+  // for clk_b, and one of up to 1,000 ppm from 10 ns for reg_clk. The rate clocks
   // then drift through every phase relation, and so does each RATE write against
   // both of them; at exactly 10 ns every write would land at one phase of clk_a.
   real period_a = 1.25;
   real period_b = 1.6;
   real period_reg = 10.0;
+  real offset_a = 0.2;
   real offset_b = 0.45;
   real offset_reg = 3.3;
   bit  rate_b = 1'b0;
 
   initial begin
+    void'($value$plusargs("clk_a_period_ps=%d", period_a_ps));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("plan=%s", plan));
+    aimed_plan = plan == "aimed";
+    period_a = period_a_ps / 1000.0;
     offset_b = 0.001 * $urandom_range(1600);
     offset_reg = 0.001 * $urandom_range(10000);
     period_b = 1.6 * (1.0 + 1.0e-6 * (real'($urandom_range(400)) - 200.0));
     period_reg = 10.0 * (1.0 + 1.0e-6 * (real'($urandom_range(2000)) - 1000.0));
-    $display("[switch] clk_b period %0.6f ns from %0.3f ns, reg_clk period %0.6f ns from %0.3f ns", period_b,
-             offset_b, period_reg, offset_reg);
+    offset_a = 0.1 + 0.001 * $urandom_range(period_a_ps);
+    $display("[switch] seed %0d, plan %s", seed, plan);
+    $display("[switch] clk_a period %0.6f ns from %0.3f ns, clk_b period %0.6f ns from %0.3f ns, reg_clk period %0.6f ns from %0.3f ns",
+             period_a, 2.0 + offset_a, period_b, 2.0 + offset_b, period_reg, 2.0 + offset_reg);
+
+    // Start the clocks 2 ns in, a nanosecond after the resets are asserted, so that
+    // no flop of a netlist with delays sees its reset input move close to an edge.
     fork
       begin
-        #0.2;
+        #(2.0 + offset_a);
         forever #(period_a / 2.0) clk_a = ~clk_a;
       end
       begin
-        #(offset_b);
+        #(2.0 + offset_b);
         forever #(period_b / 2.0) clk_b = ~clk_b;
       end
       begin
-        #(offset_reg);
+        #(2.0 + offset_reg);
         forever #(period_reg / 2.0) reg_clk = ~reg_clk;
       end
       begin
@@ -141,6 +195,7 @@ module switch_tb;
   endfunction
 
   task automatic finish_run();
+    $display("[switch] clk_a period %0d ps, seed %0d, plan %s", period_a_ps, seed, plan);
     if (failed == 0) begin
       $display("PASS");
     end else begin
@@ -156,7 +211,7 @@ module switch_tb;
   // watchdog
   initial begin
     int watchdog_us;
-    watchdog_us = 600;
+    watchdog_us = 900;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("[switch] run still going after %0d us", watchdog_us);
@@ -164,16 +219,36 @@ module switch_tb;
     finish_run();
   end
 
-  // last edges of the rate clocks
+  // last edges of the clocks, and the ones before them
   realtime rise_a = -1.0;
   realtime fall_a = -1.0;
   realtime rise_b = -1.0;
   realtime fall_b = -1.0;
+  realtime rise_a_before = -1.0;
+  realtime rise_b_before = -1.0;
+  realtime rise_reg = -1.0;
+  realtime fall_reg = -1.0;
+  realtime fall_reg_before = -1.0;
 
-  always @(posedge clk_a) rise_a = $realtime;
+  always @(posedge clk_a) begin
+    rise_a_before = rise_a;
+    rise_a = $realtime;
+  end
+
   always @(negedge clk_a) fall_a = $realtime;
-  always @(posedge clk_b) rise_b = $realtime;
+
+  always @(posedge clk_b) begin
+    rise_b_before = rise_b;
+    rise_b = $realtime;
+  end
+
   always @(negedge clk_b) fall_b = $realtime;
+  always @(posedge reg_clk) rise_reg = $realtime;
+
+  always @(negedge reg_clk) begin
+    fall_reg_before = fall_reg;
+    fall_reg = $realtime;
+  end
 
   // Annotate the netlist's delays when the run names an SDF file (+sdf=FILE, with
   // +sdf_delays=MINIMUM or MAXIMUM). A mux edge then follows its source edge by the
@@ -182,6 +257,7 @@ module switch_tb;
   realtime clock_window = 0.0;
   realtime output_window = 0.0;
   realtime phase_tolerance = 0.002;
+  realtime aim_guard = 0.002;
   string   sdf_file = "";
   string   sdf_delays = "MAXIMUM";
 
@@ -193,6 +269,7 @@ module switch_tb;
       clock_window = 0.2;
       output_window = 0.6;
       phase_tolerance = 0.05;
+      aim_guard = 0.025;
       $display("[switch] delays annotated from %s (%s), clock window %0.3f ns, output window %0.3f ns",
                sdf_file, sdf_delays, clock_window, output_window);
     end
@@ -315,6 +392,30 @@ module switch_tb;
   int      handover_cycle = -1;
   realtime handover_time = 0.0;
 
+  // Delays of the select from the reg_clk edge that sets RATE to each first
+  // stage's data pin, by the new select, and of each first stage's clock from its
+  // source port, by source. They stay 0 without cell delays.
+  bit      select_moving = 1'b0;
+  bit      select_target = 1'b0;
+  realtime select_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
+  bit      select_measured [3][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  realtime sampling_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
+
+  for (genvar n = 0; n < 3; n++) begin : g_sync
+    always @(sync_data[n]) begin
+      if (select_moving && pulse_watch && rise_reg >= 0.0) begin
+        select_delay[n][select_target] = $realtime - rise_reg;
+        select_measured[n][select_target] = 1'b1;
+      end
+    end
+
+    always @(posedge sync_clock[n]) begin
+      bit from_b;
+      from_b = n == 1 || (n == 2 && core_from_b);
+      if ((from_b ? rise_b : rise_a) >= 0.0) sampling_delay[n][from_b] = $realtime - (from_b ? rise_b : rise_a);
+    end
+  end
+
   // stream outputs change only at a core clock edge, or at the clear while rst_n is low
   int      output_moves = 0;
   int      stray_output_moves = 0;
@@ -430,6 +531,13 @@ module switch_tb;
   int  wire_case = -1;
   int  wire_word = -1;
 
+  // idle cycles that an aimed change asks for, by core cycle
+  int  hold_first = -1;
+  int  hold_end = -1;
+  int  gap_cycle = -1;
+  bit  wire_held = 1'b0;
+  int  held_cycles = 0;
+
   // source that takes over at the hand-over
   bit  switch_armed = 1'b0;
   int  next_case = -1;
@@ -438,7 +546,16 @@ module switch_tb;
   int  late_swaps = 0;
 
   function automatic void present_word();
-    if (playing && play_next < play_end) begin
+    int cycle;
+    cycle = core_cycles + 1;
+    wire_held = 1'b0;
+    if (playing && ((cycle >= hold_first && cycle < hold_end) || cycle == gap_cycle)) begin
+      s_axis_tvalid = 1'b0;
+      wire_case = -1;
+      wire_word = -1;
+      wire_held = 1'b1;
+      held_cycles++;
+    end else if (playing && play_next < play_end) begin
       s_axis_tvalid = lines[play_next][64];
       s_axis_tdata = lines[play_next][63:0];
       wire_case = play_case;
@@ -514,6 +631,16 @@ module switch_tb;
   int  busy_until = 0;
   int  idle_in_switch = 0;
 
+  // clearing edges, one for each RATE write
+  int  rate_writes = 0;
+  int  write_handovers = 0;
+  int  clears = 0;
+  int  misplaced_clears = 0;
+  int  clear_cycle = -1;
+  int  clear_new_cycle = -1;
+  int  clear_handovers = -1;
+  bit  clear_resolved = 1'b1;
+
   always @(posedge core_clock) begin
     bit from_a;
     bit from_b;
@@ -552,7 +679,26 @@ module switch_tb;
       end
     end
 
-    if (busy_watch && s_axis_tvalid !== 1'b1) idle_in_switch++;
+    // The flops take the rate change on this edge, so it is the clearing edge. It
+    // must come after the hand-over of the latest write, in the new clock's first
+    // two cycles.
+    if (pulse_watch && rst_n === 1'b1 && rate_change_seen === 1'b1) begin
+      clears++;
+      clear_cycle = core_cycles;
+      clear_handovers = handovers;
+      clear_resolved = 1'b0;
+      clear_new_cycle = handovers > write_handovers ? core_cycles - handover_cycle : -1;
+      if (clear_new_cycle < 0 || clear_new_cycle >= CLEAR_CYCLES) begin
+        misplaced_clears++;
+        if (misplaced_clears <= 5) begin
+          $display("[switch] clearing edge at %0.3f ns, %s", $realtime,
+                   clear_new_cycle < 0 ? "before the hand-over" : $sformatf("in cycle %0d of the new clock",
+                   clear_new_cycle));
+        end
+      end
+    end
+
+    if (busy_watch && s_axis_tvalid !== 1'b1 && !wire_held) idle_in_switch++;
     if (busy_watch && handover_cycle >= 0 && core_cycles >= busy_until && busy_until > 0) begin
       busy_watch = 1'b0;
     end
@@ -580,6 +726,7 @@ module switch_tb;
   int  frame_errors = 0;
   int  start_errors = 0;
   int  bad_cuts = 0;
+  int  cut_errors = 0;
   int  total_cuts = 0;
   int  total_stale = 0;
   int  early_locked = 0;
@@ -591,6 +738,21 @@ module switch_tb;
   int  open_frame = -1;
   int  open_segment = -1;
   bit  frame_seen [int];
+  bit  last_word_closed = 1'b0;
+  int  place_count [PLACES];
+  string place_name [PLACES] = '{"the superframe's first word", "the superframe's last word",
+                                 "no word, after a middle word", "no word, after the superframe's last word",
+                                 "a middle word", "an untagged word", "no word, after an untagged word"};
+
+  // the aimed change that is waiting for its first word at or after the clear
+  bit  aim_waiting = 1'b0;
+  int  aim_clear_cycle = -1;
+  int  aim_target = -1;
+  bit  aim_on_edge = 1'b0;
+  bit  aim_hit = 1'b0;
+  int  aim_place_found = -1;
+  int  aim_seen_cycle = -1;
+  int  aim_seen_word = -1;
 
   function automatic logic [63:0] realigned(input int index, input int use_lane);
     logic [127:0] pair;
@@ -620,14 +782,63 @@ module switch_tb;
     return -1;
   endfunction
 
+  // Apply the cut rules to the first word that leaves at or after a clearing
+  // edge, and return 1 when that word ends a cut superframe.
+  function automatic bit first_after_clear(input int j);
+    bit         on_edge;
+    int         place;
+    bit         expected_last;
+    logic [7:0] expected_user;
+    on_edge = core_cycles == clear_cycle;
+    if (on_edge && in_frame && frame_count + 1 == SUPERFRAME_WORDS) place = PLACE_LAST;
+    else if (on_edge && in_frame) place = PLACE_INSIDE;
+    else if (on_edge && tagged_start_lane(j) >= 0) place = PLACE_FIRST;
+    else if (on_edge) place = PLACE_UNTAGGED;
+    else if (in_frame) place = PLACE_GAP_INSIDE;
+    else if (last_word_closed) place = PLACE_GAP_AFTER_LAST;
+    else place = PLACE_GAP_UNTAGGED;
+    place_count[place]++;
+
+    expected_last = place == PLACE_LAST || place == PLACE_INSIDE || place == PLACE_FIRST || place == PLACE_GAP_INSIDE;
+    expected_user = place == PLACE_LAST ? {1'b1, 7'(frame_format)} : 8'h00;
+    if (m_axis_tlast !== expected_last || m_axis_tuser !== expected_user) begin
+      report(cut_errors, $sformatf("output word %0d, the first at or after the clearing edge, meets %s: tlast %b, tuser %02x, expected tlast %b, tuser %02x",
+                                   j, place_name[place], m_axis_tlast, m_axis_tuser, expected_last, expected_user));
+    end
+    $display("[switch] clearing edge in cycle %0d of the new clock meets %s; output word %0d %s it has tlast %b, tuser %02x",
+             clear_new_cycle, place_name[place], j, on_edge ? "on" : "after", m_axis_tlast, m_axis_tuser);
+
+    if (aim_waiting) begin
+      aim_waiting = 1'b0;
+      aim_place_found = place;
+      aim_seen_cycle = clear_cycle;
+      aim_seen_word = on_edge ? j : j - 1;
+      aim_hit = clear_cycle == aim_clear_cycle && on_edge == aim_on_edge && aim_seen_word == aim_target;
+    end
+    clear_resolved = 1'b1;
+    // A superframe cut on its first word never shows the lock flag, so its segment
+    // counts as locked on that word when the formatter had tagged it.
+    if (place == PLACE_FIRST) begin
+      lane = tagged_start_lane(j);
+      frame_count = 0;
+      if (m_axis_tlast === 1'b1 && taken_segment[j] >= 0 && relock_words[taken_segment[j]] < 0) begin
+        relock_words[taken_segment[j]] = words_taken - segment_start[taken_segment[j]];
+        relock_output[taken_segment[j]] = j - segment_start[taken_segment[j]];
+        $display("[switch] segment %0d: its first tagged superframe, cut on its first word, counts as the lock after %0d valid words, on its word %0d",
+                 taken_segment[j], relock_words[taken_segment[j]], relock_output[taken_segment[j]]);
+      end
+    end
+    return place == PLACE_INSIDE || place == PLACE_FIRST || place == PLACE_GAP_INSIDE;
+  endfunction
+
   function automatic void check_output();
     int  j;
     int  gap;
     int  found;
     int  frame;
     bit  locked;
-    bit  in_window;
     bit  ends_cut;
+    bit  current_clear;
     j = words_out;
     words_out++;
     if (j + OUTPUT_DELAY >= words_taken || j + OUTPUT_DELAY + 1 >= MAX_WORDS) begin
@@ -646,43 +857,34 @@ module switch_tb;
     end
 
     locked = m_axis_tuser[7] === 1'b1;
-
-    // The clearing edge comes within the new clock's first two cycles. A tagged
-    // superframe that the word on it continues or starts ends there with tlast
-    // and tuser 0, unless the word is the superframe's last, which leaves tagged.
-    in_window = handover_cycle >= 0 && core_cycles - handover_cycle < CLEAR_CYCLES;
     ends_cut = 1'b0;
-    if (in_window && m_axis_tlast === 1'b1 && m_axis_tuser === 8'h00) begin
-      if (in_frame && frame_count + 1 < SUPERFRAME_WORDS) ends_cut = 1'b1;
-      if (!in_frame && tagged_start_lane(j) >= 0) begin
-        ends_cut = 1'b1;
-        lane = tagged_start_lane(j);
-        frame_count = 0;
-      end
-    end
+    if (!clear_resolved && core_cycles >= clear_cycle) ends_cut = first_after_clear(j);
 
-    // words taken before a switch leave unlocked once the clearing edge has passed
+    // Words taken before a switch leave unlocked after its clearing edge. Before
+    // it they may still leave locked on the new clock's edges.
+    current_clear = clear_handovers == handovers && clear_cycle >= 0;
     if (locked && taken_epoch[j] != handovers && !ends_cut) begin
-      if (in_window) begin
-        early_locked++;
-        $display("[switch] output word %0d, taken before the switch, leaves locked in its cycle %0d", j,
-                 core_cycles - handover_cycle);
-      end else begin
+      if (current_clear && core_cycles > clear_cycle) begin
         total_stale++;
         stale_locked[segment]++;
         if (total_stale <= 5) begin
-          $display("[switch] output word %0d, taken before the switch at %0.3f ns, leaves locked at %0.3f ns", j,
-                   handover_time, $realtime);
+          $display("[switch] output word %0d, taken before the switch at %0.3f ns, leaves locked at %0.3f ns, after the clearing edge",
+                   j, handover_time, $realtime);
         end
+      end else if (!current_clear && core_cycles >= handover_cycle) begin
+        early_locked++;
+        $display("[switch] output word %0d, taken before the switch, leaves locked in cycle %0d of the new clock, before the clearing edge",
+                 j, core_cycles - handover_cycle);
       end
     end
 
     if (ends_cut) begin
       total_cuts++;
       if (segment >= 0) cuts[segment]++;
-      $display("[switch] tagged superframe cut after %0d words: output word %0d in cycle %0d of the new clock has tlast, tuser 00",
-               frame_count, j, core_cycles - handover_cycle);
+      $display("[switch] tagged superframe cut after %0d words: output word %0d in cycle %0d of the new clock has tlast %b, tuser %02x",
+               frame_count, j, core_cycles - handover_cycle, m_axis_tlast, m_axis_tuser);
       in_frame = 1'b0;
+      last_word_closed = 1'b0;
     end else if (locked) begin
       if (!in_frame) begin
         // start of a tagged superframe: find its lane from the data
@@ -725,21 +927,24 @@ module switch_tb;
         report(frame_errors, $sformatf("output word %0d: tlast %b on word %0d of a tagged superframe", j,
                                        m_axis_tlast, frame_count));
       end
+      last_word_closed = 1'b0;
       if (frame_count >= SUPERFRAME_WORDS || m_axis_tlast === 1'b1) begin
         in_frame = 1'b0;
-        if (frame_count == SUPERFRAME_WORDS && m_axis_tlast === 1'b1 && open_frame >= 0) begin
-          frame_seen[open_segment * MAX_FRAMES + open_frame] = 1'b1;
+        if (frame_count == SUPERFRAME_WORDS && m_axis_tlast === 1'b1) begin
+          last_word_closed = 1'b1;
+          if (open_frame >= 0) frame_seen[open_segment * MAX_FRAMES + open_frame] = 1'b1;
         end
       end
     end else begin
       if (in_frame) begin
-        // a tagged superframe ends early only with tlast and tuser 0 at a switch
+        // a tagged superframe ends early only on the first word at or after a clearing edge
         total_cuts++;
         if (segment >= 0) cuts[segment]++;
         report(bad_cuts, $sformatf("tagged superframe ends early after %0d words at output word %0d (tuser %02x, tlast %b), %0d cycles after the last switch",
                                    frame_count, j, m_axis_tuser, m_axis_tlast, core_cycles - handover_cycle));
         in_frame = 1'b0;
       end
+      last_word_closed = 1'b0;
       if (m_axis_tuser !== 8'h00 || m_axis_tlast !== 1'b0) begin
         report(user_errors, $sformatf("untagged output word %0d has tuser %02x, tlast %b", j, m_axis_tuser,
                                       m_axis_tlast));
@@ -753,6 +958,7 @@ module switch_tb;
   endfunction
 
   // register access, four-phase on reg_clk
+  realtime request_time = 0.0;
   realtime request_phase_a = 0.0;
   realtime request_phase_b = 0.0;
 
@@ -767,6 +973,7 @@ module switch_tb;
 
     // phase of the edge that takes the request against both rate clocks
     @(posedge reg_clk);
+    request_time = $realtime;
     request_phase_a = $realtime - rise_a;
     request_phase_b = $realtime - rise_b;
 
@@ -807,6 +1014,18 @@ module switch_tb;
     register_access(1'b0, address, data, data);
   endtask
 
+  // write RATE and print where the request fell against both rate clocks
+  task automatic write_rate(input bit to_b);
+    rate_writes++;
+    write_handovers = handovers;
+    select_target = to_b;
+    select_moving = 1'b1;
+    register_write(RATE_ADDRESS, {31'b0, to_b});
+    select_moving = 1'b0;
+    $display("[switch] change %0d: RATE = %0d taken by reg_clk at %0.3f ns, %0.3f ns after a rising edge of clk_a and %0.3f ns after one of clk_b",
+             rate_writes, to_b, request_time, request_phase_a, request_phase_b);
+  endtask
+
   // first superframe that the case tags from a valid word on, relative to that word
   function automatic int first_tagged(input int id, input int from_word);
     for (int f = case_first_frame[id]; f < case_first_frame[id] + case_frames[id]; f++) begin
@@ -823,14 +1042,14 @@ module switch_tb;
     return index;
   endfunction
 
-  // phases of the RATE writes
+  // phases of the RATE writes under traffic
   realtime least_phase_a = 1.0e9;
   realtime most_phase_a = -1.0;
   realtime least_phase_b = 1.0e9;
   realtime most_phase_b = -1.0;
 
-  // play a segment from reset, with the scan starting at its first word
-  task automatic start_after_reset(input int id, input int first, input int last, input string what);
+  // play a segment with the scan starting at its first word
+  task automatic start_stream(input int id, input int first, input int last, input string what);
     segment++;
     segment_start[segment] = words_taken;
     segment_case[segment] = id;
@@ -879,7 +1098,8 @@ module switch_tb;
   endtask
 
   // switch with the stream running and start the next segment at the new clock's first edge
-  task automatic switch_under_traffic(input int id, input int first, input int last, input string what);
+  task automatic switch_under_traffic(input int id, input int first, input int last, input string what,
+                                      input bit aimed);
     bit      to_b;
     int      handovers_before;
     int      waited;
@@ -891,13 +1111,13 @@ module switch_tb;
     next_end = last;
     handovers_before = handovers;
 
-    // random delay before the write
-    #(0.001 * $urandom_range(10000));
+    // random delay before the write, unless the change is aimed
+    if (!aimed) #(0.001 * $urandom_range(10000));
     started = $realtime;
     busy_watch = 1'b1;
     busy_until = 0;
     switch_armed = 1'b1;
-    register_write(RATE_ADDRESS, {31'b0, to_b});
+    write_rate(to_b);
 
     // the hand-over takes a few cycles of each clock
     waited = 0;
@@ -910,8 +1130,7 @@ module switch_tb;
     if (handovers == handovers_before) finish_run();
     rate_b = to_b;
     segment_what[segment] = what;
-    $display("[switch] RATE = %0d written at %0.3f ns after clk_a and %0.3f ns after clk_b; hand-over %0.1f ns after the write began",
-             to_b, request_phase_a, request_phase_b, handover_time - started);
+    $display("[switch] hand-over %0.1f ns after the write began", handover_time - started);
     least_phase_a = request_phase_a < least_phase_a ? request_phase_a : least_phase_a;
     most_phase_a = request_phase_a > most_phase_a ? request_phase_a : most_phase_a;
     least_phase_b = request_phase_b < least_phase_b ? request_phase_b : least_phase_b;
@@ -924,6 +1143,183 @@ module switch_tb;
     check(last_high[1] > expected - phase_tolerance && last_high[1] < expected + phase_tolerance
           && last_low[1] > expected - phase_tolerance && last_low[1] < expected + phase_tolerance,
           $sformatf("core clock runs from clk_%s after the switch", to_b ? "b" : "a"));
+  endtask
+
+  // First port edge, counted from last_rise, at which a first stage takes a
+  // select that reaches its data pin at arrival. Also gives the distance from
+  // the arrival to the nearer of the two edges around it.
+  function automatic int sampling_edge(input realtime arrival, input realtime last_rise, input realtime period_old,
+                                       input realtime clock_delay, output realtime distance);
+    int i;
+    i = 1;
+    while (last_rise + i * period_old + clock_delay <= arrival) i++;
+    distance = last_rise + i * period_old + clock_delay - arrival;
+    if (arrival - (last_rise + (i - 1) * period_old + clock_delay) < distance) begin
+      distance = arrival - (last_rise + (i - 1) * period_old + clock_delay);
+    end
+    return i;
+  endfunction
+
+  // Aim a rate change at the first tagged superframe of the running segment.
+  // A word leaves four core edges after the word 1,869 behind it is taken. The
+  // old clock gives two more edges after the one on which its mux side takes the
+  // select, and the clear comes three core edges after the one on which the core
+  // takes it, so the reg_clk edge of the request fixes the clearing edge. The
+  // stream is then held for a few cycles so that the release word is taken four
+  // edges before that edge, or five with the edge after it left idle when no word
+  // is to leave on the clearing edge. A request whose select would reach a first
+  // stage within aim_guard of its clock edge is passed over, since the aim cannot
+  // be trusted there.
+  task automatic aimed_switch(input int place, input int id, input int first, input int last, input string what);
+    int      frame_start;
+    int      target;
+    bit      on_edge;
+    int      release_word;
+    int      next_index;
+    int      needed;
+    int      counted;
+    int      line;
+    int      edges_to_release;
+    bit      valid;
+    bit      to_b;
+    bit      found;
+    int      old_side;
+    int      side_edge;
+    int      core_edge;
+    int      clear_offset;
+    int      release_offset;
+    realtime last_rise;
+    realtime period_old;
+    realtime request_edge;
+    realtime settle;
+    realtime side_distance;
+    realtime core_distance;
+    int      base_cycle;
+    int      offset_in_frame;
+
+    to_b = !rate_b;
+    old_side = rate_b;
+    if (!select_measured[old_side][to_b] || !select_measured[2][to_b]) begin
+      $display("[switch] no delay of the select measured for a change to %s yet", to_b ? "B" : "A");
+      failed++;
+      finish_run();
+    end
+
+    // target word of the running segment's first tagged superframe
+    frame_start = first_tagged(segment_case[segment], segment_first_word[segment]);
+    if (frame_start < 0) begin
+      $display("[switch] segment %0d tags no superframe to aim at", segment);
+      failed++;
+      finish_run();
+    end
+    frame_start += segment_start[segment];
+    offset_in_frame = 0;
+    case (place)
+      PLACE_FIRST: begin
+        target = frame_start;
+        on_edge = 1'b1;
+      end
+      PLACE_LAST: begin
+        target = frame_start + SUPERFRAME_WORDS - 1;
+        on_edge = 1'b1;
+      end
+      PLACE_GAP_INSIDE: begin
+        offset_in_frame = 1 + $urandom_range(254);
+        target = frame_start + offset_in_frame;
+        on_edge = 1'b0;
+      end
+      default: begin
+        target = frame_start + SUPERFRAME_WORDS - 1;
+        on_edge = 1'b0;
+      end
+    endcase
+    release_word = target + OUTPUT_DELAY;
+    $display("[switch] aiming a change to %s at output word %0d (%s, superframe word %0d)", to_b ? "B" : "A", target,
+             place_name[place], target - frame_start + 1);
+
+    // plan a few dozen words ahead, after this falling edge has put a word on the wire
+    do @(negedge core_clock); while (words_taken + AIM_LEAD_WORDS < release_word);
+    #0.01;
+    base_cycle = core_cycles;
+
+    // core edges, from the next one as edge 1, until the release word is taken
+    next_index = words_taken + (s_axis_tvalid === 1'b1 ? 1 : 0);
+    needed = release_word - next_index;
+    if (needed < 0) begin
+      $display("[switch] release word %0d already taken before the aimed change", release_word);
+      failed++;
+      finish_run();
+    end
+    counted = 0;
+    line = play_next;
+    edges_to_release = 2;
+    forever begin
+      if (line >= play_end && !padding) begin
+        $display("[switch] segment %0d runs out before its aimed change", segment);
+        failed++;
+        finish_run();
+      end
+      valid = line < play_end ? lines[line][64] : 1'b1;
+      if (valid && counted == needed) break;
+      if (valid) counted++;
+      line++;
+      edges_to_release++;
+    end
+
+    // the first request whose clearing edge leaves room to hold the stream
+    last_rise = old_side ? rise_b : rise_a;
+    period_old = old_side ? rise_b - rise_b_before : rise_a - rise_a_before;
+    found = 1'b0;
+    for (int k = 1; k <= AIM_CANDIDATES && !found; k++) begin
+      request_edge = fall_reg + k * (fall_reg - fall_reg_before);
+      if (request_edge - $realtime < period_reg / 4.0) continue;
+      settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
+      side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
+                                sampling_delay[old_side][old_side], side_distance);
+      core_edge = sampling_edge(settle + select_delay[2][to_b], last_rise, period_old, sampling_delay[2][old_side],
+                                core_distance);
+      if (side_distance < aim_guard || core_distance < aim_guard || core_edge > side_edge + 2) continue;
+      clear_offset = core_edge + 3;
+      release_offset = clear_offset - (on_edge ? 4 : 5);
+      if (release_offset < edges_to_release) continue;
+      found = 1'b1;
+    end
+    if (!found) begin
+      $display("[switch] no request within %0d reg_clk cycles can be aimed at output word %0d", AIM_CANDIDATES, target);
+      failed++;
+      finish_run();
+    end
+
+    // hold the stream, and leave the edge four before the clear idle without a word on it
+    hold_first = base_cycle + 2;
+    hold_end = base_cycle + 2 + release_offset - edges_to_release;
+    gap_cycle = on_edge ? -1 : base_cycle + clear_offset - 4;
+    aim_clear_cycle = base_cycle + clear_offset;
+    aim_target = target;
+    aim_on_edge = on_edge;
+    aim_hit = 1'b0;
+    aim_place_found = -1;
+    aim_seen_cycle = -1;
+    aim_seen_word = -1;
+    $display("[switch] request at %0.3f ns: old side takes the select on its edge %0d (%0.3f ns clear), the core on edge %0d (%0.3f ns clear); clearing edge predicted at core cycle %0d, %0d idle cycles before",
+             request_edge, side_edge, side_distance, core_edge, core_distance, aim_clear_cycle,
+             release_offset - edges_to_release);
+
+    #(request_edge - period_reg / 4.0 - $realtime);
+    aim_waiting = 1'b1;
+    switch_under_traffic(id, first, last, what, 1'b1);
+    hold_first = -1;
+    hold_end = -1;
+    gap_cycle = -1;
+    if (aim_waiting) begin
+      aim_waiting = 1'b0;
+      $display("[switch] no word left at or after the clearing edge of the aimed change");
+    end
+    check(aim_hit && aim_place_found == place,
+          $sformatf("change to %s aimed at %s (output word %0d %s the clearing edge): clearing edge at core cycle %0d, aimed %0d; %s word %0d, found %s",
+                    to_b ? "B" : "A", place_name[place], target, on_edge ? "on" : "last before", aim_seen_cycle,
+                    aim_clear_cycle, on_edge ? "on it" : "last before it", aim_seen_word,
+                    aim_place_found >= 0 ? place_name[aim_place_found] : "nothing"));
   endtask
 
   // Every superframe that the case tags and that has left whole before the
@@ -961,6 +1357,11 @@ module switch_tb;
                     relock_output[s], expected));
   endtask
 
+  // Aimed places in order. The full plan takes each place once each way; the
+  // aimed plan takes each once, in an order that the seed rotates.
+  int full_places [8] = '{PLACE_FIRST, PLACE_LAST, PLACE_GAP_INSIDE, PLACE_GAP_AFTER_LAST, PLACE_LAST, PLACE_FIRST,
+                          PLACE_GAP_AFTER_LAST, PLACE_GAP_INSIDE};
+
   // run
   initial begin
     string       late_folder [2];
@@ -970,11 +1371,25 @@ module switch_tb;
     int          mixed;
     int          slowest;
     int          part_two;
+    int          aimed_changes;
+    int          idle_switches;
+    int          fast_switches;
+    int          place;
     logic [31:0] value;
     late_folder[0] = "tests/cases/slowest_lock_pattern15";
     late_folder[1] = "tests/cases/slowest_lock_pattern14";
     mixed_folder = "tests/cases/rate_switch";
     slowest_folder = "tests/cases/slowest_place_pattern15";
+    #0;
+    if (plan != "full" && plan != "aimed" || period_a_ps < 1000 || period_a_ps > 2000) begin
+      $display("[switch] plan %s or clk_a period %0d ps not taken (plans full and aimed, 1000 to 2000 ps)", plan,
+               period_a_ps);
+      failed++;
+      finish_run();
+    end
+    aimed_changes = aimed_plan ? 4 : 8;
+    idle_switches = aimed_plan ? 8 : 32;
+    fast_switches = aimed_plan ? 8 : 16;
     load_case(late_folder[0], late[0]);
     load_case(late_folder[1], late[1]);
     load_case(mixed_folder, mixed);
@@ -1008,57 +1423,89 @@ module switch_tb;
     register_write(CONTROL_ADDRESS, 32'h1);
     $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
 
-    // Play the slowest place from reset at rate A. Its pilots come within a word of a
-    // dwell boundary, so it needs the fixed word 0 that only a reset gives.
-    repeat (8) @(negedge core_clock);
-    start_after_reset(slowest, case_first_line[slowest], case_first_line[slowest] + case_lines[slowest],
-                      "pattern 15 at the slowest place, from reset");
+    if (aimed_plan) begin
+      // Switch twice without traffic, which gives the select's delays each way, and
+      // start the first stream of the two-stream case at rate A.
+      write_rate(1'b1);
+      #300;
+      rate_b = 1'b1;
+      write_rate(1'b0);
+      #300;
+      rate_b = 1'b0;
+      repeat (8) @(negedge core_clock);
+      start_stream(mixed, case_first_line[mixed], case_first_line[mixed] + part_two,
+                   "first stream of the two-stream case");
+    end else begin
+      // Play the slowest place from reset at rate A. Its pilots come within a word of a
+      // dwell boundary, so it needs the fixed word 0 that only a reset gives.
+      repeat (8) @(negedge core_clock);
+      start_stream(slowest, case_first_line[slowest], case_first_line[slowest] + case_lines[slowest],
+                   "pattern 15 at the slowest place, from reset");
 
-    // late patterns after a switch each way
-    wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
-    switch_under_traffic(late[1], case_first_line[late[1]], case_first_line[late[1]] + case_lines[late[1]],
-                         "pattern 14 after a switch to B");
-    check_segment(segment - 1, segment_start[segment]);
-    wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
-    switch_under_traffic(late[0], case_first_line[late[0]], case_first_line[late[0]] + case_lines[late[0]],
-                         "pattern 15 after a switch to A");
-    check_segment(segment - 1, segment_start[segment]);
-
-    // switches at random places of the two-stream case
-    for (int i = 0; i < RANDOM_SWITCHES; i++) begin
+      // late patterns after a switch each way
       wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+      switch_under_traffic(late[1], case_first_line[late[1]], case_first_line[late[1]] + case_lines[late[1]],
+                           "pattern 14 after a switch to B", 1'b0);
+      check_segment(segment - 1, segment_start[segment]);
+      wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+      switch_under_traffic(late[0], case_first_line[late[0]], case_first_line[late[0]] + case_lines[late[0]],
+                           "pattern 15 after a switch to A", 1'b0);
+      check_segment(segment - 1, segment_start[segment]);
+
+      // switches at random places of the two-stream case
+      for (int i = 0; i < RANDOM_SWITCHES; i++) begin
+        wait_for_line(write_line(segment_first_line[segment], mixed, part_two));
+        if (segment_first_line[segment] == case_first_line[mixed]) begin
+          switch_under_traffic(mixed, case_first_line[mixed] + part_two, case_first_line[mixed] + case_lines[mixed],
+                               "second stream of the two-stream case", 1'b0);
+        end else begin
+          switch_under_traffic(mixed, case_first_line[mixed], case_first_line[mixed] + part_two,
+                               "first stream of the two-stream case", 1'b0);
+        end
+        check_segment(segment - 1, segment_start[segment]);
+      end
+    end
+
+    // changes aimed at a place of each segment's first tagged superframe
+    for (int i = 0; i < aimed_changes; i++) begin
+      place = aimed_plan ? (i + seed) % 4 : full_places[i];
       if (segment_first_line[segment] == case_first_line[mixed]) begin
-        switch_under_traffic(mixed, case_first_line[mixed] + part_two, case_first_line[mixed] + case_lines[mixed],
-                             "second stream of the two-stream case");
+        aimed_switch(place, mixed, case_first_line[mixed] + part_two, case_first_line[mixed] + case_lines[mixed],
+                     "second stream of the two-stream case");
       end else begin
-        switch_under_traffic(mixed, case_first_line[mixed], case_first_line[mixed] + part_two,
-                             "first stream of the two-stream case");
+        aimed_switch(place, mixed, case_first_line[mixed], case_first_line[mixed] + part_two,
+                     "first stream of the two-stream case");
       end
       check_segment(segment - 1, segment_start[segment]);
     end
 
-    // run the last segment out and stop the stream
+    // run the last segment out, or in the aimed plan only until its lock flag is back
     padding = 1'b0;
-    wait_for_line(play_end);
+    if (aimed_plan) begin
+      while (relock_words[segment] < 0 && play_next < play_end) @(negedge core_clock);
+      repeat (16) @(negedge core_clock);
+    end else begin
+      wait_for_line(play_end);
+    end
     repeat (4) @(negedge core_clock);
     playing = 1'b0;
     repeat (32) @(negedge core_clock);
     check_segment(segment, words_taken);
 
     // switch without traffic, each write at another phase of the rate clocks
-    $display("[switch] %0d switches without traffic", IDLE_SWITCHES);
-    for (int i = 0; i < IDLE_SWITCHES; i++) begin
+    $display("[switch] %0d switches without traffic", idle_switches);
+    for (int i = 0; i < idle_switches; i++) begin
       #(0.001 * $urandom_range(7000));
-      register_write(RATE_ADDRESS, {31'b0, !rate_b});
+      write_rate(!rate_b);
       #300;
       rate_b = !rate_b;
     end
 
     // switch back to back, as fast as the register port takes writes
-    $display("[switch] %0d back-to-back switches", FAST_SWITCHES);
-    for (int i = 0; i < FAST_SWITCHES; i++) begin
+    $display("[switch] %0d back-to-back switches", fast_switches);
+    for (int i = 0; i < fast_switches; i++) begin
       #(0.001 * $urandom_range(700));
-      register_write(RATE_ADDRESS, {31'b0, !rate_b});
+      write_rate(!rate_b);
       rate_b = !rate_b;
     end
     #300;
@@ -1067,8 +1514,8 @@ module switch_tb;
           "core clock runs from clk_a after the last switch");
 
     // stream summary
-    $display("[switch] %0d words in, %0d out, %0d tagged superframes, %0d cut at a switch", words_taken, words_out,
-             tagged_frames, total_cuts);
+    $display("[switch] %0d words in, %0d out, %0d tagged superframes, %0d cut at a switch, %0d cycles held for aiming",
+             words_taken, words_out, tagged_frames, total_cuts, held_cycles);
     check(words_taken < MAX_WORDS && words_out == words_taken - OUTPUT_DELAY,
           $sformatf("every word taken after the first %0d left exactly once (%0d in, %0d out)", OUTPUT_DELAY,
                     words_taken, words_out));
@@ -1080,15 +1527,20 @@ module switch_tb;
     check(user_errors == 0 && frame_errors == 0 && start_errors == 0,
           $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                     start_errors, frame_errors, user_errors));
+    check(clears == rate_writes && misplaced_clears == 0,
+          $sformatf("every RATE write gives one clearing edge, in the new clock's first %0d cycles (%0d writes, %0d clearing edges, %0d outside)",
+                    CLEAR_CYCLES, rate_writes, clears, misplaced_clears));
+    check(cut_errors == 0,
+          $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
+                    cut_errors));
     check(bad_cuts == 0,
-          $sformatf("a tagged superframe ends early only with tlast and tuser 00 in the first %0d cycles of a switch (%0d did not)",
-                    CLEAR_CYCLES,
+          $sformatf("a tagged superframe ends early only on the first word at or after a clearing edge (%0d did not)",
                     bad_cuts));
     check(total_stale == 0,
-          $sformatf("no word taken before a switch leaves locked after the clearing edge (%0d did; %0d in the first %0d cycles)",
-                    total_stale, early_locked, CLEAR_CYCLES));
+          $sformatf("no word taken before a switch leaves locked after its clearing edge (%0d did; %0d left locked on the new clock's edges before it)",
+                    total_stale, early_locked));
     check(idle_in_switch == 0 && late_swaps == 0,
-          $sformatf("s_axis_tvalid high on every core clock edge through each switch under traffic (%0d were not, %0d late)",
+          $sformatf("s_axis_tvalid high on every core clock edge through each switch under traffic, but for the aimed idle cycles (%0d were not, %0d late)",
                     idle_in_switch, late_swaps));
     check(output_moves > 1000 && stray_output_moves == 0,
           $sformatf("m_axis changes only at a rising core clock edge (%0d of %0d changes did not)",
@@ -1096,6 +1548,14 @@ module switch_tb;
     $display("[switch] m_axis changes up to %0.3f ns after a rising core clock edge", largest_output_lag);
     $display("[switch] RATE writes under traffic at %0.3f to %0.3f ns after clk_a and %0.3f to %0.3f ns after clk_b",
              least_phase_a, most_phase_a, least_phase_b, most_phase_b);
+    for (int p = 0; p < PLACES; p++) begin
+      $display("[switch] clearing edges whose first word at or after them met %s: %0d", place_name[p], place_count[p]);
+    end
+    $display("[switch] select delays from reg_clk (to A, to B): clk_a side %0.4f, %0.4f ns; clk_b side %0.4f, %0.4f ns; core %0.4f, %0.4f ns",
+             select_delay[0][0], select_delay[0][1], select_delay[1][0], select_delay[1][1], select_delay[2][0],
+             select_delay[2][1]);
+    $display("[switch] first-stage clock delays from the port: clk_a side %0.4f ns, clk_b side %0.4f ns, core %0.4f ns (A), %0.4f ns (B)",
+             sampling_delay[0][0], sampling_delay[1][1], sampling_delay[2][0], sampling_delay[2][1]);
 
     // pulse summary
     for (int n = 0; n < 2; n++) begin
@@ -1122,6 +1582,12 @@ module switch_tb;
                s, segment_what[s], segment_rate_b[s] ? "B" : "A", relock_words[s],
                real'(relock_words[s]) / SUPERFRAME_WORDS, BOUND_WORDS, relock_output[s],
                relock_output[s] + OUTPUT_DELAY);
+    end
+
+    // shortest phases, one line a mux output
+    for (int n = 0; n < 2; n++) begin
+      $display("[switch] shortest phase at %s: high %0.4f ns, low %0.4f ns (bound %0.3f ns, clk_a period %0d ps)",
+               probe_name[n], shortest_high[n], shortest_low[n], MIN_PULSE_NS, period_a_ps);
     end
     finish_run();
   end

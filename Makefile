@@ -262,11 +262,16 @@ pulse-width: $(CHECK_BUILD)/final.def
 	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(CHECK_BUILD)/$(subst -,_,$(run)).log); \
 	exit $$status
 
-# Timed rate-switch simulation of the routed netlist, at SS with the late delays and at
-# FF with the early ones, on the hand-off's database (VIEW_BUILD). It needs only
-# final.odb, final.spef and final.v.
-SWITCH_CORNERS = ss ff
-SWITCH_TIMED_RUNS = $(foreach corner,$(SWITCH_CORNERS),switch-timed-$(corner))
+# Timed rate-switch simulation of the routed netlist, three seeds at SS with the late
+# delays and three at FF with the early ones, each with clk_a at SWITCH_CLK_A_PERIOD ps
+# and the bench's aimed plan, on the hand-off's database (VIEW_BUILD). It needs only
+# final.odb, final.spef and final.v, and writes a folder a run into SWITCH_SIMS.
+SWITCH_CLK_A_PERIOD ?= 1176
+SWITCH_SEEDS = 1 2 3
+SWITCH_SIMS ?= $(VIEW_BUILD)/sims
+SWITCH_SS_RUNS = $(foreach seed,$(SWITCH_SEEDS),switch-timed-ss-$(seed))
+SWITCH_FF_RUNS = $(foreach seed,$(SWITCH_SEEDS),switch-timed-ff-$(seed))
+SWITCH_TIMED_RUNS = $(SWITCH_SS_RUNS) $(SWITCH_FF_RUNS)
 .PHONY: switch-timed $(SWITCH_TIMED_RUNS)
 
 $(VIEW_BUILD)/final_%.sdf: THREADS = 2
@@ -274,14 +279,26 @@ $(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/
 	SDF_CORNER=$* $(call layout,flow/sdf.tcl,$(VIEW_BUILD),sdf_$*)
 	@grep "^sdf:" $(VIEW_BUILD)/sdf_$*.log
 
-switch-timed-ss: SWITCH_DELAYS = max
-switch-timed-ff: SWITCH_DELAYS = min
-$(SWITCH_TIMED_RUNS): switch-timed-%: $(VIEW_BUILD)/final_%.sdf
-	SWITCH_OUT=$(abspath $(VIEW_BUILD))/sims/switch_timed_$* tests/switch/run.sh \
-		--netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$*.sdf --delays $(SWITCH_DELAYS)
+# Arguments: the corner, the delays (min or max), the seed.
+switch_timed = mkdir -p $(SWITCH_SIMS) && SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/switch_timed_$(1)_$(3) \
+	tests/switch/run.sh --netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$(1).sdf --delays $(2) --seed $(3) \
+	--clk-a-period $(SWITCH_CLK_A_PERIOD) --plan aimed > $(SWITCH_SIMS)/switch_timed_$(1)_$(3).log 2>&1
+
+$(SWITCH_SS_RUNS): switch-timed-ss-%: $(VIEW_BUILD)/final_ss.sdf
+	$(call switch_timed,ss,max,$*)
+
+$(SWITCH_FF_RUNS): switch-timed-ff-%: $(VIEW_BUILD)/final_ff.sdf
+	$(call switch_timed,ff,min,$*)
 
 switch-timed:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 $(SWITCH_TIMED_RUNS) VIEW_BUILD=$(VIEW_BUILD)
+	@status=0; $(MAKE) --no-print-directory -k -j 4 $(SWITCH_TIMED_RUNS) VIEW_BUILD=$(VIEW_BUILD) SWITCH_SIMS=$(SWITCH_SIMS) \
+		SWITCH_CLK_A_PERIOD=$(SWITCH_CLK_A_PERIOD) || status=1; \
+	for run in $(subst -,_,$(patsubst switch-%,%,$(SWITCH_TIMED_RUNS))); do \
+		echo "$$run:"; \
+		grep -sh "^\[switch\] \(PASS\|FAIL\):\|^\[switch\] shortest phase" $(SWITCH_SIMS)/switch_$$run.log \
+			|| { echo "$$run: no result"; status=1; }; \
+	done; \
+	exit $$status
 
 # Picture of the routed layout
 $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl

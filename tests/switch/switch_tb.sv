@@ -638,7 +638,7 @@ module switch_tb;
   int  misplaced_clears = 0;
   int  clear_cycle = -1;
   int  clear_new_cycle = -1;
-  int  clear_handovers = -1;
+  int  clear_write = -1;
   bit  clear_resolved = 1'b1;
 
   always @(posedge core_clock) begin
@@ -685,7 +685,7 @@ module switch_tb;
     if (pulse_watch && rst_n === 1'b1 && rate_change_seen === 1'b1) begin
       clears++;
       clear_cycle = core_cycles;
-      clear_handovers = handovers;
+      clear_write = rate_writes;
       clear_resolved = 1'b0;
       clear_new_cycle = handovers > write_handovers ? core_cycles - handover_cycle : -1;
       if (clear_new_cycle < 0 || clear_new_cycle >= CLEAR_CYCLES) begin
@@ -805,8 +805,9 @@ module switch_tb;
       report(cut_errors, $sformatf("output word %0d, the first at or after the clearing edge, meets %s: tlast %b, tuser %02x, expected tlast %b, tuser %02x",
                                    j, place_name[place], m_axis_tlast, m_axis_tuser, expected_last, expected_user));
     end
-    $display("[switch] clearing edge in cycle %0d of the new clock meets %s; output word %0d %s it has tlast %b, tuser %02x",
-             clear_new_cycle, place_name[place], j, on_edge ? "on" : "after", m_axis_tlast, m_axis_tuser);
+    $display("[switch] clearing edge %s meets %s; output word %0d %s it has tlast %b, tuser %02x",
+             clear_new_cycle < 0 ? "before the hand-over" : $sformatf("in cycle %0d of the new clock", clear_new_cycle),
+             place_name[place], j, on_edge ? "on" : "after", m_axis_tlast, m_axis_tuser);
 
     if (aim_waiting) begin
       aim_waiting = 1'b0;
@@ -838,7 +839,9 @@ module switch_tb;
     int  frame;
     bit  locked;
     bit  ends_cut;
-    bit  current_clear;
+    bit  switched;
+    bit  taken_before;
+    bit  clear_seen;
     j = words_out;
     words_out++;
     if (j + OUTPUT_DELAY >= words_taken || j + OUTPUT_DELAY + 1 >= MAX_WORDS) begin
@@ -860,18 +863,21 @@ module switch_tb;
     ends_cut = 1'b0;
     if (!clear_resolved && core_cycles >= clear_cycle) ends_cut = first_after_clear(j);
 
-    // Words taken before a switch leave unlocked after its clearing edge. Before
-    // it they may still leave locked on the new clock's edges.
-    current_clear = clear_handovers == handovers && clear_cycle >= 0;
-    if (locked && taken_epoch[j] != handovers && !ends_cut) begin
-      if (current_clear && core_cycles > clear_cycle) begin
+    // Words taken before the latest switch leave unlocked after its clearing edge,
+    // which may come before the hand-over. Before it they may still leave locked
+    // on the new clock's edges.
+    switched = handovers > write_handovers;
+    taken_before = !switched || taken_epoch[j] != handovers;
+    clear_seen = clear_write == rate_writes;
+    if (locked && taken_before && rate_writes > 0 && !ends_cut) begin
+      if (clear_seen && core_cycles > clear_cycle) begin
         total_stale++;
         stale_locked[segment]++;
         if (total_stale <= 5) begin
           $display("[switch] output word %0d, taken before the switch at %0.3f ns, leaves locked at %0.3f ns, after the clearing edge",
                    j, handover_time, $realtime);
         end
-      end else if (!current_clear && core_cycles >= handover_cycle) begin
+      end else if (!clear_seen && switched && core_cycles >= handover_cycle) begin
         early_locked++;
         $display("[switch] output word %0d, taken before the switch, leaves locked in cycle %0d of the new clock, before the clearing edge",
                  j, core_cycles - handover_cycle);
@@ -881,8 +887,8 @@ module switch_tb;
     if (ends_cut) begin
       total_cuts++;
       if (segment >= 0) cuts[segment]++;
-      $display("[switch] tagged superframe cut after %0d words: output word %0d in cycle %0d of the new clock has tlast %b, tuser %02x",
-               frame_count, j, core_cycles - handover_cycle, m_axis_tlast, m_axis_tuser);
+      $display("[switch] tagged superframe cut after %0d words: output word %0d, %0d cycles after the clearing edge, has tlast %b, tuser %02x",
+               frame_count, j, core_cycles - clear_cycle, m_axis_tlast, m_axis_tuser);
       in_frame = 1'b0;
       last_word_closed = 1'b0;
     end else if (locked) begin
@@ -1290,7 +1296,7 @@ module switch_tb;
       finish_run();
     end
 
-    // hold the stream, and leave the edge four before the clear idle without a word on it
+    // hold the stream, and idle the edge four before the clear for a change without a word on it
     hold_first = base_cycle + 2;
     hold_end = base_cycle + 2 + release_offset - edges_to_release;
     gap_cycle = on_edge ? -1 : base_cycle + clear_offset - 4;
@@ -1357,7 +1363,7 @@ module switch_tb;
                     relock_output[s], expected));
   endtask
 
-  // Aimed places in order. The full plan takes each place once each way; the
+  // Aimed places in order. The full plan takes each place once each way. The
   // aimed plan takes each once, in an order that the seed rotates.
   int full_places [8] = '{PLACE_FIRST, PLACE_LAST, PLACE_GAP_INSIDE, PLACE_GAP_AFTER_LAST, PLACE_LAST, PLACE_FIRST,
                           PLACE_GAP_AFTER_LAST, PLACE_GAP_INSIDE};

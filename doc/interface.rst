@@ -61,29 +61,35 @@ Rate change
 
 A ``RATE`` write clears the tag queue and the formatter on one core clock edge,
 the clearing edge.
-It comes in the new clock's first two cycles: on its first edge in the
-simulations without cell delays, and on the second at one of the eight switches
-of the timed simulation at SS.
+It is meant to come in the new clock's first two cycles, and does so on its
+first edge in the simulations without cell delays and on the first or second in
+the timed simulations.
+The select reaches the core's synchronizer and the mux's synchronizers by
+separate wires, and at FF the core's sees it up to 38 ps earlier.
+A change from B to A that falls in that window, about 2.4% of them, clears one
+edge early, on the old clock's last edge; this was seen once in the timed
+simulation of release 1.1's layout at FF (``runs/switch-850.rst``), and the rules
+below held then too.
 The word that leaves on the clearing edge is the last one that the formatter
 flagged before the change, so what the decoder sees depends on that word.
 In release 1.0 a superframe that was leaving is cut without ``m_axis_tlast``.
-Release 1.1 (ECO 1) ends it with ``m_axis_tlast`` on the first word that leaves
+From release 1.1 it ends with ``m_axis_tlast`` on the first word that leaves
 at or after the clearing edge, and that word carries ``m_axis_tuser = 0``, so
 the decoder sees a short packet that is not locked.
 
-=============================================== ====================================== ======================================
-Word leaving on the clearing edge               1.0                                    1.1
-=============================================== ====================================== ======================================
-Untagged (between superframes)                  Untagged, no ``tlast``                 As 1.0
-A superframe's last word                        ``tlast``, its format and lock flag    As 1.0
-A superframe's first word                       Its format and lock flag, no ``tlast``  ``tlast``, ``tuser = 0``: a one-word
-                                                                                       packet
-Any other word of a superframe                  Its format and lock flag, no ``tlast``  ``tlast``, ``tuser = 0``
-None, the last word before it untagged or the   Nothing changes                        As 1.0
+=============================================== ======================================== ========================================
+Word leaving on the clearing edge               1.0                                      1.1 and 1.2
+=============================================== ======================================== ========================================
+Untagged (between superframes)                  Untagged, no ``tlast``                   As 1.0
+A superframe's last word                        ``tlast``, its format and lock flag      As 1.0
+A superframe's first word                       Its format and lock flag, no ``tlast``   ``tlast``, ``tuser = 0``: a one-word
+                                                                                         packet
+Any other word of a superframe                  Its format and lock flag, no ``tlast``   ``tlast``, ``tuser = 0``
+None, the last word before it untagged or the   Nothing changes                          As 1.0
 end of a superframe
-None, the last word before it inside a          The next word leaves untagged,         The next word, however late, leaves
-superframe                                      without ``tlast``                      with ``tlast`` and ``tuser = 0``
-=============================================== ====================================== ======================================
+None, the last word before it inside a          The next word leaves untagged,           The next word, however late, leaves
+superframe                                      without ``tlast``                        with ``tlast`` and ``tuser = 0``
+=============================================== ======================================== ========================================
 
 In both releases every later word leaves untagged, without ``tlast`` and with
 the lock flag low, until a superframe tagged after the change starts, which

@@ -572,7 +572,7 @@ The two gated clocks are ORed, and a scan mux (an AO22 cell) then selects
 The register clock has a scan mux of its own.
 Every core register and SRAM is on one tree behind the core scan mux.
 The shortest core clock pulse in a switch is the shorter of the two sources'
-own pulses, 625 ps at A.
+own pulses, 625 ps at A at 800 MHz and 588 ps in the 850 MHz grade.
 
 Two resets enter: ``rst_n`` for the core and ``reg_rst_n`` for the register
 domain.

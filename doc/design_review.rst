@@ -278,3 +278,164 @@ The review of release 1.0 found these before ECO 1.
        the reason it breaks the 8-word margin, and runs after reset.
      - ``tests/switch``: 7,805 words by the plan's count (``switch-timed``).
 
+
+Release 1.2 review
+------------------
+
+The grade's plan was read against the requirements, the plan and the grade's
+limits before the work, and the release 1.1 review listed three points for the
+grade.
+R10 to R15 are the grade's findings, F1 to F3 those of release 1.1.
+Figures name their runs (``runs/runs.rst``); ``release-1.2`` is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - R10
+     - The switch simulation fixed rate A at 1.25 ns, so it never saw the
+       grade's 588 ps phase.
+     - High
+     - ``tests/switch/run.sh --clk-a-period`` sets rate A, and every switch
+       run of the own checks goes at 1250 and 1176 ps.
+     - The RTL, both netlists and, with SDF delays, the routed netlist at SS
+       and FF, three seeds each, with the 560 ps check, the cut checks and the
+       relock bound (``switch-850`` on release 1.1's layout, ``release-1.2``
+       on the released one).
+   * - R11
+     - A new vectoring CORDIC cycle lands every correction a word late and
+       fails the locked testbench.
+     - High
+     - No cycle added. The stages hold two chained micro-steps, and the first
+       signs are found in the peak detector beside the magnitude
+       (``plan.rst``, Phase tracker and vectoring CORDIC).
+     - The locked testbench unchanged (``bench``); every input compared with
+       release 1.1's CORDIC and the signs proved (``cordic-850``); the CORDIC
+       class placed at +39.0 ps.
+   * - R12
+     - Three stages behind the header flop line would put ``header_done`` past
+       the framing's 64-word deadline.
+     - Medium
+     - No cycle added: the header decoder and the framing are as in 1.1.
+     - The bench's lane-start runs (``sequence`` with the lane 1 to 3 starts),
+       which lose lock if a header misses its deadline. No assertion holds
+       ``header_done`` to 62 words.
+   * - R13
+     - The pulse-width margin assumed a 50% source, and the scan mux lost
+       23 ps at SS.
+     - Medium
+     - Each rate root is a BUFx4f and the core root stands beside the scan
+       mux; no credit for the shared path. The tolerated duty cycle is in
+       ``integration.rst``.
+     - ``make pulse-width`` at both periods, SS and FF, and the timed switch
+       simulation at 1176 ps (``grade-closure``, ``release-1.2``). The
+       rise and fall of the path are not balanced: each cell's fall is 3 to
+       6 ps slower, which the low phase keeps.
+   * - R14
+     - The gap was taken from the routed figure, not from placement.
+     - Medium
+     - Placed runs at 1176 ps before and after each change, by class.
+     - ``read-850``, ``grade-synthesis``, ``grade-a1``, ``cordic-850``.
+   * - R15
+     - The constraints carried 800 MHz numbers in every mode, and the grade's
+       SRAM power was not set.
+     - Low
+     - ``CLK_A_PERIOD`` sets the clk_a clock and its fifteen one-cycle bounds
+       in all three modes through each configuration's mode variables;
+       ``sacile_fid_850.toml`` sets 1.2125 mW per SRAM.
+     - Sign-off's ``sdc``, ``exceptions`` and ``constrained`` in both
+       configurations (``signoff-850-first``, ``release-1.2``).
+   * - F1
+     - ECO 1's ``cut_pending`` was outside the scan chains.
+     - Medium
+     - It is an ordinary register of the RTL, scanned and stitched.
+     - ``scan_chain_order.txt`` (chain 12, position 744, on the trial
+       layout) and the scan shift simulation's probe of it, which fails on a
+       wrong position and on an open SI.
+   * - F2
+     - The timed switch simulation ran one seed a corner.
+     - Low
+     - Three seeds at SS and three at FF, with the changes in other phases of
+       both clocks.
+     - ``make switch-timed`` (``switch-850``, ``release-1.2``).
+   * - F3
+     - The switch simulation's changes all cut a superframe in mid-stream
+       with a word on the clearing edge.
+     - Low
+     - Changes aimed at a superframe's first and last words and at an edge
+       with no word.
+     - ``tests/switch`` with five faults that the old bench passed
+       (``switch-850``).
+
+Review of the CORDIC change
+---------------------------
+
+The change of the vectoring CORDIC and the peak detector was reviewed by a
+reader who had no part in it, from the plan, the run records and the RTL.
+No functional fault was found; the reviewer repeated the comparison of every
+input and found the signs and the correlation always taken from the same
+offset and word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - C1
+     - No check covered the new registered signs: the earlier-port proof
+       leaves them open, and two planted faults (ties, and y > 0 for y ≥ 0)
+       passed the testbench.
+     - Medium
+     - A proof of the signs against the earlier detector with the signs
+       found from its peak register.
+     - ``tests/proofs/vector_cordic.sh``, failing on
+       ``signs_tie_highest`` and ``step1_sign_strict``.
+   * - C2
+     - The record claimed that the stages' hold across idle cycles was
+       checked; a CORDIC that loads every cycle passes both benches.
+     - Low
+     - The claim is taken out; the effect is power only.
+     - Not covered.
+   * - C3
+     - The plan's reason why the signs need no cycle did not match
+       synthesis's estimate.
+     - Low
+     - The plan gives both figures.
+     - ``cordic-850``: placed, the sign path and the comparison both leave
+       over 40 ps.
+   * - C4
+     - The unit synthesis table takes the inputs 80 ps after the clock, where
+       the peak register gives them about 123 ps after it.
+     - Low
+     - The record says so.
+     - ``cordic-850``.
+   * - C5
+     - The binding CORDIC paths are now the 16-bit angle sums, which the plan
+       did not say.
+     - Low
+     - The plan says so, and that they rely on the placement's repair.
+     - ``cordic-850``, ``release-1.2``.
+   * - C6
+     - The plan's rule for step 0 left out CI = 0.
+     - Low
+     - The rule is stated in full.
+     - The comparison of every input.
+   * - C7
+     - The area saving lies within synthesis's variation.
+     - Low
+     - The plan and record say so.
+     - ``cordic-850``.
+   * - C8
+     - The proof script assumes a machine with eight CPUs by default.
+     - Low
+     - None; ``PROOF_CPUS`` sets them.
+     - Not covered.

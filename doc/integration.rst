@@ -308,8 +308,22 @@ Rate B, the register and scan clocks, their budgets, the input driver, the
 output load and the derates are as at 800 MHz.
 
 The shortest high or low phase at the clock mux outputs must stay at or above
-560 ps, so the duty-cycle error of PLL A that the block tolerates is the
-static pulse-width slack at the scan mux divided by the period.
+560 ps.
+A duty-cycle error of PLL A shortens one phase by the error times the period,
+so the block tolerates the duty cycles below, from the static pulse widths at
+the scan mux at SS (``make pulse-width``, run ``release-1.2``), which take no
+credit for the path that both edges share.
+
+============== ===================== ===================== ====================
+Rate A         High phase slack      Low phase slack       PLL A duty cycle
+============== ===================== ===================== ====================
+800 MHz        55.6 ps               44.2 ps               45.6% to 53.5%
+850 MHz        18.6 ps               7.2 ps                48.4% to 50.6%
+============== ===================== ===================== ====================
+
+The duty cycle is the high time over the period at the ``clk_a`` pin.
+In the grade a source above 50.6% takes the low phase under 560 ps; jitter
+that shortens a single phase counts against the same slack.
 
 Scan
 ----

@@ -291,3 +291,23 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `handoff-850.rst <handoff-850.rst>`_
+   * - switch-850
+     - Rate-switch simulation at 1250 and 1176 ps, three seeds, with SDF delays at SS and FF
+     - Release 1.1's RTL and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-850.rst <switch-850.rst>`_
+   * - signoff-prerelease
+     - Whole sign-off of ``sacile_fid_850`` and ``sacile_fid`` in the working tree
+     - Release 1.2's RTL and layout, 72,455 cells
+     - +28.8 (1176 ps); +100.6 (1250 ps)
+     - 0
+     - +5.9 (FF)
+     - n/a
+     - 0 deck
+     - 39,566 (die)
+     - `release-1.2.rst <release-1.2.rst>`_

@@ -354,9 +354,9 @@ Figures name their runs (``runs/runs.rst``); ``release-1.2`` is the release run.
      - ECO 1's ``cut_pending`` was outside the scan chains.
      - Medium
      - It is an ordinary register of the RTL, scanned and stitched.
-     - ``scan_chain_order.txt`` (chain 12, position 744, on the trial
-       layout) and the scan shift simulation's probe of it, which fails on a
-       wrong position and on an open SI.
+     - ``scan_chain_order.txt`` (chain 15, position 95, in ``release-1.2``)
+       and the scan shift simulation's probe of it, which fails on a wrong
+       position and on an open SI.
    * - F2
      - The timed switch simulation ran one seed a corner.
      - Low

@@ -380,3 +380,18 @@ What is not covered
   second reference. Synthesis treats the square's bit 1 as a constant 0 and gives
   that register the same power-up value (``tools/README.rst``). The first four
   ticks after power-up are not compared.
+
+Release 1.2
+-----------
+
+The CORDIC change of release 1.2 shifts the mutants' numbers, since the draw
+counts the RTL's places anew.
+In ``signoff-prerelease`` and ``release-1.2`` the bench caught 28 of 30 and 16
+of 20.
+The six survivors are 10 (square bit 1), 18 (the answer synchronizer's first
+stage), 96 (``read_pending`` inverted), 99 (``agree_with_kept`` inverted), 101
+(the expected lane) and 102 (the third miss), the same mutations as 11, 17, 95,
+98, 100 and 101 above.
+``tests/proofs/run.sh`` proved all seven of the table above equivalent again on
+release 1.2's RTL, the square bit on the changed peak detector among them
+(86 s; 7 passed, 0 failed).

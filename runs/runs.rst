@@ -311,3 +311,13 @@ A record of each run that decided something is linked in the last column.
      - 0 deck
      - 39,566 (die)
      - `release-1.2.rst <release-1.2.rst>`_
+   * - release-1.2
+     - GDS, full sign-off of both configurations (recording) and under the release bars from a fresh clone, own checks at both periods, hand-off
+     - P = 2, 82,122 cells
+     - +28.8 (1176 ps); +100.6 (1250 ps)
+     - 0
+     - +5.9 (FF)
+     - 84 tracks on global routes, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.2.rst <release-1.2.rst>`_

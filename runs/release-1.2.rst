@@ -97,3 +97,10 @@ Not run
 The DRC deck ran on 84 of the die's 420 windows.
 The timed switch simulation ran the aimed plan; the full plan with delays ran
 only on release 1.1's layout (``switch-850``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone at ``e011aa2`` with an empty ``HOME`` passed 11 of
+11 checks in 17 minutes, run at low priority beside the release's sign-off;
+the grade's ``lock,design,bench`` and its early run are among them.

@@ -58,7 +58,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 floorplan: $(BUILD)/floorplan.odb
 
 # Global placement and scan stitching
-GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan.odb $(MAIN_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(BUILD)/floorplan.odb $(MAIN_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 $(BUILD)/global_place.sum: FORCE $(BUILD)/floorplan.odb $(LAYOUT_PERIOD)
 	@scripts/content_sum $@ $(GLOBAL_PLACE_INPUTS)
@@ -91,7 +91,7 @@ path-classes: $(BUILD)/placed.odb
 # Stages from the clock tree to the GDS
 # Each stage starts from the database of the one before it and reruns, with all that
 # follows, when that database or its own scripts change.
-.PHONY: cts repair groute route antenna fill final gds layout-picture scan-capture scan-shift signoff-scripts signoff
+.PHONY: cts repair groute route antenna fill final gds layout-picture scan-capture scan-shift spare-check signoff-scripts signoff
 
 CTS_INPUTS = $(BUILD)/placed.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/cts.tcl
 REPAIR_INPUTS = $(BUILD)/cts.odb $(MODE_SDC) $(SETTINGS) $(LAYOUT_PERIOD) flow/repair.tcl
@@ -361,8 +361,14 @@ scan-capture: $(BUILD)/final.def
 scan-shift: $(BUILD)/final.def
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-# The project's own checks on one build: clock tree, SLVT share, utilization, scan shift and
-# capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
+# Spare islands of the final database: their cells, ties, clocks, chains and reach
+spare-check: $(BUILD)/final.def
+	$(call layout,flow/spare_check.tcl,$(BUILD))
+	@grep "^spares:" $(BUILD)/spare_check.log
+	@grep -q "^spares: PASS" $(BUILD)/spare_check.log
+
+# The project's own checks on one build: clock tree, SLVT share, utilization, scan shift,
+# spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
 # the four-state reset simulation of the final netlist, and the pulse widths at the clock
 # mux outputs at both periods. The argument is the build folder.
 SWITCH_PERIODS = 1250 1176
@@ -370,9 +376,13 @@ project_checks = \
 	echo "checks: $(1)"; \
 	python3 scripts/check_clock_tree.py --report $(1)/clock_tree.rpt || status=1; \
 	python3 scripts/check_slvt_share.py --def $(1)/final.def || status=1; \
-	python3 scripts/check_utilization.py --def $(1)/floorplan.def --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+	python3 scripts/check_utilization.py --def $(1)/floorplan.def --spares-from $(1)/global_place.def \
+		--lef-dir $(PLATFORM_DIR)/lef || status=1; \
 	python3 scripts/check_utilization.py --def $(1)/final.def --lef-dir $(PLATFORM_DIR)/lef --stage later || status=1; \
 	scripts/scan_shift.sh $(1)/final.v $(1)/scan_chains.txt || status=1; \
+	$(call layout,flow/spare_check.tcl,$(1)) || status=1; \
+	grep "^spares:" $(1)/spare_check.log; \
+	grep -q "^spares: PASS" $(1)/spare_check.log || status=1; \
 	$(call layout,flow/scan_capture.tcl,$(1)) || status=1; \
 	grep "^scan_capture:" $(1)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(1)/scan_capture.log || status=1; \

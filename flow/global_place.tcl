@@ -13,6 +13,9 @@ set_dont_use {DFFHQx4_* DFFLQ* *xp*_ASAP7* *x1p*_ASAP7* ICG* SDFL* DHL*}
 # clusters stay compact; the rest of the free area is left to repair and the tree.
 global_placement -timing_driven -density 0.62 -random_seed 1
 
+# Add the spare cells
+source flow/spares.tcl
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 

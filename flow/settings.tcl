@@ -129,6 +129,29 @@ set output_strip 10.8
 set scan_chains 16
 set lockup_master DLLx1_ASAP7_75t_R
 
+# Spare cells
+# Islands on a grid over the rows, and two more beside the core clock mux, the register
+# clock mux, the register port and the formatter, where the ECOs so far have fallen. The
+# kit has no two-input mux, so an AO22 with the island's inverter stands in for one.
+set spare_island {
+    {inv_0 INVx1_ASAP7_75t_R} {inv_1 INVx1_ASAP7_75t_R} {nand2_0 NAND2x1_ASAP7_75t_R}
+    {nand2_1 NAND2x1_ASAP7_75t_R} {nor2_0 NOR2x1_ASAP7_75t_R} {nor2_1 NOR2x1_ASAP7_75t_R}
+    {aoi21 AOI21x1_ASAP7_75t_R} {oai21 OAI21x1_ASAP7_75t_R} {xor2 XOR2x1_ASAP7_75t_R}
+    {ao22 AO22x1_ASAP7_75t_R} {buf BUFx2_ASAP7_75t_R} {flop_0 SDFHx1_ASAP7_75t_R}
+    {flop_1 SDFHx1_ASAP7_75t_R}
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_pitch 22.0
+set spare_clearance 2.0
+set spare_mux_offset 6.0
+set spare_fill_reach 20.0
+set spare_dense_units {
+    "register clock mux" u_reg_clock_select.*
+    "register port" u_reg_port.*
+    formatter u_frame_buffer.previous_word*
+    formatter u_frame_buffer.m_axis_*
+}
+
 # Clock tree
 # Every cell of the clock path is SLVT: the four cells ahead of the tree and the trunk
 # to the far corner leave little of the 350 ps insertion budget.

@@ -40,9 +40,10 @@ def read_def(path):
             continue
         place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", record)
         if place:
-            cells.append((name.group(2), int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)))
+            cells.append((name.group(2), int(place.group(1)) / units, int(place.group(2)) / units, place.group(3),
+                          name.group(1)))
         else:
-            cells.append((name.group(2), None, None, None))
+            cells.append((name.group(2), None, None, None, name.group(1)))
     blockages = []
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if section:
@@ -60,6 +61,7 @@ def main():
     parser.add_argument("--core-margin", type=float, default=2.16)
     parser.add_argument("--stage", choices=["start", "later"], default="start",
                         help="the target holds for the floorplan's netlist; a later layout reports its figure")
+    parser.add_argument("--spares-from", help="a DEF whose spare cells (spare_*) are added to the start's figure")
     args = parser.parse_args()
 
     print(f"utilization: reading {args.def_file}")
@@ -74,7 +76,7 @@ def main():
     bx0, by0, bx1, by1 = blockages[0]
     notch_area = max(0.0, min(bx1, x1) - max(bx0, x0)) * max(0.0, min(by1, y1) - max(by0, y0))
 
-    srams = [(x, y, sizes[master]) for master, x, y, _ in cells if master.startswith("fakeram")]
+    srams = [(x, y, sizes[master]) for master, x, y, _, _ in cells if master.startswith("fakeram")]
     if len(srams) != 8:
         print(f"utilization: FAIL, found {len(srams)} SRAMs, not 8")
         return 1
@@ -85,28 +87,46 @@ def main():
     block_keepout = (right - left + SRAM_HALO_UM) * (top - bottom + SRAM_HALO_UM)
     free_area = core_area - notch_area - block_keepout
 
-    cell_area = 0.0
+    # Sum the logic and the spare islands apart
     missing = set()
-    for master, _, _, _ in cells:
-        if master.startswith("fakeram") or PHYSICAL.match(master):
-            continue
-        if master not in sizes:
-            missing.add(master)
-            continue
-        width, height = sizes[master]
-        cell_area += width * height
+
+    def area(records, spares):
+        total = 0.0
+        for master, _, _, _, name in records:
+            if master.startswith("fakeram") or PHYSICAL.match(master) or name.startswith("spare_") != spares:
+                continue
+            if master not in sizes:
+                missing.add(master)
+                continue
+            width, height = sizes[master]
+            total += width * height
+        return total
+
+    cell_area = area(cells, False)
+    spare_area = area(cells, True)
+    if args.spares_from:
+        if spare_area:
+            print(f"utilization: FAIL, {args.def_file} already holds spares and --spares-from adds more")
+            return 1
+        spare_area = area(read_def(args.spares_from)[1], True)
+        if not spare_area:
+            print(f"utilization: FAIL, no spare cells in {args.spares_from}")
+            return 1
     if missing:
         print(f"utilization: FAIL, no LEF size for {sorted(missing)[:5]}")
         return 1
 
     share = 100.0 * cell_area / free_area
-    print(f"utilization: cells {cell_area:.1f} um2, free area {free_area:.1f} um2 "
+    with_spares = 100.0 * (cell_area + spare_area) / free_area
+    print(f"utilization: cells {cell_area:.1f} um2 and spares {spare_area:.1f} um2, free area {free_area:.1f} um2 "
           f"(core {core_area:.1f}, notch {notch_area:.1f}, SRAM block {block_keepout:.1f})")
     if args.stage == "later":
-        print(f"utilization: {share:.1f}% of the free area (the target holds at the start)")
+        print(f"utilization: {share:.1f}% of the free area without the spares, {with_spares:.1f}% with them "
+              "(the target holds at the start)")
         return 0
     verdict = "PASS" if abs(share - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
-    print(f"utilization: start {share:.1f}% of the free area (target {TARGET_PCT:.0f} +/- {TOLERANCE_PCT:.0f}) {verdict}")
+    print(f"utilization: start {share:.1f}% of the free area without the spares, {with_spares:.1f}% with them "
+          f"(target {TARGET_PCT:.0f} +/- {TOLERANCE_PCT:.0f} without) {verdict}")
     return 0 if verdict == "PASS" else 1
 
 

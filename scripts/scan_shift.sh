@@ -23,7 +23,6 @@ while [ $# -gt 0 ]; do
       ;;
   esac
 done
-[ ${#probes[@]} -gt 0 ] || probes=(u_frame_buffer.cut_pending)
 
 # The simulator command (tools/) is called as "$SIMULATOR LIST TOP".
 simulator=${SIMULATOR:-tools/simulate}
@@ -87,6 +86,22 @@ else
 fi
 [ "$order_usable" -eq 1 ] || status=1
 
+# Probe cut_pending and every spare flop unless probes are given
+# A spare flop's data is tied, so only the shift shows that it sits in its chain.
+if [ ${#probes[@]} -eq 0 ]; then
+  probes=(u_frame_buffer.cut_pending)
+  if [ "$order_usable" -eq 1 ]; then
+    spares=$(awk -F'\t' '$4 == "flop" && $3 ~ /^spare_/ { print $3 }' "$order")
+    for spare in $spares; do probes+=("$spare"); done
+    echo "[scan_shift] probes: cut_pending and $(printf '%s' "$spares" | grep -c . || true) spare flops"
+  fi
+fi
+
+# Count the netlist's instance names once
+instances="$out/instances.txt"
+awk 'NF >= 2 && $1 !~ /^(module|input|output|wire|assign|endmodule)$/ { name = $2; sub(/^\\/, "", name); print name }' \
+  "$netlist" | sort | uniq -c | awk '{ print $2 "\t" $1 }' > "$instances"
+
 # Place each probe on its chain
 # A probe names a register, and its instance carries the synthesis suffix ($_DFF_P_ and
 # the like). The order file escapes brackets and the netlist does not.
@@ -117,7 +132,7 @@ for probe in "${probes[@]}"; do
     continue
   fi
   IFS=$'\t' read -r chain position instance <<< "$places"
-  declared=$(awk -v name="$instance" '$2 == "\\" name || $2 == name { count++ } END { print count + 0 }' "$netlist")
+  declared=$(awk -F'\t' -v name="$instance" '$1 == name { count += $2 } END { print count + 0 }' "$instances")
   if [ "$declared" -ne 1 ]; then
     echo "[scan_shift] probe $probe: FAIL, $declared instances named $instance in $netlist"
     status=1

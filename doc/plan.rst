@@ -634,13 +634,76 @@ one line for each flop and lockup latch in shift order: the chain, the position
 from ``scan_in`` (0 for the first flop), the instance and its kind.
 A lockup latch passes on the bit of the flop ahead of it within the same cycle
 and takes that flop's position.
-The scan shift simulation finds named flops (``u_frame_buffer.cut_pending`` by
-default) in that file and checks in each shift cycle that the QN of the flop at
-position p holds the bit driven p + 1 cycles earlier, inverted when p is even.
+The scan shift simulation finds named flops (by default
+``u_frame_buffer.cut_pending`` and every spare flop) in that file and checks
+in each shift cycle that the QN of the flop at position p holds the bit driven
+p + 1 cycles earlier, inverted when p is even.
 Clock gates are ICG cells behind ``fid_clock_gate``, with ``scan_en`` on the
 test enable.
 They gate the pattern file and register file by write, each hypothesis slot
 while idle, and the header line and Hadamard accumulators outside a candidate.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cells, so that a fix found after
+they are frozen can be made in the metal and via masks alone (ECO 2 below).
+They stand in islands, each one row high and 6.59 um long:
+
+============================ ===== ======================== ==========
+Cell                         Count Serves                   Area, um2
+============================ ===== ======================== ==========
+INVx1                        2     inversions, mux select   0.087
+NAND2x1, NOR2x1              2 + 2 any two-input function   0.350
+AOI21x1, OAI21x1             1 + 1 a gate and an OR/AND     0.233
+XOR2x1                       1     compares                 0.175
+AO22x1                       1     two-input mux            0.131
+BUFx2                        1     a long net or a delay    0.073
+SDFHx1                       2     registers, in the chains 0.729
+TIELOx1                      1     the island's tie         0.044
+Island                       14                             1.822
+============================ ===== ======================== ==========
+
+The kit has no two-input mux cell, so the AO22 stands in for one, with one of
+the island's inverters on the select.
+The mix follows what the two functional changes so far needed.
+ECO 1 took 17 gates, mostly two-input, and one register beside the formatter,
+so two to three islands within reach of one spot must hold it.
+ECO 2 takes one register and two or three gates between the clock mux and the
+register file.
+
+The islands stand on a 22 um grid over the rows, so a register lies at most
+22 / sqrt(2) = 15.6 um from the nearest grid point.
+A grid point over the notch, or deep enough in the SRAM block that no row lies
+within half a pitch, gets no island, and islands are then added beside the
+farthest register until every register is within 20 um, which leaves room for
+legalization under the 25 um that the floorplan allows.
+Two more islands stand beside the core clock mux, one beside the register
+clock mux, one beside the register port and two beside the formatter, where
+both ECOs so far have fallen.
+On the base layout this gives 73 islands (66 on the grid, one filling a gap,
+six extra), 133 um2, or 1.0% of the other cells' area, with the farthest
+register 15.8 um from an island (``make spare-check``).
+
+The spares are placed after global placement, ahead of scan stitching.
+Every input is tied low by the island's TIELO, and every output is left open.
+The gates and ties are marked don't-touch, so repair neither sizes nor removes
+them.
+The spare flops are left free, because a don't-touch flop stops the tree
+builder, and they sit on the ungated core clock and ``scan_en`` like any other
+scan flop.
+Because clock nets are routed only on M5 to M7, a spare flop off the tree could
+be clocked only by new wiring there, so every spare flop is a sink of the core
+tree and a link of a scan chain from the base, with its data tied.
+The chain files list them, and the scan shift simulation probes each one.
+
+The 146 spare flops add about 1% to the core tree's sinks.
+Each takes 0.48 fF of clock pin and about 1 fJ a cycle inside, so with its share
+of leaf wire and buffers about 2 fJ a cycle, or 0.25 mW at 850 MHz, 0.5% of
+the block's power.
+The utilization at the start is given with and without them
+(``scripts/check_utilization.py``): 54.5% of the free area without the spares,
+55.1% with them.
 
 Floorplan
 ---------

@@ -345,9 +345,19 @@ switch-timed:
 	done; \
 	exit $$status
 
-# Picture of the routed layout
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(call picture,flow/picture.tcl,$(BUILD))
+# Picture of the routed layout, cells coloured by unit
+# PICTURE_ECO_CELLS can name a file of ECO instances, one a line, to mark them.
+PICTURE_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PICTURE_INPUTS = $(BUILD)/final.def scripts/layout_picture.py $(PICTURE_ECO_CELLS)
+
+$(BUILD)/picture.sum: FORCE $(BUILD)/final.def
+	@scripts/content_sum $@ $(PICTURE_INPUTS)
+
+$(BUILD)/final.png: $(BUILD)/picture.sum
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+		$(if $(PICTURE_ECO_CELLS),--eco-cells $(PICTURE_ECO_CELLS)) --title "$(DESIGN) routed layout" \
+		--threads 2 --out $@
 
 layout-picture: $(BUILD)/final.png
 

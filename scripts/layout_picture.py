@@ -408,7 +408,17 @@ def main():
     # Find the clock mux cells, spare islands and ECO cells
     mux = [i for i, (name, _) in enumerate(cells) if name.startswith("u_clock_mux.")]
     mux_groups = [[mux[i] for i in group] for group in clusters([centres[i] for i in mux], CLUSTER_GAP)]
-    islands = [[spare[i] for i in group] for group in clusters([centres[i] for i in spare], CLUSTER_GAP)]
+    # An island is the cells that share a spare_NN_ prefix; other spare names cluster by place
+    named = {}
+    loose = []
+    for index in spare:
+        match = re.match(r"(spare_\d+)_", cells[index][0])
+        if match:
+            named.setdefault(match.group(1), []).append(index)
+        else:
+            loose.append(index)
+    islands = list(named.values())
+    islands += [[loose[i] for i in group] for group in clusters([centres[i] for i in loose], CLUSTER_GAP)]
     eco = []
     if args.eco_cells:
         wanted = []

@@ -30,6 +30,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock path cells swapped to $clock_flavour"
 
+# Take the rate clock into the scan mux on A2
+# A1 and A2 are the two inputs of one AND, so the clock and the mode select can trade pins.
+# At the mux's load the A2 arc's fall is 1.3 ps nearer its rise than A1's, which gives the
+# low phase about 1 ps at SS.
+set select [$block findInst $core_clock_root]
+set clock_pin [$select findITerm A1]
+set mode_pin [$select findITerm A2]
+set rate_clock_net [$clock_pin getNet]
+set mode_net [$mode_pin getNet]
+$clock_pin disconnect
+$mode_pin disconnect
+$clock_pin connect $mode_net
+$mode_pin connect $rate_clock_net
+puts "cts: [$rate_clock_net getName] on [$select getName]/A2, [$mode_net getName] on A1"
+
 # Move the clock mux to the notch's inner corner
 # Global placement pulls the mux toward the south pins of its resets and scan controls.
 # The root belongs beside clk_a and clk_b, so its cells are put there and fixed. Each

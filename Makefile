@@ -302,10 +302,28 @@ $(PULSE_RUNS): pulse-width-%: $(CHECK_BUILD)/final.def
 	PULSE_MODE=$(word 1,$(subst -, ,$*)) PULSE_CORNER=$(word 2,$(subst -, ,$*)) CLK_A_PERIOD=$(word 3,$(subst -, ,$*)) \
 		$(call layout,flow/pulse_width.tcl,$(CHECK_BUILD),pulse_width_$(subst -,_,$*))
 
+PULSE_JOBS ?= 6
 pulse-width: $(CHECK_BUILD)/final.def
-	@status=0; $(MAKE) --no-print-directory -j 6 $(PULSE_RUNS) CHECK_BUILD=$(CHECK_BUILD) > /dev/null || status=1; \
+	@status=0; $(MAKE) --no-print-directory -j $(PULSE_JOBS) $(PULSE_RUNS) CHECK_BUILD=$(CHECK_BUILD) > /dev/null || status=1; \
 	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(CHECK_BUILD)/$(subst -,_,$(run)).log); \
 	exit $$status
+
+# Pulse widths of a clock mux trial: TRIAL_EDITS (flow/pulse_trial.tcl) applied to the final
+# database of TRIAL_SOURCE and written to TRIAL_BUILD, where the changed nets' wires are
+# estimated from the placement and every other net keeps its extracted wires
+TRIAL_SOURCE ?= $(BUILD)
+TRIAL_BUILD ?= $(BUILD)/trial
+TRIAL_EDITS ?= none
+.PHONY: pulse-trial
+
+pulse-trial:
+	@mkdir -p $(TRIAL_BUILD)
+	TRIAL_SOURCE=$(TRIAL_SOURCE) TRIAL_EDITS="$(TRIAL_EDITS)" $(call layout,flow/pulse_trial.tcl,$(TRIAL_BUILD))
+	@grep "^pulse_trial:" $(TRIAL_BUILD)/pulse_trial.log
+	python3 scripts/merge_spef.py $(TRIAL_SOURCE)/final.spef $(TRIAL_BUILD)/estimate.spef \
+		$(TRIAL_BUILD)/changed_nets.txt $(TRIAL_BUILD)/final.spef
+	@rm -f $(TRIAL_BUILD)/estimate.spef
+	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(TRIAL_BUILD)
 
 # Timed rate-switch simulation of the routed netlist, three seeds at SS with the late
 # delays and three at FF with the early ones, each with clk_a at SWITCH_CLK_A_PERIOD ps

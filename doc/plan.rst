@@ -832,6 +832,13 @@ The mux drove 1.7 fF of trunk wire to the core tree's root buffer, and each
 rate root was a BUFx24 that drives only its gate and one buffer.
 The clock tree stage therefore puts the core root buffer beside the scan mux
 and gives each rate root a BUFx4f, which shortens both edges alike.
+From release 1.3 each gate takes its clock straight from its pin, so the rate
+root (a BUFx4) only drives the mux flops, and the rate clock enters the scan
+mux on A2, the input of the AND whose fall is nearer its rise.
+On release 1.2's database these raise the low phase at SS and 1176 ps from
+567.2 to 569.3 ps (``pulse-1.3``).
+Every kit cell of these functions falls more slowly than it rises at these
+loads, so no cell choice can balance the two phases.
 The figures are taken without credit for the path that the two edges share.
 The duty cycle of PLL A that the block tolerates follows from the static
 figure (``integration.rst``).

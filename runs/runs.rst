@@ -321,3 +321,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.2.rst <release-1.2.rst>`_
+   * - pulse-1.3
+     - Clock mux trials on release 1.2's routed database; clock tree stage from its placed database
+     - Release 1.2's layout with edits to the clock mux
+     - +20.1 (trial D, 1176 ps, flow timer)
+     - 0
+     - +5.7 (FF, trial D)
+     - n/a
+     - n/a
+     - 39,566 (die)
+     - `pulse-1.3.rst <pulse-1.3.rst>`_

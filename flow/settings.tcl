@@ -53,6 +53,7 @@ proc read_corner_views {} {
 
 # A mode's scenes must stand before its constraints are read, since the port budgets
 # take the mean clock arrival from the scenes that time that clock.
+# An ECO's own constraints (ECO_SDC) are read after each mode's.
 proc read_modes {} {
     set first 1
     foreach {mode sdc} $::mode_sdc {
@@ -62,6 +63,7 @@ proc read_modes {} {
             define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
         }
         read_sdc -mode $mode $sdc
+        if {[info exists ::env(ECO_SDC)]} { read_sdc -mode $mode $::env(ECO_SDC) }
         set first 0
     }
     set_mode [lindex $::mode_sdc 0]

@@ -743,12 +743,13 @@ The snapped core makes the start 53.7% of the free area
   15 um for the pair's address, data and hold buffers.
 * The output flops stand between the SRAM block and the east edge, beside the
   ``m_axis`` pins.
-* The register port, bridge and register file sit at the south edge west of the
-  SRAM block.
+* The register port and bridge sit at the south edge west of the SRAM block,
+  and the register file beside the clock mux at the notch's inner corner.
 * The input stage and the correlator window sit at the west edge, and the
-  hypothesis band runs across the upper leg and the lower leg's west part.
-* The phase trackers and the header decoder sit between the correlator band and
-  the notch's inner corner.
+  correlator fills the upper leg.
+* The header decoder fills the south-west of the lower leg, and the phase
+  trackers stand in the channels between the SRAMs, beside the delay line that
+  they read.
 * The clock muxes sit at the notch's inner corner, beside ``clk_a`` and
   ``clk_b``.
 * The supply grid ends on M7, and no signal is routed above M7.

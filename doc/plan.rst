@@ -748,8 +748,7 @@ The snapped core makes the start 53.7% of the free area
 * The input stage and the correlator window sit at the west edge, and the
   correlator fills the upper leg.
 * The header decoder fills the south-west of the lower leg, and the phase
-  trackers stand in the channels between the SRAMs, beside the delay line that
-  they read.
+  trackers stand in the channels between the SRAMs.
 * The clock muxes sit at the notch's inner corner, beside ``clk_a`` and
   ``clk_b``.
 * The supply grid ends on M7, and no signal is routed above M7.

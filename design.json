@@ -64,7 +64,8 @@
   "bench": {
     "top": "sacile_fid_tb",
     "files": [
-      "tb/sacile_fid_tb.sv"
+      "tb/sacile_fid_tb.sv",
+      "tb/header_decision_check.sv"
     ],
     "inc": [],
     "data": [

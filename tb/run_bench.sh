@@ -31,7 +31,15 @@ done
 if [ $# -eq 0 ]; then
   set -- tb/cells/kit_cells.sv
 fi
-sources+=(tb/models/*.sv tb/sacile_fid_tb.sv "$@")
+
+# Take the bench files from design.json, as sign-off does, so that the bound
+# checkers come with the testbench.
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+if [ "${#bench_files[@]}" -eq 0 ] || [ -z "${bench_files[0]}" ]; then
+  echo "[bench] FAIL: no bench files read from design.json"
+  exit 1
+fi
+sources+=(tb/models/*.sv "${bench_files[@]}" "$@")
 
 # build
 echo "[bench] building ${#sources[@]} files"

@@ -1,14 +1,37 @@
 #!/usr/bin/env bash
-# Unit testbenches: CORDICs against model vectors, acquisition control at P = 3, 5 and 6
+# Unit testbenches
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
+start=$PWD
 out=${UNIT_OUT:-$root/build/model/unit}
+simulator=${SIMULATOR:-tools/simulate}
+fault=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --fault) fault=$(cd "$start" && realpath "$2"); shift 2 ;;
+    *) echo "usage: tests/unit/run.sh [--fault PATCH]"; exit 1 ;;
+  esac
+done
 mkdir -p "$out"
 cd "$root"
 
 passed=0
 failed=0
+
+# Take the RTL from a patched copy when a fault is planted
+rtl=rtl
+if [ -n "$fault" ]; then
+  rm -rf "$out/design"
+  mkdir -p "$out/design"
+  cp -r rtl "$out/design/"
+  if ! patch -s -p1 -d "$out/design" < "$fault"; then
+    echo "FAIL fault: $fault does not apply"
+    exit 1
+  fi
+  rtl="$out/design/rtl"
+  echo "[unit] fault planted from $fault"
+fi
 
 # Record PASS and FAIL lines from a log
 tally() {
@@ -49,34 +72,52 @@ fi
 # CORDICs
 for kind in vector rotate; do
   module=fid_cordic_$kind
-  if [ ! -f "rtl/$module.sv" ]; then
-    echo "FAIL $module: rtl/$module.sv is missing"
+  if [ ! -f "$rtl/$module.sv" ]; then
+    echo "FAIL $module: $rtl/$module.sv is missing"
     failed=$((failed + 1))
     continue
   fi
-  if build "$module" "${module}_tb" rtl/fid_pkg.sv "rtl/$module.sv" "tests/unit/${module}_tb.sv"; then
+  if build "$module" "${module}_tb" "$rtl/fid_pkg.sv" "$rtl/$module.sv" "tests/unit/${module}_tb.sv"; then
     echo "[unit] running $module"
     "$out/obj_$module/${module}_tb" "+vectors=$out/vectors/cordic_$kind.hex" > "$out/$module.log" 2>&1
     tally "$out/$module.log" "$module"
   fi
 done
 
+# Vectoring CORDIC across idle gaps, two-state here and four-state in the simulator
+name=fid_cordic_vector_idle
+if build "$name" "${name}_tb" "$rtl/fid_pkg.sv" "$rtl/fid_cordic_vector.sv" "tests/unit/${name}_tb.sv"; then
+  echo "[unit] running $name"
+  "$out/obj_$name/${name}_tb" "+vectors=$out/vectors/cordic_vector.hex" > "$out/$name.log" 2>&1
+  tally "$out/$name.log" "$name"
+fi
+if command -v "${simulator%% *}" > /dev/null; then
+  printf '%s\n' "$rtl/fid_pkg.sv" "$rtl/fid_cordic_vector.sv" "tests/unit/${name}_tb.sv" > "$out/${name}.f"
+  echo "[unit] running $name in four states"
+  $simulator "$out/${name}.f" "${name}_tb" "+vectors=$out/vectors/cordic_vector.hex" "+suffix=_four_state" \
+    > "$out/${name}_four_state.log" 2>&1
+  tally "$out/${name}_four_state.log" "${name}_four_state"
+else
+  echo "FAIL ${name}_four_state: no simulator command ($simulator); set SIMULATOR"
+  failed=$((failed + 1))
+fi
+
 # Acquisition control with a package copy for each slot count
 for slots in 3 5 6; do
   name=fid_acquisition_p$slots
-  if [ ! -f rtl/fid_acquisition.sv ]; then
-    echo "FAIL $name: rtl/fid_acquisition.sv is missing"
+  if [ ! -f "$rtl/fid_acquisition.sv" ]; then
+    echo "FAIL $name: $rtl/fid_acquisition.sv is missing"
     failed=$((failed + 1))
     continue
   fi
   mkdir -p "$out/package_p$slots"
-  sed -E "s/(parameter int HYPOTHESES = )[0-9]+;/\1$slots;/" rtl/fid_pkg.sv > "$out/package_p$slots/fid_pkg.sv"
+  sed -E "s/(parameter int HYPOTHESES = )[0-9]+;/\1$slots;/" "$rtl/fid_pkg.sv" > "$out/package_p$slots/fid_pkg.sv"
   if ! grep -q "HYPOTHESES = $slots;" "$out/package_p$slots/fid_pkg.sv"; then
     echo "FAIL $name: could not set HYPOTHESES in the package copy"
     failed=$((failed + 1))
     continue
   fi
-  if build "$name" fid_acquisition_tb "$out/package_p$slots/fid_pkg.sv" rtl/fid_acquisition.sv \
+  if build "$name" fid_acquisition_tb "$out/package_p$slots/fid_pkg.sv" "$rtl/fid_acquisition.sv" \
       tests/unit/fid_acquisition_tb.sv; then
     echo "[unit] running $name"
     "$out/obj_$name/fid_acquisition_tb" > "$out/$name.log" 2>&1

@@ -64,8 +64,7 @@
   "bench": {
     "top": "sacile_fid_tb",
     "files": [
-      "tb/sacile_fid_tb.sv",
-      "tb/header_decision_check.sv"
+      "tb/sacile_fid_tb.sv"
     ],
     "inc": [],
     "data": [

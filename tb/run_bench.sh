@@ -32,14 +32,21 @@ if [ $# -eq 0 ]; then
   set -- tb/cells/kit_cells.sv
 fi
 
-# Take the bench files from design.json, as sign-off does, so that the bound
-# checkers come with the testbench.
+# Take the bench files from design.json, as sign-off does, and add the checkers
+# in tb/bound. Sign-off refuses a bench that binds into the design, so these
+# run here only.
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 if [ "${#bench_files[@]}" -eq 0 ] || [ -z "${bench_files[0]}" ]; then
   echo "[bench] FAIL: no bench files read from design.json"
   exit 1
 fi
-sources+=(tb/models/*.sv "${bench_files[@]}" "$@")
+bound_files=(tb/bound/*.sv)
+if [ ! -f "${bound_files[0]}" ]; then
+  echo "[bench] FAIL: no bound checkers in tb/bound"
+  exit 1
+fi
+echo "[bench] bound checkers: ${bound_files[*]}"
+sources+=(tb/models/*.sv "${bench_files[@]}" "${bound_files[@]}" "$@")
 
 # build
 echo "[bench] building ${#sources[@]} files"

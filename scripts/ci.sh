@@ -56,6 +56,10 @@ tally model
 run unit tests/unit/run.sh
 tally unit
 
+# Testbench runs with the bound checkers, which sign-off's bench leaves out
+run bench env BENCH_OUT=build/ci/bench tb/run_bench.sh
+tally bench
+
 # Simulations of the rate switch and the resets on the RTL
 run rate_switch tests/switch/run.sh
 tally rate_switch

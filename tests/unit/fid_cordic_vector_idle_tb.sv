@@ -74,7 +74,7 @@ module fid_cordic_vector_idle_tb;
     return random_state;
   endfunction
 
-  // Follow valid and the vector number through the stages as the specification has them
+  // Follow valid and the vector number through the stages
   logic [STAGES-1:0] shadow_valid = '0;
   int shadow_id [STAGES];
   int current_id = 0;

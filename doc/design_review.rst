@@ -323,8 +323,11 @@ Figures name their runs (``runs/runs.rst``); ``release-1.2`` is the release run.
      - Medium
      - No cycle added: the header decoder and the framing are as in 1.1.
      - The bench's lane-start runs (``sequence`` with the lane 1 to 3 starts),
-       which lose lock if a header misses its deadline. No assertion holds
-       ``header_done`` to 62 words.
+       which lose lock if a header misses its deadline, and a check bound into
+       the header decoder that fails a run of ``tb/run_bench.sh`` on a header
+       decided later than 62 words after its start
+       (``tb/bound/header_decision_check.sv``, failing on
+       ``tb/faults/header_done_late.patch``, ``bench-checks``).
    * - R13
      - The pulse-width margin assumed a 50% source, and the scan mux lost
        23 ps at SS.
@@ -404,7 +407,8 @@ offset and word.
        checked; a CORDIC that loads every cycle passes both benches.
      - Low
      - The claim is taken out; the effect is power only.
-     - Not covered.
+     - The unit test ``fid_cordic_vector_idle_tb.sv`` in ``tests/unit``,
+       failing on both patches in ``tests/unit/faults`` (``bench-checks``).
    * - C3
      - The plan's reason why the signs need no cycle did not match
        synthesis's estimate.

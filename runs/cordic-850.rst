@@ -64,6 +64,7 @@ signs are those of the registered winner.
 The stages' hold across idle cycles is not checked: both benches keep the
 CORDIC's inputs still between measurements and compare only valid angles, and a
 CORDIC that loads in every cycle passed them, which costs power only.
+A later unit test checks that hold (``bench-checks.rst``).
 
 =================== ========================================= ================================
 Check               Run                                       Result

@@ -321,3 +321,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.2.rst <release-1.2.rst>`_
+   * - bench-checks
+     - RTL bench and unit tests; sign-off's design, bench, coverage and mutants
+     - Header decision bound, CORDIC idle hold
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-checks.rst <bench-checks.rst>`_

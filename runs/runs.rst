@@ -331,3 +331,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - 39,566 (die)
      - `pulse-1.3.rst <pulse-1.3.rst>`_
+   * - bench-checks
+     - RTL bench and unit tests; sign-off's design, bench, coverage and mutants
+     - Header decision bound, CORDIC idle hold
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-checks.rst <bench-checks.rst>`_

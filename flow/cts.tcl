@@ -225,18 +225,12 @@ $root_b setPlacementStatus FIRM
 
 # Shorten the rate clocks' way to the scan mux
 # A core clock pulse at the mux outputs loses the derated spread of every cell ahead of them,
-# 23 ps at SS in release 1.1, against 588 ps phases at 850 MHz. Each gate is clocked straight
-# from its pin, which sits above it, so the rate root only drives the buffer of the mux
-# flops and a small buffer does in place of the tree's BUFx24. The core tree's root buffer
-# goes beside the scan mux, so that the mux drives its pin and no trunk.
+# 23 ps at SS in release 1.1, against 588 ps phases at 850 MHz. Each rate root drives only
+# its gate and one buffer, so a small buffer does in place of the tree's BUFx24. The core
+# tree's root buffer goes beside the scan mux, so that the mux drives its pin and no trunk.
 set small_root [$db findMaster $clock_rate_root_buffer]
 $root_a swapMaster $small_root
 $root_b swapMaster $small_root
-foreach side {a b} {
-    set gate_clock [[$block findInst u_clock_mux.u_gate_$side.u_icg] findITerm CLK]
-    $gate_clock disconnect
-    $gate_clock connect [[$block findBTerm clk_$side] getNet]
-}
 set core_root_net [[[$block findInst $core_clock_root] findITerm Y] getNet]
 set root_loads {}
 foreach iterm [$core_root_net getITerms] {
@@ -254,7 +248,7 @@ if {[llength $root_loads] == 1 && [string match BUF* [[[lindex $root_loads 0] ge
 }
 put [$core_root_buffer getName] $middle_x 3 PLACED
 puts "cts: core root [$core_root_buffer getName] beside the scan mux, before [llength $root_loads] loads"
-puts "cts: gates on their pins, rate roots now $clock_rate_root_buffer before the mux flops"
+puts "cts: rate roots now $clock_rate_root_buffer"
 
 # Rule the trunk
 # The trunk is every net of the core and register trees that drives no register. The

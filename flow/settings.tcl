@@ -159,7 +159,7 @@ set spare_dense_units {
 # to the far corner leave little of the 350 ps insertion budget.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_rate_root_buffer BUFx4_ASAP7_75t_SL
+set clock_rate_root_buffer BUFx4f_ASAP7_75t_SL
 set clock_flavour SL
 set clock_max_skew 40
 set clock_max_slew 70

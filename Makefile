@@ -398,7 +398,8 @@ spare-check: $(BUILD)/final.def
 # The project's own checks on one build: clock tree, SLVT share, utilization, scan shift,
 # spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
 # the four-state reset simulation of the final netlist, and the pulse widths at the clock
-# mux outputs at both periods. The argument is the build folder.
+# mux outputs at both periods. The arguments are the build folder and, for an ECO, the
+# patched copy of the sources whose benches run.
 SWITCH_PERIODS = 1250 1176
 project_checks = \
 	echo "checks: $(1)"; \
@@ -415,13 +416,13 @@ project_checks = \
 	grep "^scan_capture:" $(1)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(1)/scan_capture.log || status=1; \
 	for period in $(SWITCH_PERIODS); do \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period tests/switch/run.sh --clk-a-period $$period || status=1; \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period tests/switch/run.sh --clk-a-period $$period \
-			--netlist $(1)/synth.v || status=1; \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period tests/switch/run.sh --clk-a-period $$period \
-			--netlist $(1)/final.v || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period \
+			--netlist $(abspath $(1))/synth.v || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period \
+			--netlist $(abspath $(1))/final.v || status=1; \
 	done; \
-	RESET_OUT=$(abspath $(1))/sims/reset tests/reset/run.sh --netlist $(1)/final.v || status=1; \
+	RESET_OUT=$(abspath $(1))/sims/reset $(or $(2),.)/tests/reset/run.sh --netlist $(abspath $(1))/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1
 
 PROJECT_CHECKS = status=0; $(call project_checks,$(BUILD))

@@ -34,6 +34,17 @@ proc source_of {net} {
     }
 }
 
+# Read the spares that an ECO has taken into use
+# A used spare keeps its place, clock and chain, but its data pins and outputs are the
+# ECO's, so the tie and open checks pass it by.
+set used {}
+if {[file exists $build/spares_used.txt]} {
+    set file [open $build/spares_used.txt]
+    set used [split [string trim [read $file]]]
+    close $file
+    puts "spares: [llength $used] spares in use by the ECO: [join $used {, }]"
+}
+
 # Group the spares by island
 set islands {}
 foreach inst [$block getInsts] {
@@ -67,6 +78,7 @@ dict for {island cells} $islands {
         incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} { fail "[$inst getName] is not placed" }
         if {$kind eq "tielo"} continue
+        set in_use [expr {[$inst getName] in $used}]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
@@ -76,7 +88,7 @@ dict for {island cells} $islands {
                     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
                         fail "[$inst getName] $pin drives no scan input"
                     }
-                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                } elseif {!$in_use && $net ne "NULL" && [llength [$net getITerms]] > 1} {
                     fail "[$inst getName] $pin is not open"
                 }
                 continue
@@ -98,6 +110,7 @@ dict for {island cells} $islands {
                     if {[driver $net] eq "NULL" && ![llength [$net getBTerms]]} { fail "[$inst getName] SI has no driver" }
                 }
                 default {
+                    if {$in_use} continue
                     set tie [driver $net]
                     if {$tie eq "NULL" || [$tie getName] ne "${island}_tielo"} {
                         fail "[$inst getName] $pin is not tied by ${island}_tielo"

@@ -311,25 +311,29 @@ The shortest high or low phase at the clock mux outputs must stay at or above
 560 ps.
 A duty-cycle error of PLL A shortens one phase by the error times the period,
 so the block tolerates the duty cycles below, from the static pulse widths at
-the scan mux at SS (``make pulse-width``, run ``release-1.2``), which take no
+the scan mux at SS (``make pulse-width``, run ``base-1.3``), which take no
 credit for the path that both edges share.
 
 ============== ===================== ===================== ====================
 Rate A         High phase slack      Low phase slack       PLL A duty cycle
 ============== ===================== ===================== ====================
-800 MHz        55.6 ps               44.2 ps               45.6% to 53.5%
-850 MHz        18.6 ps               7.2 ps                48.4% to 50.6%
+800 MHz        54.2 ps               45.3 ps               45.7% to 53.6%
+850 MHz        17.2 ps               8.3 ps                48.5% to 50.7%
 ============== ===================== ===================== ====================
 
 The duty cycle is the high time over the period at the ``clk_a`` pin.
-In the grade a source above 50.6% takes the low phase under 560 ps; jitter
+Release 1.2 tolerated 48.4% to 50.6% in the grade; the base of release 1.3
+takes the rate clock on the scan mux's A2 input, whose fall is nearer its rise,
+and gains 1.1 ps of low phase.
+In the grade a source above 50.7% takes the low phase under 560 ps; jitter
 that shortens a single phase counts against the same slack.
 
 Scan
 ----
 
-The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` at up to 909 flops a
-chain, shifted by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` at up to 919 flops a
+chain, the base's 146 spare flops among them, shifted by ``scan_clk`` with
+``scan_mode`` and ``scan_en`` at 1.
 The flow writes the chain lengths and inversions to
 ``build/sacile_fid/scan_chains.txt``, which the tester's patterns need.
 Tie ``scan_mode`` and ``scan_en`` to 0 in use.

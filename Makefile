@@ -196,6 +196,39 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
+# ECO 2: the core's rate register follows the clock mux's enables
+# The frozen RTL and scripts stay as they are. Make applies eco/eco2.patch to a copy of
+# the sources and synthesizes the patched RTL, which the layout stage maps onto the base
+# database's spare cells.
+ECO = eco2
+ECO_DESIGN = $(DESIGN)_$(ECO)
+ECO_BUILD = build/$(ECO_DESIGN)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools constraints -type f))
+
+.PHONY: eco-source eco-synth
+
+$(ECO_BUILD)/source.sum: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@scripts/content_sum $@ $(ECO_COPY_INPUTS)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sum
+	scripts/eco_copy.sh eco/$(ECO).patch $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL, at the base's period and with its script
+$(ECO_BUILD)/synth.sum: FORCE $(ECO_SRC)/design.json $(SYNTH_PERIOD)
+	@scripts/content_sum $@ $(ECO_RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk $(SYNTH_PERIOD)
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
+	@echo "synth: $(ECO_DESIGN), the patched RTL at a rate A period of $(SYNTH_CLK_A_PERIOD) ps"
+	CLK_A_PERIOD=$(SYNTH_CLK_A_PERIOD) $(call synthesize,$(DESIGN),$(ECO_RTL),$(MAIN_SDC),$(ECO_BUILD))
+	@grep "FLOW-040" $(ECO_BUILD)/synth.log
+
+eco-synth: $(ECO_BUILD)/synth.v
+
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode and
 # rate A period its constraints and a timing model at each corner, written one corner a
 # run, and the rate-switch simulation of the netlist

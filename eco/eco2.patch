@@ -1,9 +1,9 @@
 diff --git a/constraints/eco2.sdc b/constraints/eco2.sdc
 new file mode 100644
-index 0000000..ce734b6
+index 0000000..6ae7dff
 --- /dev/null
 +++ b/constraints/eco2.sdc
-@@ -0,0 +1,36 @@
+@@ -0,0 +1,40 @@
 +# Sacile-FID constraints, ECO 2
 +# Times in ps. Read after each mode's own file.
 +
@@ -24,8 +24,12 @@ index 0000000..ce734b6
 +if {$core_clocks eq "scan_clk"} {
 +    # Both enables in scan shift
 +    # The rate register is a scan flop, and scan_en selects its scan input here, so what
-+    # the enables put on its data input is never taken.
-+    set_false_path -from [list $enable_a $enable_b] -to $rate_register
++    # the enables put on its data input is never taken. The paths are false for hold and
++    # keep the mode file's crossing bound of one clk_a cycle for setup, which sign-off
++    # asks of every crossing.
++    set clk_a_period [get_property [get_clocks clk_a] period]
++    set_max_delay $clk_a_period -ignore_clock_latency -from [list $enable_a $enable_b] -to $rate_register
++    set_false_path -hold -from [list $enable_a $enable_b] -to $rate_register
 +} else {
 +    # Same-clock enable in rate A or B
 +    # The enable is launched at the pin and the rate register is clocked through the tree,

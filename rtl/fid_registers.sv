@@ -11,8 +11,7 @@ module fid_registers
   input  logic [9:0]                 bus_address,
   input  logic [31:0]                bus_write_data,
   output logic [31:0]                bus_read_data,
-  input  logic                       mux_enable_a,
-  input  logic                       mux_enable_b,
+  input  logic                       rate_select,
   input  logic                       comb_lock,
   input  logic                       committed,
   input  logic [FORMAT_WIDTH-1:0]    committed_format,
@@ -70,8 +69,7 @@ module fid_registers
   logic [31:0] status;
   logic [31:0] pattern_word;
   logic [31:0] read_value;
-  logic        core_rate;
-  logic        core_rate_next;
+  logic        rate_synced;
   logic        rate_previous;
   logic [1:0]  rate_settle;
 
@@ -226,18 +224,16 @@ module fid_registers
     end
   end
 
-  // Follow the clock mux for the core's own rate, 1 for B. The register moves only
-  // while one enable is high, so the old side's last edge leaves it as it was and
-  // the new side's first edge sets it. One enable is high on every core edge but
-  // that last one, so the register needs no reset.
-  assign core_rate_next = !mux_enable_a && (mux_enable_b || core_rate);
+  // bring the rate select into the core clock
+  fid_sync u_rate_sync (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (rate_select),
+    .data_out (rate_synced)
+  );
 
-  always_ff @(posedge clk) begin
-    core_rate <= core_rate_next;
-  end
-
-  // Hold off the rate change for three cycles after reset, so that a core reset
-  // alone under rate B raises none.
+  // Let the synchronizer settle for three cycles after reset, so that a
+  // core reset alone under rate B raises no rate change.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rate_settle <= '0;
@@ -247,8 +243,8 @@ module fid_registers
       if (rate_settle != 2'd3) begin
         rate_settle <= rate_settle + 2'd1;
       end
-      rate_previous <= core_rate;
-      rate_change <= (rate_settle == 2'd3) && (core_rate != rate_previous);
+      rate_previous <= rate_synced;
+      rate_change <= (rate_settle == 2'd3) && (rate_synced != rate_previous);
     end
   end
 

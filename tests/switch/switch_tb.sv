@@ -18,7 +18,7 @@ module switch_tb;
   localparam int ACK_TIMEOUT = 100;
   localparam int RANDOM_SWITCHES = 6;
   localparam int BUSY_CYCLES_AFTER = 64;
-  localparam int CLEAR_CYCLE = 2;
+  localparam int CLEAR_CYCLES = 2;
   localparam int AIM_LEAD_WORDS = 48;
   localparam int AIM_CANDIDATES = 40;
 
@@ -100,10 +100,9 @@ module switch_tb;
   wire core_clock = probe[1];
 
   // The clearing edge is the core clock edge that takes the registered rate
-  // change. The first stages of the mux's two synchronizers of the select show
-  // when the select reaches each side and when each is clocked, which is all the
-  // aiming needs. The core no longer reads the select, so the third pair only
-  // shows the core clock's delay at the rate register.
+  // change. The first stages of the three synchronizers of the select (the
+  // mux's clk_a and clk_b sides and the core's) show when the select reaches
+  // each of them and when each is clocked, which is all the aiming needs.
   wire       rate_change_seen;
   wire [2:0] sync_data;
   wire [2:0] sync_clock;
@@ -114,15 +113,15 @@ module switch_tb;
   assign sync_clock[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .CLK;
   assign sync_data[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .D;
   assign sync_clock[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .CLK;
-  assign sync_data[2] = sync_data[0];
-  assign sync_clock[2] = dut.\u_registers.core_rate$_DFF_P_ .CLK;
+  assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
+  assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
 `else
   assign rate_change_seen = dut.u_registers.rate_change;
   assign sync_data[0] = dut.u_clock_mux.rate_select;
   assign sync_clock[0] = dut.u_clock_mux.clk_a;
   assign sync_data[1] = dut.u_clock_mux.rate_select;
   assign sync_clock[1] = dut.u_clock_mux.clk_b;
-  assign sync_data[2] = sync_data[0];
+  assign sync_data[2] = dut.u_registers.rate_select;
   assign sync_clock[2] = dut.u_registers.clk;
 `endif
 
@@ -382,63 +381,6 @@ module switch_tb;
         previous = probe[n];
         edge_time = $realtime;
       end
-    end
-  end
-
-  // The rate register's hold exception in rate_a and rate_b rests on two facts,
-  // checked at every edge of each source: an edge that raises its own side's
-  // enable makes no core clock edge, and across an edge that drops it and still
-  // makes one, the rate register, its data input and the other side's enable keep
-  // their values. Each is sampled at the source's falling edges, where the edge
-  // between them has settled.
-  wire [1:0] mux_enable;
-  wire       core_rate;
-  wire       core_rate_next;
-  wire [1:0] source_clock = {clk_b, clk_a};
-
-`ifdef GATE_LEVEL
-  assign mux_enable[0] = !dut.\u_clock_mux.enable_a$_DFF_PN0_ .QN;
-  assign mux_enable[1] = !dut.\u_clock_mux.enable_b$_DFF_PN0_ .QN;
-  assign core_rate = !dut.\u_registers.core_rate$_DFF_P_ .QN;
-  assign core_rate_next = dut.\u_registers.core_rate$_DFF_P_ .D;
-`else
-  assign mux_enable[0] = dut.u_clock_mux.enable_a;
-  assign mux_enable[1] = dut.u_clock_mux.enable_b;
-  assign core_rate = dut.u_registers.core_rate;
-  assign core_rate_next = dut.u_registers.core_rate_next;
-`endif
-
-  int enable_rises_checked = 0;
-  int enable_drops_checked = 0;
-  int hold_exception_errors = 0;
-
-  for (genvar n = 0; n < 2; n++) begin : g_hold_exception
-    logic [3:0] earlier = 4'bxxxx;
-
-    always @(negedge source_clock[n]) begin
-      logic [3:0] later;
-      bit         core_edge;
-      later = {mux_enable[1 - n], core_rate_next, core_rate, mux_enable[n]};
-      core_edge = n == 0 ? rise_a >= 0.0 && join_rise_a >= rise_a : rise_b >= 0.0 && join_rise_b >= rise_b;
-      if (pulse_watch && !$isunknown({earlier, later})) begin
-        if (!earlier[0] && later[0]) begin
-          enable_rises_checked++;
-          if (core_edge) begin
-            hold_exception_errors++;
-            $display("[switch] the clk_%s edge at %0.3f ns raised enable_%s and reached the core", n ? "b" : "a",
-                     n ? rise_b : rise_a, n ? "b" : "a");
-          end
-        end
-        if (earlier[0] && !later[0] && core_edge) begin
-          enable_drops_checked++;
-          if (later[3:1] != earlier[3:1]) begin
-            hold_exception_errors++;
-            $display("[switch] the clk_%s edge at %0.3f ns dropped enable_%s and moved the rate register's inputs (other enable, next, rate %b to %b)",
-                     n ? "b" : "a", n ? rise_b : rise_a, n ? "b" : "a", earlier[3:1], later[3:1]);
-          end
-        end
-      end
-      earlier = later;
     end
   end
 
@@ -738,15 +680,15 @@ module switch_tb;
     end
 
     // The flops take the rate change on this edge, so it is the clearing edge. It
-    // must be the new clock's third edge after the hand-over of the latest write,
-    // cycle CLEAR_CYCLE counted from the hand-over edge as 0.
+    // must come after the hand-over of the latest write, in the new clock's first
+    // two cycles.
     if (pulse_watch && rst_n === 1'b1 && rate_change_seen === 1'b1) begin
       clears++;
       clear_cycle = core_cycles;
       clear_write = rate_writes;
       clear_resolved = 1'b0;
       clear_new_cycle = handovers > write_handovers ? core_cycles - handover_cycle : -1;
-      if (clear_new_cycle != CLEAR_CYCLE) begin
+      if (clear_new_cycle < 0 || clear_new_cycle >= CLEAR_CYCLES) begin
         misplaced_clears++;
         if (misplaced_clears <= 5) begin
           $display("[switch] clearing edge at %0.3f ns, %s", $realtime,
@@ -1227,9 +1169,8 @@ module switch_tb;
   // Aim a rate change at the first tagged superframe of the running segment.
   // A word leaves four core edges after the word 1,869 behind it is taken. The
   // old clock gives two more edges after the one on which its mux side takes the
-  // select, the new clock's first edge follows, and the clear comes CLEAR_CYCLE
-  // core edges after that, so the reg_clk edge of the request fixes the clearing
-  // edge. The
+  // select, and the clear comes three core edges after the one on which the core
+  // takes it, so the reg_clk edge of the request fixes the clearing edge. The
   // stream is then held for a few cycles so that the release word is taken four
   // edges before that edge, or five with the edge after it left idle when no word
   // is to leave on the clearing edge. A request whose select would reach a first
@@ -1250,6 +1191,7 @@ module switch_tb;
     bit      found;
     int      old_side;
     int      side_edge;
+    int      core_edge;
     int      clear_offset;
     int      release_offset;
     realtime last_rise;
@@ -1257,12 +1199,13 @@ module switch_tb;
     realtime request_edge;
     realtime settle;
     realtime side_distance;
+    realtime core_distance;
     int      base_cycle;
     int      offset_in_frame;
 
     to_b = !rate_b;
     old_side = rate_b;
-    if (!select_measured[old_side][to_b]) begin
+    if (!select_measured[old_side][to_b] || !select_measured[2][to_b]) begin
       $display("[switch] no delay of the select measured for a change to %s yet", to_b ? "B" : "A");
       failed++;
       finish_run();
@@ -1339,8 +1282,10 @@ module switch_tb;
       settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
       side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
                                 sampling_delay[old_side][old_side], side_distance);
-      if (side_distance < aim_guard) continue;
-      clear_offset = side_edge + 3 + CLEAR_CYCLE;
+      core_edge = sampling_edge(settle + select_delay[2][to_b], last_rise, period_old, sampling_delay[2][old_side],
+                                core_distance);
+      if (side_distance < aim_guard || core_distance < aim_guard || core_edge > side_edge + 2) continue;
+      clear_offset = core_edge + 3;
       release_offset = clear_offset - (on_edge ? 4 : 5);
       if (release_offset < edges_to_release) continue;
       found = 1'b1;
@@ -1362,8 +1307,9 @@ module switch_tb;
     aim_place_found = -1;
     aim_seen_cycle = -1;
     aim_seen_word = -1;
-    $display("[switch] request at %0.3f ns: old side takes the select on its edge %0d (%0.3f ns clear); clearing edge predicted at core cycle %0d, %0d idle cycles before",
-             request_edge, side_edge, side_distance, aim_clear_cycle, release_offset - edges_to_release);
+    $display("[switch] request at %0.3f ns: old side takes the select on its edge %0d (%0.3f ns clear), the core on edge %0d (%0.3f ns clear); clearing edge predicted at core cycle %0d, %0d idle cycles before",
+             request_edge, side_edge, side_distance, core_edge, core_distance, aim_clear_cycle,
+             release_offset - edges_to_release);
 
     #(request_edge - period_reg / 4.0 - $realtime);
     aim_waiting = 1'b1;
@@ -1588,11 +1534,8 @@ module switch_tb;
           $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                     start_errors, frame_errors, user_errors));
     check(clears == rate_writes && misplaced_clears == 0,
-          $sformatf("every RATE write gives one clearing edge, in cycle %0d of the new clock (%0d writes, %0d clearing edges, %0d elsewhere)",
-                    CLEAR_CYCLE, rate_writes, clears, misplaced_clears));
-    check(hold_exception_errors == 0 && enable_rises_checked > 0 && enable_drops_checked > 0,
-          $sformatf("no source edge that raises its own enable reaches the core, and the rate register's inputs hold across each that drops it (%0d rises, %0d drops, %0d did not)",
-                    enable_rises_checked, enable_drops_checked, hold_exception_errors));
+          $sformatf("every RATE write gives one clearing edge, in the new clock's first %0d cycles (%0d writes, %0d clearing edges, %0d outside)",
+                    CLEAR_CYCLES, rate_writes, clears, misplaced_clears));
     check(cut_errors == 0,
           $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
                     cut_errors));
@@ -1614,9 +1557,10 @@ module switch_tb;
     for (int p = 0; p < PLACES; p++) begin
       $display("[switch] clearing edges whose first word at or after them met %s: %0d", place_name[p], place_count[p]);
     end
-    $display("[switch] select delays from reg_clk (to A, to B): clk_a side %0.4f, %0.4f ns; clk_b side %0.4f, %0.4f ns",
-             select_delay[0][0], select_delay[0][1], select_delay[1][0], select_delay[1][1]);
-    $display("[switch] clock delays from the port: clk_a side %0.4f ns, clk_b side %0.4f ns, rate register %0.4f ns (A), %0.4f ns (B)",
+    $display("[switch] select delays from reg_clk (to A, to B): clk_a side %0.4f, %0.4f ns; clk_b side %0.4f, %0.4f ns; core %0.4f, %0.4f ns",
+             select_delay[0][0], select_delay[0][1], select_delay[1][0], select_delay[1][1], select_delay[2][0],
+             select_delay[2][1]);
+    $display("[switch] first-stage clock delays from the port: clk_a side %0.4f ns, clk_b side %0.4f ns, core %0.4f ns (A), %0.4f ns (B)",
              sampling_delay[0][0], sampling_delay[1][1], sampling_delay[2][0], sampling_delay[2][1]);
 
     // pulse summary

@@ -207,7 +207,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools constraints -type f))
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-layout
 
 $(ECO_BUILD)/source.sum: FORCE
 	@mkdir -p $(ECO_BUILD)
@@ -228,6 +228,50 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	@grep "FLOW-040" $(ECO_BUILD)/synth.log
 
 eco-synth: $(ECO_BUILD)/synth.v
+
+# ECO 2 layout: metal only, on the base's final database
+# The netlist change (flow/eco2_netlist.tcl) is applied in a routing session of its own
+# from the base's DEF, where every other net is held as special wiring, and the changed
+# nets' new wiring is spliced into the base's DEF. Cells, places and the upper metals stay.
+ECO_ROUTE_INPUTS = $(BUILD)/final.def $(SETTINGS) flow/eco_edit.tcl flow/eco2_netlist.tcl flow/eco2_route.tcl
+
+$(ECO_BUILD)/route.sum: FORCE $(BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)
+	@scripts/content_sum $@ $(ECO_ROUTE_INPUTS)
+
+$(ECO_BUILD)/eco2_route.def: $(ECO_BUILD)/route.sum
+	@echo "eco2 route: $(ECO_DESIGN) on the base's final DEF"
+	ECO_START=$(BUILD) $(call layout,flow/eco2_route.tcl,$(ECO_BUILD))
+	@grep "^eco2_route:\|^eco:" $(ECO_BUILD)/eco2_route.log | cut -c 1-200
+
+$(ECO_BUILD)/splice.sum: FORCE $(ECO_BUILD)/eco2_route.def
+	@scripts/content_sum $@ $(BUILD)/final.def $(ECO_BUILD)/eco2_route.def $(ECO_BUILD)/eco2_nets.txt scripts/eco_splice.py flow/eco2_db.tcl
+
+$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/splice.sum
+	python3 scripts/eco_splice.py --base $(BUILD)/final.def --routed $(ECO_BUILD)/eco2_route.def \
+		--nets $(ECO_BUILD)/eco2_nets.txt --out $(ECO_BUILD)/eco2_patched.def
+	ECO_START=$(BUILD) $(call layout,flow/eco2_db.tcl,$(ECO_BUILD))
+	@grep "^eco2_db:" $(ECO_BUILD)/eco2_db.log
+	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chain_order.txt $(BUILD)/floorplan.def $(BUILD)/global_place.def $(ECO_BUILD)/
+
+# Final database, DEF, netlist and parasitics of ECO 2, timed with its own constraints
+# Its constraints name the spare flop that flow/eco2_netlist.tcl makes the rate register.
+ECO_SDC_FILE = $(ECO_SRC)/constraints/eco2.sdc
+ECO_RATE_REGISTER = spare_00_flop_0
+
+$(ECO_BUILD)/final.sum: FORCE $(ECO_BUILD)/fill.odb $(ECO_SRC)/design.json $(LAYOUT_PERIOD)
+	@scripts/content_sum $@ $(ECO_BUILD)/fill.odb $(MODE_SDC) $(ECO_SDC_FILE) $(SETTINGS) $(LAYOUT_PERIOD) flow/final.tcl flow/clock_report.tcl
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.sum
+	@echo "final: $(ECO_DESIGN)"
+	ECO_SDC=$(ECO_SDC_FILE) RATE_REGISTER=$(ECO_RATE_REGISTER) $(call layout,flow/final.tcl,$(ECO_BUILD))
+	@grep "^final:" $(ECO_BUILD)/final.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
+	@echo "gds: $(ECO_DESIGN)"
+	$(call stream,$(ECO_BUILD)/final.def,$(DESIGN),$@,$(ECO_BUILD))
+
+eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode and
 # rate A period its constraints and a timing model at each corner, written one corner a

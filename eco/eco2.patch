@@ -1,14 +1,24 @@
 diff --git a/constraints/eco2.sdc b/constraints/eco2.sdc
 new file mode 100644
-index 0000000..6ae7dff
+index 0000000..ce52e56
 --- /dev/null
 +++ b/constraints/eco2.sdc
-@@ -0,0 +1,40 @@
+@@ -0,0 +1,50 @@
 +# Sacile-FID constraints, ECO 2
 +# Times in ps. Read after each mode's own file.
 +
 +# Rate register and the mux enables
-+set rate_register [get_cells u_registers.core_rate*]
++# RATE_REGISTER names the register that the layout maps the rate register onto: a spare
++# flop of the base's fabric in ECO 2's layout. The sign-off configurations set it in their
++# modes' variables and the flow in the environment; the synthesized RTL's name is the default.
++if {[info exists ::RATE_REGISTER]} {
++    set rate_register_name $::RATE_REGISTER
++} elseif {[info exists ::env(RATE_REGISTER)]} {
++    set rate_register_name $::env(RATE_REGISTER)
++} else {
++    set rate_register_name u_registers.core_rate*
++}
++set rate_register [get_cells $rate_register_name]
 +set enable_a [get_cells u_clock_mux.enable_a*]
 +set enable_b [get_cells u_clock_mux.enable_b*]
 +

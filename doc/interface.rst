@@ -96,6 +96,37 @@ the lock flag low, until a superframe tagged after the change starts, which
 takes a new acquisition (``plan.rst``, Acquisition time).
 Data, latency and the count of output words do not change.
 
+Rate change in release 1.3 (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's design with ECO 2 made in metal on its layout.
+In release 1.3 the core no longer reads the select.
+It keeps its own rate register (``core_rate``, 1 for B), which reads the clock
+mux's two enables and changes only on the new clock's first edge, and the rate
+change follows that register.
+The clearing edge is therefore the new clock's third rising edge at the core,
+counting the first edge that the new clock gives the core as the first.
+Every rate change clears on that edge, with and without cell delays, and none
+clears on the old clock's edges.
+
+================================== ============================================ =============================================
+Item                               Release 1.2                                  Release 1.3 (ECO 2)
+================================== ============================================ =============================================
+Rate change taken from             The select, through the core's synchronizer  ``core_rate``, from the mux enables
+Clearing edge                      The new clock's first or second edge, or     The new clock's third edge
+                                   the old clock's last at FF (see above)
+Words on the new clock's edges     None, or one when it clears on the second    Up to two, with the old flags and tags
+before the clearing edge
+Scan restart                       On the clearing edge                         On the clearing edge
+================================== ============================================ =============================================
+
+Words that leave on the new clock's first and second edges were formatted
+before the change and leave as they would have without it.
+The word on the third edge is the word leaving on the clearing edge in the
+table above, with the rules of 1.1 and 1.2.
+Superframes tagged before the change leave untagged from the clearing edge on,
+as before, and acquisition starts again on that edge.
+
 Register port
 -------------
 
@@ -171,7 +202,8 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               is kept
 ``RATE`` write                                The core clock switches after the synchronizers; the scan
                                               restarts, and the tag queue, framing and committed format are
-                                              cleared within two core cycles of the switch (Rate change)
+                                              cleared within two core cycles of the switch (Rate change), in
+                                              release 1.3 on the new clock's third edge
 ``SUPERFRAMES`` read as it counts             Old or new value, whole
 ``CARRIER_PHASE`` read as it advances         The phase in the core cycle of the access; it advances by 4f on
                                               every valid word

@@ -863,3 +863,146 @@ built from the RTL as a whole.
 The ECO's scripts, its sign-off configuration with the ``frozen`` goals
 (18 cells added, none moved, 66 nets rerouted) and its records stay with
 release 1.1's commit (``runs/eco1.rst``, ``runs/release-1.1.rst``).
+
+ECO 2
+-----
+
+Release 1.3 lays out release 1.2's RTL again with spare cells in its base
+layers, and then makes ECO 2 on that base in metal and via layers only.
+The frozen RTL, benches and scripts stay as they are.
+ECO 2's changes to them are ``eco/eco2.patch``, which ``make eco-source``
+applies to a copy in ``build/sacile_fid_eco2/src`` and ``make eco-synth``
+synthesizes with the base's script and period.
+The layout stage maps the netlist change onto spare cells.
+
+Rate register
+~~~~~~~~~~~~~
+
+The clearing edge must follow from the logic, not from which of three
+synchronizers sees the select first (Rate change in ``interface.rst``).
+No single mux wire serves both directions, so the core keeps a rate register,
+``core_rate`` in ``fid_registers`` (1 for B), that reads both mux enables:
+
+``core_rate_next = !enable_a & (enable_b | core_rate)``
+
+It is 0 while ``enable_a`` is high, 1 while only ``enable_b`` is high, and it
+holds while both are low.
+In a change from A to B, ``enable_a`` falls on clk_a edge n.
+The clock gate latched it high before that edge, so edge n still reaches the
+core and is the old clock's last edge.
+It reaches ``core_rate`` about one insertion delay after ``enable_a`` has fallen
+at the pin, or at the same time without delays, and because ``enable_b`` cannot
+rise before clk_b's synchronizer sees ``enable_a`` low, the input is 0 for
+either value of ``enable_a``.
+``enable_b`` rises on clk_b edge m, which the gate cuts because it latched
+``enable_b`` low, so the first B pulse is edge m + 1, a whole period later, and
+``core_rate`` takes 1 on it.
+A change from B to A is the mirror image, with the input at 1 on B's last edge.
+``core_rate`` therefore changes on the new clock's first edge, with and without
+delays.
+It needs no reset: on every core edge but the old side's last one exactly one
+enable is high and fixes its value, and after both resets the first core edge
+comes from A with ``enable_a`` high.
+In the layout it is a spare scan flop (SDFHx1, with no reset and only an
+inverted output) behind an inverter and an AOI21.
+
+Clearing edge
+~~~~~~~~~~~~~
+
+``rate_previous``, ``rate_settle`` and ``rate_change`` keep their flops and
+logic and take ``core_rate`` in place of the synchronized select.
+``core_rate`` changes on the new clock's first edge, ``rate_change`` rises on
+its second, and the tag queue, the formatter and the acquisition restart take
+it on its third, the clearing edge.
+No cycle is added elsewhere, and the header path is unchanged.
+The core's synchronizer of the select has no reader after the change, so the
+patched RTL leaves it out, as synthesis would.
+Its two flops stay in the layout with their outputs open, like spare cells.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/eco2.sdc`` is read after each mode's own file.
+It finds the mode from the clock that reaches ``core_rate`` (clk_a, clk_b or
+scan_clk), which the mode's case analysis sets, and stops with an error for any
+other.
+
+============ =========================== ====================================== ==================================================
+Mode         Path                        Exception                              Why it is safe
+============ =========================== ====================================== ==================================================
+rate_a       ``enable_a`` to             Hold false; setup bounded by one       The gate latched ``enable_a`` low before the edge
+             ``core_rate``               clk_a period                           that raises it, so that edge makes no core edge,
+                                                                                and on the last A edge the input is 0 for either
+                                                                                value of ``enable_a``
+rate_b       ``enable_b`` to             Hold false; setup bounded by 1600 ps   As in rate_a, with the input at 1 on the last B
+             ``core_rate``                                                      edge
+scan_shift   Both enables to             Hold false; setup bounded by one       ``scan_en`` selects the flop's scan input, so its
+             ``core_rate``               clk_a period                           data input is never taken
+============ =========================== ====================================== ==================================================
+
+The launch is at the pin and the capture is through the core tree, so the
+hold checks of rate_a and rate_b fail by most of the insertion delay, and no
+metal change could close them.
+The other side's enable is a crossing in rate_a and rate_b, already bounded
+by one clk_a period in the mode's own file.
+In scan_shift both enables cross into scan_clk, and sign-off asks a bound of
+every crossing, so they keep the same bound there although nothing takes them.
+The switch simulation asserts both facts behind the hold exceptions at every
+edge of each source, on the RTL and on netlists: no source edge that raises its
+own enable reaches the core, and across every edge that drops it and still
+reaches the core, ``core_rate``, its input and the other enable keep their
+values.
+The fault ``tests/switch/faults/rate_hold_lost.patch`` (a register that copies
+``enable_b``) passes every other check without delays and fails this one, and
+``gate_a_early.patch`` (a gate that opens on the edge that raises
+``enable_a``) fails it too.
+
+The crossing check lists ``core_rate`` in an entry of its own, ahead of the
+enables' synchronizer entry, with scheme ``other``.
+
+Sign-off
+~~~~~~~~
+
+``signoff/sacile_fid_eco2.toml`` and ``signoff/sacile_fid_eco2_850.toml`` judge
+the ECO's database against the block's and the grade's locked limits.
+Their ``[frozen]`` table keeps the base's cells, placement, pins, outline and
+ports, and M5 to M7 with V4 to V6, against ``build/sacile_fid/final.def``.
+No cell may be added, removed, moved or resized, and at most 40 nets may be
+rerouted.
+
+Verification
+~~~~~~~~~~~~
+
+You run the tests on the patched copy that ``make eco-source`` writes, from
+its own root (``build/sacile_fid_eco2/src``), with ``make eco-synth`` for the
+netlist.
+The switch simulation checks that every change clears in cycle 2 counted from
+the hand-over edge, and aims its changes at that edge.
+The testbench aims its cut scenarios two new clock periods after the new
+clock's first edge.
+
+===================================================== ==========================================================
+Run                                                   Result on ECO 2
+===================================================== ==========================================================
+Testbench, the 12 runs of ``tb/runs.txt``             All pass
+Switch simulation without delays, 1250 and 1176 ps,   All eight pass; 64 changes in each full plan and 22 in each
+plans full and aimed, RTL and synthesized netlist     aimed one, every one cleared in cycle 2, the hold facts
+                                                      held at every rise and drop of an enable
+Reset simulation, RTL and synthesized netlist         45 checks pass in each
+Unit tests                                            27 pass
+Sign-off design, bench, coverage, mutants             Pass: lines 99.6%, branches 99.4%, mutants 28 of 30
+                                                      and 17 of 20 in control logic
+Early sign-off on the patched netlist                 sdc, constrained and exceptions pass
+===================================================== ==========================================================
+
+The faults in ``tests/switch/faults`` fail as follows on the RTL with the
+aimed plan at 1250 ps.
+``clear_from_select`` (release 1.2's clear path) clears in cycle 0 in every
+change.
+``rate_change_early`` clears in cycle 1 and ``rate_change_late`` in cycle 4.
+``rate_hold_lost`` and ``gate_a_early`` fail the hold facts.
+Without delays the release 1.2 clear path always lands on the new clock's first
+edge, so its early clear on the old clock's last edge can only show in a timed
+simulation of a layout at FF.
+The timed simulations of the ECO 2 layout, its timing and the layout checks
+belong to the layout stage and have not been run.

@@ -36,21 +36,22 @@ figure = "nets_rerouted"
 max = 40
 
 # Modes, the main one first, each with the ECO's constraints after its own;
-# CLK_A_PERIOD is the rate A period in ps
+# CLK_A_PERIOD is the rate A period in ps, and RATE_REGISTER the spare flop that
+# flow/eco2_netlist.tcl makes the rate register
 [[mode]]
 name = "rate_a"
 sdc = ["constraints/rate_a.sdc", "build/sacile_fid_eco2/src/constraints/eco2.sdc"]
-vars = { CLK_A_PERIOD = "1250" }
+vars = { CLK_A_PERIOD = "1250", RATE_REGISTER = "spare_00_flop_0" }
 
 [[mode]]
 name = "rate_b"
 sdc = ["constraints/rate_b.sdc", "build/sacile_fid_eco2/src/constraints/eco2.sdc"]
-vars = { CLK_A_PERIOD = "1250" }
+vars = { CLK_A_PERIOD = "1250", RATE_REGISTER = "spare_00_flop_0" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc", "build/sacile_fid_eco2/src/constraints/eco2.sdc"]
-vars = { CLK_A_PERIOD = "1250" }
+vars = { CLK_A_PERIOD = "1250", RATE_REGISTER = "spare_00_flop_0" }
 
 # Two of the eight SRAMs are accessed each cycle at 4 mW and six idle at 0.2 mW
 [power]
@@ -80,8 +81,8 @@ reason = "a DLLx1 at each scan hop between the register tree and the later core 
 [[crossing]]
 scheme = "other"
 from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
-to = ["u_registers.core_rate"]
-reason = "the rate register reads both mux enables without a synchronizer: a side's enable stays low until the other side's has fallen and been synchronized, so it is steady on every core edge of the other side, and on the old side's last edge the register's input is the same for either value of the falling enable, which the switch simulation asserts at every edge; in scan shift the register takes its scan input"
+to = ["spare_00_flop_0"]
+reason = "the rate register (the spare flop spare_00_flop_0 in the layout) reads both mux enables without a synchronizer: a side's enable stays low until the other side's has fallen and been synchronized, so it is steady on every core edge of the other side, and on the old side's last edge the register's input is the same for either value of the falling enable, which the switch simulation asserts at every edge; in scan shift the register takes its scan input"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,10 @@ cd "$root"
 # runs the list in four states, with the cells' specify blocks off unless
 # SIM_TIMING is set.
 simulator=${SIMULATOR:-tools/simulate}
+
+# The timing command (tools/) is called as "$TIMER SCRIPT LOG" and runs an OpenROAD
+# script on the netlist.
+timer=${TIMER:-tools/timing}
 out=${SWITCH_OUT:-build/sims/switch}
 netlist=""
 fault=""
@@ -19,7 +23,7 @@ delays=max
 period=1250
 seed=${SIM_SEED:-1}
 plan=full
-usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed]"
+usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed|window]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(cd "$start" && realpath "$2"); shift 2 ;;
@@ -38,8 +42,8 @@ case "$period$seed" in
   *[!0-9]*) echo "[switch] FAIL: --clk-a-period and --seed take whole numbers"; exit 1 ;;
 esac
 case "$plan" in
-  full|aimed) ;;
-  *) echo "[switch] FAIL: --plan takes full or aimed, not $plan"; exit 1 ;;
+  full|aimed|window) ;;
+  *) echo "[switch] FAIL: --plan takes full, aimed or window, not $plan"; exit 1 ;;
 esac
 export SIM_SEED=$seed
 
@@ -108,6 +112,25 @@ if [ -n "$sdf" ]; then
   esac
   export SIM_TIMING=1
   echo "[switch] delays from $sdf ($delays)"
+fi
+
+# Time the select and the first stages' clocks on the netlist itself for the window
+# plan, which aims at the window between them.
+if [ "$plan" = window ] && [ -n "$sdf" ]; then
+  figures="$out/select_delays.txt"
+  rm -f "$figures"
+  echo "[switch] timing the select of $netlist with the $delays delays of $sdf"
+  timed=1
+  FLOW_BUILD="$out" SELECT_NETLIST="$netlist" SELECT_SDF="$sdf" SELECT_DELAYS="$delays" SELECT_OUTPUT="$figures" \
+    $timer tests/switch/select_delays.tcl "$out/select_delays.log" || timed=0
+  grep -s '^select_delays:' "$out/select_delays.log" | sed 's/^/[switch] /' || true
+  select_figures=$(sed -n 's/^select_delay_ps \([-0-9.]*\(,[-0-9.]*\)\{5\}\)$/\1/p' "$figures" 2> /dev/null || true)
+  clock_figures=$(sed -n 's/^clock_delay_ps \([-0-9.]*\(,[-0-9.]*\)\{3\}\)$/\1/p' "$figures" 2> /dev/null || true)
+  if [ "$timed" = 0 ] || [ -z "$select_figures" ] || [ -z "$clock_figures" ]; then
+    echo "[switch] FAIL: no select delays found for $netlist (log $out/select_delays.log)"
+    exit 1
+  fi
+  plusargs+=(+select_delay_ps="$select_figures" +clock_delay_ps="$clock_figures")
 fi
 
 # run, showing the bench's lines as they come

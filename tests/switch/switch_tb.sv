@@ -130,6 +130,7 @@ module switch_tb;
   int    seed = 1;
   string plan = "full";
   bit    aimed_plan = 1'b0;
+  bit    window_plan = 1'b0;
 
   // The seed draws the three clocks' starts, an offset of up to 200 ppm from 1.6 ns
   // for clk_b, and one of up to 1,000 ppm from 10 ns for reg_clk. The rate clocks
@@ -143,11 +144,18 @@ module switch_tb;
   real offset_reg = 3.3;
   bit  rate_b = 1'b0;
 
+  // A change aimed at the select window holds one low phase of reg_clk longer, so
+  // that the edge that launches the select falls where it aims. A longer cycle
+  // breaks no timing in the reg_clk domain.
+  realtime reg_hold = 0.0;
+  realtime reg_hold_after = 0.0;
+
   initial begin
     void'($value$plusargs("clk_a_period_ps=%d", period_a_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("plan=%s", plan));
     aimed_plan = plan == "aimed";
+    window_plan = plan == "window";
     period_a = period_a_ps / 1000.0;
     offset_b = 0.001 * $urandom_range(1600);
     offset_reg = 0.001 * $urandom_range(10000);
@@ -171,7 +179,13 @@ module switch_tb;
       end
       begin
         #(2.0 + offset_reg);
-        forever #(period_reg / 2.0) reg_clk = ~reg_clk;
+        forever begin
+          #(period_reg / 2.0) reg_clk = ~reg_clk;
+          if (!reg_clk && reg_hold > 0.0 && $realtime > reg_hold_after) begin
+            #(reg_hold);
+            reg_hold = 0.0;
+          end
+        end
       end
       begin
         #1.7;
@@ -400,12 +414,14 @@ module switch_tb;
   realtime select_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
   bit      select_measured [3][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}, '{1'b0, 1'b0}};
   realtime sampling_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
+  realtime select_launch = -1.0;
 
   for (genvar n = 0; n < 3; n++) begin : g_sync
     always @(sync_data[n]) begin
       if (select_moving && pulse_watch && rise_reg >= 0.0) begin
         select_delay[n][select_target] = $realtime - rise_reg;
         select_measured[n][select_target] = 1'b1;
+        select_launch = rise_reg;
       end
     end
 
@@ -1328,6 +1344,196 @@ module switch_tb;
                     aim_place_found >= 0 ? place_name[aim_place_found] : "nothing"));
   endtask
 
+  // Select window
+  // A first stage takes the new select on the first edge of its clock at the port
+  // that comes later than its figure: the select's delay from the launching reg_clk
+  // edge to its D, less the delay of its clock from the port. Where the core's figure
+  // lies below the old side's, an old clock edge between them reaches the core's
+  // first stage after the select and the mux's before it, so the core takes the
+  // select one edge first and the clear comes on the old clock's last edge. Where it
+  // lies above, the clear comes one edge later.
+  localparam int WINDOW_POINTS = 6;
+  localparam realtime DELAY_TOLERANCE = 0.002;
+
+  // Delays that run.sh timed on the netlist, in ps, in the order of select_delay
+  // (clk_a side, clk_b side and core, each to A and to B) and of the first stages'
+  // clocks (clk_a side from clk_a, clk_b side from clk_b, core from each)
+  bit  delays_given = 1'b0;
+  real given_select [3][2];
+  real given_clock [3][2];
+
+  initial begin
+    string text;
+    int    count;
+    if ($value$plusargs("select_delay_ps=%s", text)) begin
+      count = $sscanf(text, "%f,%f,%f,%f,%f,%f", given_select[0][0], given_select[0][1], given_select[1][0],
+                      given_select[1][1], given_select[2][0], given_select[2][1]);
+      if (count != 6) begin
+        $display("[switch] +select_delay_ps=%s does not give six figures", text);
+        failed++;
+      end
+      text = "";
+      void'($value$plusargs("clock_delay_ps=%s", text));
+      count = $sscanf(text, "%f,%f,%f,%f", given_clock[0][0], given_clock[1][1], given_clock[2][0], given_clock[2][1]);
+      if (count != 4) begin
+        $display("[switch] +clock_delay_ps=%s does not give four figures", text);
+        failed++;
+      end
+      delays_given = 1'b1;
+    end
+  end
+
+  // figure of a first stage for a change, from this run's delays or the timed ones
+  function automatic realtime select_figure(input int n, input bit to_b, input bit timed);
+    bit clock_b;
+    clock_b = n == 1 || (n == 2 && !to_b);
+    if (timed) return (given_select[n][to_b] - given_clock[n][clock_b]) / 1000.0;
+    return select_delay[n][to_b] - sampling_delay[n][clock_b];
+  endfunction
+
+  task automatic describe_window(input bit to_b, input bit timed);
+    realtime side;
+    realtime core;
+    side = select_figure(!to_b, to_b, timed);
+    core = select_figure(2, to_b, timed);
+    if (core > side - 0.0001 && core < side + 0.0001) begin
+      $display("[switch] window %s, %s: core and mux's clk_%s side both %0.4f ns after the launching reg_clk edge, so no edge falls between them",
+               to_b ? "A to B" : "B to A", timed ? "timed on the netlist" : "measured in this run", to_b ? "a" : "b", side);
+      return;
+    end
+    $display("[switch] window %s, %s: core %0.4f ns, mux's clk_%s side %0.4f ns after the launching reg_clk edge; a clk_%s edge between them clears %s (%0.1f ps of %0.1f ps)",
+             to_b ? "A to B" : "B to A", timed ? "timed on the netlist" : "measured in this run", core, to_b ? "a" : "b",
+             side, to_b ? "a" : "b", core < side ? "on the old clock's last edge" : "one edge later",
+             1000.0 * (core < side ? side - core : core - side), 1000.0 * (to_b ? period_a : period_b));
+  endtask
+
+  // Aim a change so that an edge of the old clock comes offset after the reg_clk edge
+  // that launches the select, and check that the clear lands where the delays put it.
+  int window_changes = 0;
+  int window_early = 0;
+
+  task automatic window_switch(input bit to_b, input realtime offset, input realtime low, input realtime high);
+    bit      old_side;
+    realtime period_old;
+    realtime old_edge;
+    realtime launch;
+    realtime side_distance;
+    realtime core_distance;
+    int      side_edge;
+    int      core_edge;
+    int      predicted;
+    int      handovers_before;
+    string   found;
+    string   expected;
+    old_side = !to_b;
+    window_changes++;
+
+    // Write on the next falling reg_clk edge. The select leaves on the rising edge a
+    // cycle and a half later, which the held low phase moves onto the aimed place.
+    @(negedge reg_clk);
+    #(period_reg / 4.0);
+    launch = fall_reg + 2.5 * period_reg;
+    period_old = old_side ? rise_b - rise_b_before : rise_a - rise_a_before;
+    old_edge = old_side ? rise_b : rise_a;
+    while (old_edge - offset < launch) old_edge += period_old;
+    reg_hold = old_edge - offset - launch;
+    reg_hold_after = fall_reg + 1.5 * period_reg;
+    launch = old_edge - offset;
+
+    // predict the clearing edge from this run's delays
+    side_edge = sampling_edge(launch + select_delay[old_side][to_b], old_edge - period_old, period_old,
+                              sampling_delay[old_side][old_side], side_distance);
+    core_edge = sampling_edge(launch + select_delay[2][to_b], old_edge - period_old, period_old,
+                              sampling_delay[2][old_side], core_distance);
+    predicted = core_edge < side_edge ? -1 : core_edge - side_edge;
+    expected = predicted < 0 ? "on the old clock's last edge" : $sformatf("in cycle %0d of the new clock", predicted);
+    $display("[switch] window change %0d to %s: reg_clk edge at %0.4f ns launches the select, clk_%s edge at %0.4f ns, %0.4f ns after it (window %0.4f to %0.4f ns)",
+             window_changes, to_b ? "B" : "A", launch, old_side ? "b" : "a", old_edge, offset, low, high);
+    $display("[switch] the core takes the select on that clock's edge %0d (%0.4f ns clear), the mux's clk_%s side on edge %0d (%0.4f ns clear), so the clearing edge comes %s",
+             core_edge, core_distance, old_side ? "b" : "a", side_edge, side_distance, expected);
+
+    handovers_before = handovers;
+    write_rate(to_b);
+    #300;
+    rate_b = to_b;
+    if (clear_write != rate_writes) found = "no clearing edge";
+    else if (clear_new_cycle < 0) found = "clearing edge before the hand-over";
+    else found = $sformatf("clearing edge in cycle %0d of the new clock", clear_new_cycle);
+    if (clear_write == rate_writes && clear_new_cycle < 0) window_early++;
+    $display("[switch] window change %0d: %s, launched at %0.4f ns", window_changes, found, select_launch);
+    check(handovers == handovers_before + 1 && select_launch > launch - 0.001 && select_launch < launch + 0.001
+          && clear_write == rate_writes && clear_new_cycle == predicted,
+          $sformatf("window change %0d to %s, old clock edge %0.1f ps after the launch (window %0.1f to %0.1f ps): %s, predicted %s",
+                    window_changes, to_b ? "B" : "A", 1000.0 * offset, 1000.0 * low, 1000.0 * high, found, expected));
+  endtask
+
+  // Aim changes each way at points before, inside and after each window. The points
+  // inside lie a fifth of the window apart. A window under 1 ps wide, as without cell
+  // delays, gets points 1, 3 and 10 ps either side of it instead.
+  task automatic window_plan_changes();
+    realtime low [2];
+    realtime high [2];
+    realtime offset [2][WINDOW_POINTS];
+    realtime largest;
+    realtime difference;
+    int      clock_stage [4] = '{0, 1, 2, 2};
+    int      clock_source [4] = '{0, 1, 0, 1};
+    if (!select_measured[0][1] || !select_measured[1][0] || !select_measured[2][0] || !select_measured[2][1]) begin
+      $display("[switch] the select's delays were not measured on both switches");
+      failed++;
+      finish_run();
+    end
+
+    // compare the timed delays with the measured ones
+    if (delays_given) begin
+      largest = 0.0;
+      for (int n = 0; n < 3; n++) begin
+        for (int t = 0; t < 2; t++) begin
+          difference = select_delay[n][t] - given_select[n][t] / 1000.0;
+          if (difference < 0.0) difference = -difference;
+          if (difference > largest) largest = difference;
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        difference = sampling_delay[clock_stage[c]][clock_source[c]] - given_clock[clock_stage[c]][clock_source[c]] / 1000.0;
+        if (difference < 0.0) difference = -difference;
+        if (difference > largest) largest = difference;
+      end
+      describe_window(1'b0, 1'b1);
+      describe_window(1'b1, 1'b1);
+      check(largest <= DELAY_TOLERANCE,
+            $sformatf("the select's and first stages' clock delays timed on the netlist are those of the run within %0.1f ps (largest difference %0.1f ps)",
+                      1000.0 * DELAY_TOLERANCE, 1000.0 * largest));
+    end else begin
+      $display("[switch] no delays timed on the netlist, so the window is where the launching reg_clk edge meets the old clock's edge");
+    end
+    describe_window(1'b0, 1'b0);
+    describe_window(1'b1, 1'b0);
+
+    // points, then the changes, from A to B and back each time
+    for (int t = 0; t < 2; t++) begin
+      low[t] = select_figure(2, t, 1'b0);
+      high[t] = select_figure(t == 1 ? 0 : 1, t, 1'b0);
+      if (low[t] > high[t]) begin
+        difference = low[t];
+        low[t] = high[t];
+        high[t] = difference;
+      end
+      if (high[t] - low[t] >= 0.001) begin
+        offset[t] = '{low[t] - 0.01, low[t] + 0.2 * (high[t] - low[t]), low[t] + 0.4 * (high[t] - low[t]),
+                      low[t] + 0.6 * (high[t] - low[t]), low[t] + 0.8 * (high[t] - low[t]), high[t] + 0.01};
+      end else begin
+        offset[t] = '{low[t] - 0.01, low[t] - 0.003, low[t] - 0.001, high[t] + 0.001, high[t] + 0.003, high[t] + 0.01};
+      end
+    end
+    for (int i = 0; i < WINDOW_POINTS; i++) begin
+      window_switch(1'b1, offset[1][i], low[1], high[1]);
+      window_switch(1'b0, offset[0][i], low[0], high[0]);
+    end
+    $display("[switch] %0d changes aimed at the select windows, %0d of them cleared before the hand-over", window_changes,
+             window_early);
+  endtask
+
   // Every superframe that the case tags and that has left whole before the
   // segment ended must have left tagged.
   task automatic check_segment(input int s, input int end_index);
@@ -1387,15 +1593,15 @@ module switch_tb;
     mixed_folder = "tests/cases/rate_switch";
     slowest_folder = "tests/cases/slowest_place_pattern15";
     #0;
-    if (plan != "full" && plan != "aimed" || period_a_ps < 1000 || period_a_ps > 2000) begin
-      $display("[switch] plan %s or clk_a period %0d ps not taken (plans full and aimed, 1000 to 2000 ps)", plan,
+    if (plan != "full" && plan != "aimed" && plan != "window" || period_a_ps < 1000 || period_a_ps > 2000) begin
+      $display("[switch] plan %s or clk_a period %0d ps not taken (plans full, aimed and window, 1000 to 2000 ps)", plan,
                period_a_ps);
       failed++;
       finish_run();
     end
-    aimed_changes = aimed_plan ? 4 : 8;
-    idle_switches = aimed_plan ? 8 : 32;
-    fast_switches = aimed_plan ? 8 : 16;
+    aimed_changes = window_plan ? 0 : aimed_plan ? 4 : 8;
+    idle_switches = window_plan ? 0 : aimed_plan ? 8 : 32;
+    fast_switches = window_plan ? 0 : aimed_plan ? 8 : 16;
     load_case(late_folder[0], late[0]);
     load_case(late_folder[1], late[1]);
     load_case(mixed_folder, mixed);
@@ -1429,7 +1635,7 @@ module switch_tb;
     register_write(CONTROL_ADDRESS, 32'h1);
     $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
 
-    if (aimed_plan) begin
+    if (aimed_plan || window_plan) begin
       // Switch twice without traffic, which gives the select's delays each way, and
       // start the first stream of the two-stream case at rate A.
       write_rate(1'b1);
@@ -1485,11 +1691,12 @@ module switch_tb;
       check_segment(segment - 1, segment_start[segment]);
     end
 
-    // run the last segment out, or in the aimed plan only until its lock flag is back
+    // Run the last segment out, or in the aimed and window plans only until its lock
+    // flag is back. The window plan plays on long enough for a thousand output words.
     padding = 1'b0;
-    if (aimed_plan) begin
+    if (aimed_plan || window_plan) begin
       while (relock_words[segment] < 0 && play_next < play_end) @(negedge core_clock);
-      repeat (16) @(negedge core_clock);
+      repeat (window_plan ? 1200 : 16) @(negedge core_clock);
     end else begin
       wait_for_line(play_end);
     end
@@ -1497,6 +1704,9 @@ module switch_tb;
     playing = 1'b0;
     repeat (32) @(negedge core_clock);
     check_segment(segment, words_taken);
+
+    // changes aimed at the select windows, without traffic
+    if (window_plan) window_plan_changes();
 
     // switch without traffic, each write at another phase of the rate clocks
     $display("[switch] %0d switches without traffic", idle_switches);

@@ -19,7 +19,7 @@ SYNTH_PERIOD = $(BUILD)/synth_period.txt
 LAYOUT_PERIOD = $(BUILD)/layout_period.txt
 
 .PHONY: all synth floorplan global_place place path-classes picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views handoff-check signoff signoff-scripts release record switch-timed
+	eco handoff timing-views handoff-check signoff signoff-scripts release record switch-timed switch-window
 
 all: place picture check-floorplan
 
@@ -308,40 +308,70 @@ pulse-width: $(CHECK_BUILD)/final.def
 	exit $$status
 
 # Timed rate-switch simulation of the routed netlist, three seeds at SS with the late
-# delays and three at FF with the early ones, each with clk_a at SWITCH_CLK_A_PERIOD ps
-# and the bench's aimed plan, on the hand-off's database (VIEW_BUILD). It needs only
-# final.odb, final.spef and final.v, and writes a folder a run into SWITCH_SIMS.
+# delays and three at FF with the early ones, each with clk_a at SWITCH_CLK_A_PERIOD ps,
+# for each of the bench's plans in SWITCH_PLANS, on the hand-off's database (VIEW_BUILD).
+# It needs only final.odb, final.spef and final.v, and writes a folder a run into
+# SWITCH_SIMS. The window plan is left out by default, because on a design whose core
+# can take the select before the mux it fails by design (make switch-window).
 SWITCH_CLK_A_PERIOD ?= 1176
+SWITCH_PLANS ?= full aimed
 SWITCH_SEEDS = 1 2 3
+SWITCH_JOBS ?= 4
 SWITCH_SIMS ?= $(VIEW_BUILD)/sims
-SWITCH_SS_RUNS = $(foreach seed,$(SWITCH_SEEDS),switch-timed-ss-$(seed))
-SWITCH_FF_RUNS = $(foreach seed,$(SWITCH_SEEDS),switch-timed-ff-$(seed))
+SWITCH_SS_RUNS = $(foreach plan,$(SWITCH_PLANS),$(foreach seed,$(SWITCH_SEEDS),switch-timed-$(plan)-ss-$(seed)))
+SWITCH_FF_RUNS = $(foreach plan,$(SWITCH_PLANS),$(foreach seed,$(SWITCH_SEEDS),switch-timed-$(plan)-ff-$(seed)))
 SWITCH_TIMED_RUNS = $(SWITCH_SS_RUNS) $(SWITCH_FF_RUNS)
-.PHONY: switch-timed $(SWITCH_TIMED_RUNS)
+.PHONY: switch-timed switch-window $(SWITCH_TIMED_RUNS)
 
 $(VIEW_BUILD)/final_%.sdf: THREADS = 2
 $(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/sdf.tcl
 	SDF_CORNER=$* $(call layout,flow/sdf.tcl,$(VIEW_BUILD),sdf_$*)
 	@grep "^sdf:" $(VIEW_BUILD)/sdf_$*.log
 
-# Arguments: the corner, the delays (min or max), the seed.
-switch_timed = mkdir -p $(SWITCH_SIMS) && SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/switch_timed_$(1)_$(3) \
-	tests/switch/run.sh --netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$(1).sdf --delays $(2) --seed $(3) \
-	--clk-a-period $(SWITCH_CLK_A_PERIOD) --plan aimed > $(SWITCH_SIMS)/switch_timed_$(1)_$(3).log 2>&1
+# Arguments: the run's name, the plan, the corner, the delays (min or max), the seed
+# and the rate A period.
+switch_timed = mkdir -p $(SWITCH_SIMS) && SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/$(1) \
+	tests/switch/run.sh --netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$(3).sdf --delays $(4) --seed $(5) \
+	--clk-a-period $(6) --plan $(2) > $(SWITCH_SIMS)/$(1).log 2>&1
+run_words = $(subst -, ,$*)
 
-$(SWITCH_SS_RUNS): switch-timed-ss-%: $(VIEW_BUILD)/final_ss.sdf
-	$(call switch_timed,ss,max,$*)
+$(SWITCH_SS_RUNS): switch-timed-%: $(VIEW_BUILD)/final_ss.sdf
+	$(call switch_timed,switch_timed_$(subst -,_,$*),$(word 1,$(run_words)),ss,max,$(word 3,$(run_words)),$(SWITCH_CLK_A_PERIOD))
 
-$(SWITCH_FF_RUNS): switch-timed-ff-%: $(VIEW_BUILD)/final_ff.sdf
-	$(call switch_timed,ff,min,$*)
+$(SWITCH_FF_RUNS): switch-timed-%: $(VIEW_BUILD)/final_ff.sdf
+	$(call switch_timed,switch_timed_$(subst -,_,$*),$(word 1,$(run_words)),ff,min,$(word 3,$(run_words)),$(SWITCH_CLK_A_PERIOD))
 
 switch-timed:
-	@status=0; $(MAKE) --no-print-directory -k -j 4 $(SWITCH_TIMED_RUNS) VIEW_BUILD=$(VIEW_BUILD) SWITCH_SIMS=$(SWITCH_SIMS) \
-		SWITCH_CLK_A_PERIOD=$(SWITCH_CLK_A_PERIOD) || status=1; \
-	for run in $(subst -,_,$(patsubst switch-%,%,$(SWITCH_TIMED_RUNS))); do \
+	@status=0; $(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) $(SWITCH_TIMED_RUNS) VIEW_BUILD=$(VIEW_BUILD) SWITCH_SIMS=$(SWITCH_SIMS) \
+		SWITCH_CLK_A_PERIOD=$(SWITCH_CLK_A_PERIOD) SWITCH_PLANS="$(SWITCH_PLANS)" || status=1; \
+	for run in $(subst -,_,$(SWITCH_TIMED_RUNS)); do \
 		echo "$$run:"; \
-		grep -sh "^\[switch\] \(PASS\|FAIL\):\|^\[switch\] shortest phase" $(SWITCH_SIMS)/switch_$$run.log \
+		grep -sh "^\[switch\] \(PASS\|FAIL\):\|^\[switch\] shortest phase" $(SWITCH_SIMS)/$$run.log \
 			|| { echo "$$run: no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# The window plan at both corners and both rate A periods, three seeds each, with each
+# run's windows and the clearing edges that came before the hand-over
+SWITCH_WINDOW_PERIODS = 1250 1176
+SWITCH_WINDOW_RUNS = $(foreach corner,ss ff,$(foreach period,$(SWITCH_WINDOW_PERIODS),$(foreach seed,$(SWITCH_SEEDS),switch-window-$(corner)-$(period)-$(seed))))
+SWITCH_WINDOW_SS_RUNS = $(filter switch-window-ss-%,$(SWITCH_WINDOW_RUNS))
+SWITCH_WINDOW_FF_RUNS = $(filter switch-window-ff-%,$(SWITCH_WINDOW_RUNS))
+.PHONY: $(SWITCH_WINDOW_RUNS)
+
+$(SWITCH_WINDOW_SS_RUNS): switch-window-ss-%: $(VIEW_BUILD)/final_ss.sdf
+	$(call switch_timed,switch_window_ss_$(subst -,_,$*),window,ss,max,$(word 2,$(run_words)),$(word 1,$(run_words)))
+
+$(SWITCH_WINDOW_FF_RUNS): switch-window-ff-%: $(VIEW_BUILD)/final_ff.sdf
+	$(call switch_timed,switch_window_ff_$(subst -,_,$*),window,ff,min,$(word 2,$(run_words)),$(word 1,$(run_words)))
+
+switch-window:
+	@status=0; $(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) $(SWITCH_WINDOW_RUNS) VIEW_BUILD=$(VIEW_BUILD) \
+		SWITCH_SIMS=$(SWITCH_SIMS) || status=1; \
+	for run in $(subst -,_,$(SWITCH_WINDOW_RUNS)); do \
+		echo "$$run:"; \
+		grep -sh "^\[switch\] window [AB] to [AB], timed\|select windows, \|^\[switch\] FAIL  every RATE write\|^\[switch\] \(PASS\|FAIL\):" \
+			$(SWITCH_SIMS)/$$run.log || { echo "$$run: no result"; status=1; }; \
 	done; \
 	exit $$status
 

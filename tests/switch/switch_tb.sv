@@ -150,12 +150,41 @@ module switch_tb;
   realtime reg_hold = 0.0;
   realtime reg_hold_after = 0.0;
 
+  // Delays that run.sh timed on the netlist, in ps, in the order of select_delay
+  // (clk_a side, clk_b side and core, each to A and to B) and of the first stages'
+  // clocks (clk_a side from clk_a, clk_b side from clk_b, core from each)
+  bit  delays_given = 1'b0;
+  bit  delays_malformed = 1'b0;
+  real given_select [3][2];
+  real given_clock [3][2];
+
   initial begin
+    string text;
+    int    count;
     void'($value$plusargs("clk_a_period_ps=%d", period_a_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("plan=%s", plan));
     aimed_plan = plan == "aimed";
     window_plan = plan == "window";
+
+    // Read the timed delays in this block, since a block of its own would move the
+    // random draws of the run that follows.
+    if ($value$plusargs("select_delay_ps=%s", text)) begin
+      count = $sscanf(text, "%f,%f,%f,%f,%f,%f", given_select[0][0], given_select[0][1], given_select[1][0],
+                      given_select[1][1], given_select[2][0], given_select[2][1]);
+      if (count != 6) begin
+        $display("[switch] +select_delay_ps=%s does not give six figures", text);
+        delays_malformed = 1'b1;
+      end
+      text = "";
+      void'($value$plusargs("clock_delay_ps=%s", text));
+      count = $sscanf(text, "%f,%f,%f,%f", given_clock[0][0], given_clock[1][1], given_clock[2][0], given_clock[2][1]);
+      if (count != 4) begin
+        $display("[switch] +clock_delay_ps=%s does not give four figures", text);
+        delays_malformed = 1'b1;
+      end
+      delays_given = 1'b1;
+    end
     period_a = period_a_ps / 1000.0;
     offset_b = 0.001 * $urandom_range(1600);
     offset_reg = 0.001 * $urandom_range(10000);
@@ -1355,34 +1384,6 @@ module switch_tb;
   localparam int WINDOW_POINTS = 6;
   localparam realtime DELAY_TOLERANCE = 0.002;
 
-  // Delays that run.sh timed on the netlist, in ps, in the order of select_delay
-  // (clk_a side, clk_b side and core, each to A and to B) and of the first stages'
-  // clocks (clk_a side from clk_a, clk_b side from clk_b, core from each)
-  bit  delays_given = 1'b0;
-  real given_select [3][2];
-  real given_clock [3][2];
-
-  initial begin
-    string text;
-    int    count;
-    if ($value$plusargs("select_delay_ps=%s", text)) begin
-      count = $sscanf(text, "%f,%f,%f,%f,%f,%f", given_select[0][0], given_select[0][1], given_select[1][0],
-                      given_select[1][1], given_select[2][0], given_select[2][1]);
-      if (count != 6) begin
-        $display("[switch] +select_delay_ps=%s does not give six figures", text);
-        failed++;
-      end
-      text = "";
-      void'($value$plusargs("clock_delay_ps=%s", text));
-      count = $sscanf(text, "%f,%f,%f,%f", given_clock[0][0], given_clock[1][1], given_clock[2][0], given_clock[2][1]);
-      if (count != 4) begin
-        $display("[switch] +clock_delay_ps=%s does not give four figures", text);
-        failed++;
-      end
-      delays_given = 1'b1;
-    end
-  end
-
   // figure of a first stage for a change, from this run's delays or the timed ones
   function automatic realtime select_figure(input int n, input bit to_b, input bit timed);
     bit clock_b;
@@ -1478,8 +1479,9 @@ module switch_tb;
     realtime difference;
     int      clock_stage [4] = '{0, 1, 2, 2};
     int      clock_source [4] = '{0, 1, 0, 1};
-    if (!select_measured[0][1] || !select_measured[1][0] || !select_measured[2][0] || !select_measured[2][1]) begin
-      $display("[switch] the select's delays were not measured on both switches");
+    if (delays_malformed || !select_measured[0][1] || !select_measured[1][0] || !select_measured[2][0]
+        || !select_measured[2][1]) begin
+      $display("[switch] the timed delays were not read, or the select's were not measured on both switches");
       failed++;
       finish_run();
     end

@@ -312,7 +312,8 @@ pulse-width: $(CHECK_BUILD)/final.def
 # for each of the bench's plans in SWITCH_PLANS, on the hand-off's database (VIEW_BUILD).
 # It needs only final.odb, final.spef and final.v, and writes a folder a run into
 # SWITCH_SIMS. The window plan is left out by default, because on a design whose core
-# can take the select before the mux it fails by design (make switch-window).
+# can take the select before the mux it fails by design (make switch-window). On such a
+# design the full plan's random changes can also land in the window and fail.
 SWITCH_CLK_A_PERIOD ?= 1176
 SWITCH_PLANS ?= full aimed
 SWITCH_SEEDS = 1 2 3

@@ -39,8 +39,8 @@ MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
 ``ff``.
 The timed switch simulations of the routed netlist, with SDF delays at SS and
 FF at the grade's 1176 ps and three seeds a corner, are in
-``build/sacile_fid/sims/switch_timed_ss_1`` to ``_3`` and
-``switch_timed_ff_1`` to ``_3``.
+``build/sacile_fid/sims/switch_timed_PLAN_ss_1`` to ``_3`` and
+``switch_timed_PLAN_ff_1`` to ``_3``, where PLAN is ``full`` or ``aimed``.
 
 Changes in 1.2
 ~~~~~~~~~~~~~~

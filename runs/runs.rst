@@ -321,3 +321,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.2.rst <release-1.2.rst>`_
+   * - switch-window
+     - Rate-switch simulation aimed at the select window, at 1250 and 1176 ps, three seeds, with SDF delays at SS and FF; the full and aimed plans with delays
+     - Release 1.2's RTL and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-window.rst <switch-window.rst>`_

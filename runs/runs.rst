@@ -341,3 +341,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `bench-checks.rst <bench-checks.rst>`_
+   * - switch-window
+     - Rate-switch simulation aimed at the select window, at 1250 and 1176 ps, three seeds, with SDF delays at SS and FF; the full and aimed plans with delays
+     - Release 1.2's RTL and netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-window.rst <switch-window.rst>`_

@@ -351,3 +351,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `switch-window.rst <switch-window.rst>`_
+   * - base-1.3
+     - Sign-off of both configurations from a fresh clone, own checks and hand-off
+     - Release 1.2's RTL with the spare fabric
+     - +27.5 (1176 ps), +99.3 (1250 ps)
+     - 0
+     - +12.0 (FF)
+     - 86 tracks, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `base-1.3.rst <base-1.3.rst>`_

@@ -207,7 +207,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools constraints -type f))
 
-.PHONY: eco-source eco-synth eco-layout
+.PHONY: eco-source eco-synth eco-layout eco-checks
 
 $(ECO_BUILD)/source.sum: FORCE
 	@mkdir -p $(ECO_BUILD)
@@ -278,6 +278,12 @@ eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 # run, and the rate-switch simulation of the netlist
 # The 800 MHz set keeps the release names and the 850 MHz grade's set adds _850.
 VIEW_BUILD ?= $(BUILD)
+# An ECO's views take its patched benches (VIEW_SOURCE), its own constraints after each
+# mode's (VIEW_ECO_SDC) and the switch simulation's options for its netlist.
+VIEW_SOURCE ?= .
+VIEW_ECO_SDC ?=
+SWITCH_NETLIST_ARGS ?=
+VIEW_ENV = $(if $(VIEW_ECO_SDC),ECO_SDC=$(VIEW_ECO_SDC) RATE_REGISTER=$(ECO_RATE_REGISTER))
 HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
@@ -306,7 +312,7 @@ VIEW_CORNER = $(lastword $(subst _, ,$(VIEW_STEM)))
 $(TIMING_VIEWS) $(ABSTRACT): THREADS = 2
 $(TIMING_VIEWS): $(HANDOFF)/%.lib: $(VIEW_BUILD)/handoff.sum
 	@mkdir -p $(HANDOFF)
-	CLK_A_PERIOD=$(VIEW_PERIOD) HANDOFF_VIEW=timing HANDOFF_NAME=$(VIEW_NAME_$(VIEW_PERIOD)) \
+	$(VIEW_ENV) CLK_A_PERIOD=$(VIEW_PERIOD) HANDOFF_VIEW=timing HANDOFF_NAME=$(VIEW_NAME_$(VIEW_PERIOD)) \
 		HANDOFF_MODE=$(patsubst %_$(VIEW_CORNER),%,$(VIEW_STEM)) HANDOFF_CORNER=$(VIEW_CORNER) \
 		$(call layout,flow/handoff.tcl,$(VIEW_BUILD),handoff_$*)
 	@grep "^handoff:" $(VIEW_BUILD)/handoff_$*.log
@@ -329,7 +335,7 @@ handoff: $(VIEW_BUILD)/final.gds
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	cp $(VIEW_BUILD)/scan_chain_order.txt $(HANDOFF)/$(DESIGN)_scan_chain_order.txt
 	for period in $(SWITCH_PERIODS); do \
-		SWITCH_OUT=$(abspath $(HANDOFF))/switch_$$period tests/switch/run.sh --clk-a-period $$period \
+		SWITCH_OUT=$(abspath $(HANDOFF))/switch_$$period $(VIEW_SOURCE)/tests/switch/run.sh --clk-a-period $$period $(SWITCH_NETLIST_ARGS) \
 			--netlist $(HANDOFF)/$(DESIGN).v || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
@@ -349,7 +355,7 @@ CHECK_SETTINGS = CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(su
 
 $(CHECK_RUNS): THREADS = 2
 $(CHECK_RUNS): handoff-check-%:
-	$(CHECK_SETTINGS) $(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
+	$(VIEW_ENV) $(CHECK_SETTINGS) $(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
 	$(CHECK_SETTINGS) $(call layout,flow/handoff_check.tcl,$(VIEW_BUILD),handoff_check_$(subst -,_,$*))
 
 # Old logs are removed first, so that a run that stops early cannot show an earlier PASS.
@@ -427,8 +433,8 @@ $(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/
 # Arguments: the run's name, the plan, the corner, the delays (min or max), the seed
 # and the rate A period.
 switch_timed = mkdir -p $(SWITCH_SIMS) && SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/$(1) \
-	tests/switch/run.sh --netlist $(VIEW_BUILD)/final.v --sdf $(VIEW_BUILD)/final_$(3).sdf --delays $(4) --seed $(5) \
-	--clk-a-period $(6) --plan $(2) > $(SWITCH_SIMS)/$(1).log 2>&1
+	$(VIEW_SOURCE)/tests/switch/run.sh --netlist $(abspath $(VIEW_BUILD))/final.v --sdf $(abspath $(VIEW_BUILD))/final_$(3).sdf \
+	--delays $(4) --seed $(5) --clk-a-period $(6) --plan $(2) $(SWITCH_NETLIST_ARGS) > $(SWITCH_SIMS)/$(1).log 2>&1
 run_words = $(subst -, ,$*)
 
 $(SWITCH_SS_RUNS): switch-timed-%: $(VIEW_BUILD)/final_ss.sdf
@@ -507,7 +513,8 @@ spare-check: $(BUILD)/final.def
 # spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
 # the four-state reset simulation of the final netlist, and the pulse widths at the clock
 # mux outputs at both periods. The arguments are the build folder and, for an ECO, the
-# patched copy of the sources whose benches run.
+# patched copy of the sources whose benches run and the switch simulation's options for
+# the ECO's routed netlist.
 SWITCH_PERIODS = 1250 1176
 project_checks = \
 	echo "checks: $(1)"; \
@@ -527,7 +534,7 @@ project_checks = \
 		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period || status=1; \
 		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period \
 			--netlist $(abspath $(1))/synth.v || status=1; \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period $(3) \
 			--netlist $(abspath $(1))/final.v || status=1; \
 	done; \
 	RESET_OUT=$(abspath $(1))/sims/reset $(or $(2),.)/tests/reset/run.sh --netlist $(abspath $(1))/final.v || status=1; \
@@ -538,35 +545,42 @@ PROJECT_CHECKS = status=0; $(call project_checks,$(BUILD))
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status
 
-# The whole sign-off run at 800 MHz and in the 850 MHz grade, the project's checks and the
-# hand-off views, however each ends
-# The checks and views run beside the two sign-off runs, and their log follows at the end.
-# RECORD=1 has both sign-off runs write their figures to runs/signoff.csv.
+# The whole sign-off run: the base at 800 MHz and in the 850 MHz grade, ECO 2 on the base's
+# database in both, the project's checks on both builds and the hand-off views of ECO 2,
+# however each ends
+# The checks and views run beside the sign-off runs, and their log follows at the end.
+# RECORD=1 has the sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
 GRADE = $(DESIGN)_850
+CONFIGS = $(DESIGN) $(GRADE) $(ECO_DESIGN) $(ECO_DESIGN)_850
 CHECKS_LOG = build/checks.log
+ECO_VIEWS = VIEW_BUILD=$(ECO_BUILD) VIEW_SOURCE=$(ECO_SRC) VIEW_ECO_SDC=$(ECO_SDC_FILE) \
+	SWITCH_NETLIST_ARGS="--rate-register $(ECO_RATE_REGISTER)"
+ECO_CHECKS = $(call project_checks,$(ECO_BUILD),$(ECO_SRC),--rate-register $(ECO_RATE_REGISTER))
+ALL_CHECKS = status=0; $(call project_checks,$(BUILD)); $(ECO_CHECKS); $(MAKE) handoff $(ECO_VIEWS) || status=1
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
-	( $(PROJECT_CHECKS); $(MAKE) handoff || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
+	( $(ALL_CHECKS); exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	for config in $(CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	wait $$checks || status=1; cat $(CHECKS_LOG); \
 	echo "checks and views: $$(grep -c ' FAIL\|FAIL:' $(CHECKS_LOG)) lines with FAIL, see $(CHECKS_LOG)"; exit $$status
 
 # The same under the release bars, where an open item fails
 # A release compares the figures with runs/signoff.csv, which a recording run writes.
-release: $(BUILD)/final.gds
+release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
-	( $(PROJECT_CHECKS); $(MAKE) handoff || status=1; exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
-	signoff run signoff/$(DESIGN).toml --release || status=1; \
-	signoff run signoff/$(GRADE).toml --release || status=1; \
+	( $(ALL_CHECKS); exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
+	for config in $(CONFIGS); do signoff run signoff/$$config.toml --release || status=1; done; \
 	wait $$checks || status=1; cat $(CHECKS_LOG); exit $$status
 
 # Whole sign-off runs that write their figures to runs/signoff.csv, without the checks
-record: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --record
-	signoff run signoff/$(GRADE).toml --record
+record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	for config in $(CONFIGS); do signoff run signoff/$$config.toml --record || exit 1; done
+
+# The project's checks on ECO 2's build
+eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	@status=0; $(ECO_CHECKS); exit $$status
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl

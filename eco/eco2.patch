@@ -449,8 +449,49 @@ index 0000000..d0ac113
 + 
 +   always_ff @(posedge clk) begin
 +     core_rate <= core_rate_next;
+diff --git a/tests/switch/run.sh b/tests/switch/run.sh
+index 470cedf..ac5620e 100755
+--- a/tests/switch/run.sh
++++ b/tests/switch/run.sh
+@@ -23,7 +23,8 @@ delays=max
+ period=1250
+ seed=${SIM_SEED:-1}
+ plan=full
+-usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed|window]"
++rate_register='u_registers.core_rate$_DFF_P_'
++usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed|window] [--rate-register INSTANCE]"
+ while [ $# -gt 0 ]; do
+   case "$1" in
+     --netlist) netlist=$(cd "$start" && realpath "$2"); shift 2 ;;
+@@ -33,6 +34,7 @@ while [ $# -gt 0 ]; do
+     --clk-a-period) period=$2; shift 2 ;;
+     --seed) seed=$2; shift 2 ;;
+     --plan) plan=$2; shift 2 ;;
++    --rate-register) rate_register=$2; shift 2 ;;
+     *) echo "$usage"; exit 1 ;;
+   esac
+ done
+@@ -70,6 +72,10 @@ if [ -n "$fault" ]; then
+   echo "[switch] fault planted from $fault"
+ fi
+ 
++# name the netlist's rate register
++# An ECO's layout can map it onto a spare flop of another name.
++printf '`define RATE_FLOP dut.\\%s \n' "$rate_register" > "$out/rate_register.svh"
++
+ # write the file list
+ {
+   echo "$rtl/fid_pkg.sv"
+@@ -79,6 +85,7 @@ fi
+     done
+   else
+     echo "+define+GATE_LEVEL"
++    echo "+incdir+$out"
+     echo "$netlist"
+   fi
+   echo "tb/models/fakeram_256x64.sv"
 diff --git a/tests/switch/switch_tb.sv b/tests/switch/switch_tb.sv
-index b044480..60860d0 100644
+index 10efe2b..155c13f 100644
 --- a/tests/switch/switch_tb.sv
 +++ b/tests/switch/switch_tb.sv
 @@ -18,7 +18,7 @@ module switch_tb;
@@ -462,7 +503,7 @@ index b044480..60860d0 100644
    localparam int AIM_LEAD_WORDS = 48;
    localparam int AIM_CANDIDATES = 40;
  
-@@ -100,9 +100,10 @@ module switch_tb;
+@@ -100,28 +100,30 @@ module switch_tb;
    wire core_clock = probe[1];
  
    // The clearing edge is the core clock edge that takes the registered rate
@@ -476,14 +517,18 @@ index b044480..60860d0 100644
    wire       rate_change_seen;
    wire [2:0] sync_data;
    wire [2:0] sync_clock;
-@@ -113,15 +114,15 @@ module switch_tb;
+ 
+ `ifdef GATE_LEVEL
++`include "rate_register.svh"
+   assign rate_change_seen = !dut.\u_registers.rate_change$_DFF_P_ .QN;
+   assign sync_data[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .D;
    assign sync_clock[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .CLK;
    assign sync_data[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .D;
    assign sync_clock[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .CLK;
 -  assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
 -  assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
 +  assign sync_data[2] = sync_data[0];
-+  assign sync_clock[2] = dut.\u_registers.core_rate$_DFF_P_ .CLK;
++  assign sync_clock[2] = `RATE_FLOP .CLK;
  `else
    assign rate_change_seen = dut.u_registers.rate_change;
    assign sync_data[0] = dut.u_clock_mux.rate_select;
@@ -495,7 +540,7 @@ index b044480..60860d0 100644
    assign sync_clock[2] = dut.u_registers.clk;
  `endif
  
-@@ -384,6 +385,63 @@ module switch_tb;
+@@ -427,6 +429,63 @@ module switch_tb;
      end
    end
  
@@ -513,8 +558,8 @@ index b044480..60860d0 100644
 +`ifdef GATE_LEVEL
 +  assign mux_enable[0] = !dut.\u_clock_mux.enable_a$_DFF_PN0_ .QN;
 +  assign mux_enable[1] = !dut.\u_clock_mux.enable_b$_DFF_PN0_ .QN;
-+  assign core_rate = !dut.\u_registers.core_rate$_DFF_P_ .QN;
-+  assign core_rate_next = dut.\u_registers.core_rate$_DFF_P_ .D;
++  assign core_rate = !`RATE_FLOP .QN;
++  assign core_rate_next = `RATE_FLOP .D;
 +`else
 +  assign mux_enable[0] = dut.u_clock_mux.enable_a;
 +  assign mux_enable[1] = dut.u_clock_mux.enable_b;
@@ -559,7 +604,7 @@ index b044480..60860d0 100644
    // core clock edges, the source of each and the hand-overs
    int      core_cycles = 0;
    realtime core_rise = -1.0;
-@@ -680,15 +738,15 @@ module switch_tb;
+@@ -725,15 +784,15 @@ module switch_tb;
      end
  
      // The flops take the rate change on this edge, so it is the clearing edge. It
@@ -578,7 +623,7 @@ index b044480..60860d0 100644
          misplaced_clears++;
          if (misplaced_clears <= 5) begin
            $display("[switch] clearing edge at %0.3f ns, %s", $realtime,
-@@ -1169,8 +1227,9 @@ module switch_tb;
+@@ -1214,8 +1273,9 @@ module switch_tb;
    // Aim a rate change at the first tagged superframe of the running segment.
    // A word leaves four core edges after the word 1,869 behind it is taken. The
    // old clock gives two more edges after the one on which its mux side takes the
@@ -590,7 +635,7 @@ index b044480..60860d0 100644
    // stream is then held for a few cycles so that the release word is taken four
    // edges before that edge, or five with the edge after it left idle when no word
    // is to leave on the clearing edge. A request whose select would reach a first
-@@ -1191,7 +1250,6 @@ module switch_tb;
+@@ -1236,7 +1296,6 @@ module switch_tb;
      bit      found;
      int      old_side;
      int      side_edge;
@@ -598,7 +643,7 @@ index b044480..60860d0 100644
      int      clear_offset;
      int      release_offset;
      realtime last_rise;
-@@ -1199,13 +1257,12 @@ module switch_tb;
+@@ -1244,13 +1303,12 @@ module switch_tb;
      realtime request_edge;
      realtime settle;
      realtime side_distance;
@@ -613,7 +658,7 @@ index b044480..60860d0 100644
        $display("[switch] no delay of the select measured for a change to %s yet", to_b ? "B" : "A");
        failed++;
        finish_run();
-@@ -1282,10 +1339,8 @@ module switch_tb;
+@@ -1327,10 +1385,8 @@ module switch_tb;
        settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
        side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
                                  sampling_delay[old_side][old_side], side_distance);
@@ -626,7 +671,7 @@ index b044480..60860d0 100644
        release_offset = clear_offset - (on_edge ? 4 : 5);
        if (release_offset < edges_to_release) continue;
        found = 1'b1;
-@@ -1307,9 +1362,8 @@ module switch_tb;
+@@ -1352,9 +1408,8 @@ module switch_tb;
      aim_place_found = -1;
      aim_seen_cycle = -1;
      aim_seen_word = -1;
@@ -638,7 +683,7 @@ index b044480..60860d0 100644
  
      #(request_edge - period_reg / 4.0 - $realtime);
      aim_waiting = 1'b1;
-@@ -1534,8 +1588,11 @@ module switch_tb;
+@@ -1746,8 +1801,11 @@ module switch_tb;
            $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                      start_errors, frame_errors, user_errors));
      check(clears == rate_writes && misplaced_clears == 0,
@@ -652,7 +697,7 @@ index b044480..60860d0 100644
      check(cut_errors == 0,
            $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
                      cut_errors));
-@@ -1557,10 +1614,9 @@ module switch_tb;
+@@ -1769,10 +1827,9 @@ module switch_tb;
      for (int p = 0; p < PLACES; p++) begin
        $display("[switch] clearing edges whose first word at or after them met %s: %0d", place_name[p], place_count[p]);
      end

@@ -205,7 +205,7 @@ ECO_DESIGN = $(DESIGN)_$(ECO)
 ECO_BUILD = build/$(ECO_DESIGN)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools constraints -type f))
+ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools flow constraints -type f))
 
 .PHONY: eco-source eco-synth eco-layout eco-checks
 

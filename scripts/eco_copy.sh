@@ -9,7 +9,7 @@ out=$2
 # A patch that does not apply whole leaves no copy behind.
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl tb tests tools constraints design.json "$out/"
+cp -r rtl tb tests tools flow constraints design.json "$out/"
 if ! patch -s -p1 -d "$out" < "$patch_file"; then
   rm -rf "$out"
   echo "eco_copy: FAIL, $(basename "$patch_file") does not apply to the sources"

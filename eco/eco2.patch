@@ -450,7 +450,7 @@ index 0000000..d0ac113
 +   always_ff @(posedge clk) begin
 +     core_rate <= core_rate_next;
 diff --git a/tests/switch/run.sh b/tests/switch/run.sh
-index 470cedf..ac5620e 100755
+index 470cedf..da346c1 100755
 --- a/tests/switch/run.sh
 +++ b/tests/switch/run.sh
 @@ -23,7 +23,8 @@ delays=max
@@ -471,18 +471,21 @@ index 470cedf..ac5620e 100755
      *) echo "$usage"; exit 1 ;;
    esac
  done
-@@ -70,6 +72,10 @@ if [ -n "$fault" ]; then
+@@ -70,6 +72,13 @@ if [ -n "$fault" ]; then
    echo "[switch] fault planted from $fault"
  fi
  
 +# name the netlist's rate register
 +# An ECO's layout can map it onto a spare flop of another name.
 +printf '`define RATE_FLOP dut.\\%s \n' "$rate_register" > "$out/rate_register.svh"
++if [ -n "$netlist" ] && grep -q 'u_registers\.u_rate_sync\.first_stage' "$netlist"; then
++  echo '`define RATE_SYNC_KEPT' >> "$out/rate_register.svh"
++fi
 +
  # write the file list
  {
    echo "$rtl/fid_pkg.sv"
-@@ -79,6 +85,7 @@ fi
+@@ -79,6 +88,7 @@ fi
      done
    else
      echo "+define+GATE_LEVEL"
@@ -491,7 +494,7 @@ index 470cedf..ac5620e 100755
    fi
    echo "tb/models/fakeram_256x64.sv"
 diff --git a/tests/switch/switch_tb.sv b/tests/switch/switch_tb.sv
-index 10efe2b..155c13f 100644
+index 10efe2b..f02ae9b 100644
 --- a/tests/switch/switch_tb.sv
 +++ b/tests/switch/switch_tb.sv
 @@ -18,7 +18,7 @@ module switch_tb;
@@ -503,7 +506,7 @@ index 10efe2b..155c13f 100644
    localparam int AIM_LEAD_WORDS = 48;
    localparam int AIM_CANDIDATES = 40;
  
-@@ -100,28 +100,30 @@ module switch_tb;
+@@ -100,28 +100,36 @@ module switch_tb;
    wire core_clock = probe[1];
  
    // The clearing edge is the core clock edge that takes the registered rate
@@ -525,10 +528,14 @@ index 10efe2b..155c13f 100644
    assign sync_clock[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .CLK;
    assign sync_data[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .D;
    assign sync_clock[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .CLK;
--  assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
--  assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
++`ifdef RATE_SYNC_KEPT
++  // A layout that keeps the release's core synchronizer still times the old window there
+   assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
+   assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
++`else
 +  assign sync_data[2] = sync_data[0];
 +  assign sync_clock[2] = `RATE_FLOP .CLK;
++`endif
  `else
    assign rate_change_seen = dut.u_registers.rate_change;
    assign sync_data[0] = dut.u_clock_mux.rate_select;
@@ -540,7 +547,7 @@ index 10efe2b..155c13f 100644
    assign sync_clock[2] = dut.u_registers.clk;
  `endif
  
-@@ -427,6 +429,63 @@ module switch_tb;
+@@ -427,6 +435,63 @@ module switch_tb;
      end
    end
  
@@ -604,7 +611,7 @@ index 10efe2b..155c13f 100644
    // core clock edges, the source of each and the hand-overs
    int      core_cycles = 0;
    realtime core_rise = -1.0;
-@@ -725,15 +784,15 @@ module switch_tb;
+@@ -725,15 +790,15 @@ module switch_tb;
      end
  
      // The flops take the rate change on this edge, so it is the clearing edge. It
@@ -623,7 +630,7 @@ index 10efe2b..155c13f 100644
          misplaced_clears++;
          if (misplaced_clears <= 5) begin
            $display("[switch] clearing edge at %0.3f ns, %s", $realtime,
-@@ -1214,8 +1273,9 @@ module switch_tb;
+@@ -1214,8 +1279,9 @@ module switch_tb;
    // Aim a rate change at the first tagged superframe of the running segment.
    // A word leaves four core edges after the word 1,869 behind it is taken. The
    // old clock gives two more edges after the one on which its mux side takes the
@@ -635,7 +642,7 @@ index 10efe2b..155c13f 100644
    // stream is then held for a few cycles so that the release word is taken four
    // edges before that edge, or five with the edge after it left idle when no word
    // is to leave on the clearing edge. A request whose select would reach a first
-@@ -1236,7 +1296,6 @@ module switch_tb;
+@@ -1236,7 +1302,6 @@ module switch_tb;
      bit      found;
      int      old_side;
      int      side_edge;
@@ -643,7 +650,7 @@ index 10efe2b..155c13f 100644
      int      clear_offset;
      int      release_offset;
      realtime last_rise;
-@@ -1244,13 +1303,12 @@ module switch_tb;
+@@ -1244,13 +1309,12 @@ module switch_tb;
      realtime request_edge;
      realtime settle;
      realtime side_distance;
@@ -658,7 +665,7 @@ index 10efe2b..155c13f 100644
        $display("[switch] no delay of the select measured for a change to %s yet", to_b ? "B" : "A");
        failed++;
        finish_run();
-@@ -1327,10 +1385,8 @@ module switch_tb;
+@@ -1327,10 +1391,8 @@ module switch_tb;
        settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
        side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
                                  sampling_delay[old_side][old_side], side_distance);
@@ -671,7 +678,7 @@ index 10efe2b..155c13f 100644
        release_offset = clear_offset - (on_edge ? 4 : 5);
        if (release_offset < edges_to_release) continue;
        found = 1'b1;
-@@ -1352,9 +1408,8 @@ module switch_tb;
+@@ -1352,9 +1414,8 @@ module switch_tb;
      aim_place_found = -1;
      aim_seen_cycle = -1;
      aim_seen_word = -1;
@@ -683,7 +690,22 @@ index 10efe2b..155c13f 100644
  
      #(request_edge - period_reg / 4.0 - $realtime);
      aim_waiting = 1'b1;
-@@ -1746,8 +1801,11 @@ module switch_tb;
+@@ -1446,8 +1507,12 @@ module switch_tb;
+                               sampling_delay[old_side][old_side], side_distance);
+     core_edge = sampling_edge(launch + select_delay[2][to_b], old_edge - period_old, period_old,
+                               sampling_delay[2][old_side], core_distance);
+-    predicted = core_edge < side_edge ? -1 : core_edge - side_edge;
+-    expected = predicted < 0 ? "on the old clock's last edge" : $sformatf("in cycle %0d of the new clock", predicted);
++    // The rate register puts the clearing edge in cycle 2 wherever the select falls; the
++    // release's synchronizer would have cleared where the two edges say.
++    predicted = 2;
++    expected = $sformatf("in cycle %0d of the new clock (the release's synchronizer: %s)", predicted,
++                         core_edge < side_edge ? "on the old clock's last edge"
++                                               : $sformatf("in cycle %0d", core_edge - side_edge));
+     $display("[switch] window change %0d to %s: reg_clk edge at %0.4f ns launches the select, clk_%s edge at %0.4f ns, %0.4f ns after it (window %0.4f to %0.4f ns)",
+              window_changes, to_b ? "B" : "A", launch, old_side ? "b" : "a", old_edge, offset, low, high);
+     $display("[switch] the core takes the select on that clock's edge %0d (%0.4f ns clear), the mux's clk_%s side on edge %0d (%0.4f ns clear), so the clearing edge comes %s",
+@@ -1746,8 +1811,11 @@ module switch_tb;
            $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                      start_errors, frame_errors, user_errors));
      check(clears == rate_writes && misplaced_clears == 0,
@@ -697,7 +719,7 @@ index 10efe2b..155c13f 100644
      check(cut_errors == 0,
            $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
                      cut_errors));
-@@ -1769,10 +1827,9 @@ module switch_tb;
+@@ -1769,10 +1837,9 @@ module switch_tb;
      for (int p = 0; p < PLACES; p++) begin
        $display("[switch] clearing edges whose first word at or after them met %s: %0d", place_name[p], place_count[p]);
      end

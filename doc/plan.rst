@@ -974,7 +974,7 @@ It needs no reset: on every core edge but the old side's last one exactly one
 enable is high and fixes its value, and after both resets the first core edge
 comes from A with ``enable_a`` high.
 In the layout it is a spare scan flop (SDFHx1, with no reset and only an
-inverted output) behind an inverter and an AOI21.
+inverted output) behind an AOI21 (Layout below).
 
 Clearing edge
 ~~~~~~~~~~~~~
@@ -1074,5 +1074,44 @@ change.
 Without delays the release 1.2 clear path always lands on the new clock's first
 edge, so its early clear on the old clock's last edge can only show in a timed
 simulation of a layout at FF.
-The timed simulations of the ECO 2 layout, its timing and the layout checks
-belong to the layout stage and have not been run.
+The runs on the ECO 2 layout are in ``runs/eco2.rst``.
+
+Layout
+~~~~~~
+
+``make eco-layout`` makes ECO 2 on the base's final DEF in three steps, and
+changes no cell.
+
+1. ``flow/eco2_route.tcl`` reads the base's DEF in a session of its own and
+   makes the netlist change of ``flow/eco2_netlist.tcl``.
+   Every other net's wiring becomes special wiring, which the router only
+   routes around, and the changed nets are routed on M2 to M4.
+2. ``scripts/eco_splice.py`` takes the changed nets, and nothing else, from
+   that session's DEF into a copy of the base's DEF.
+3. ``flow/eco2_db.tcl`` reads the spliced DEF, checks every cell against the
+   base's, and the base's final stage writes the database, netlist and
+   parasitics with ECO 2's constraints.
+
+The change uses two cells of ``spare_00``, the island west of the core clock
+mux:
+
+============================ ==================================================
+Pin                          Net
+============================ ==================================================
+``spare_00_aoi21`` A1        ``enable_b`` flop's QN (``!enable_b``)
+``spare_00_aoi21`` A2        ``spare_00_flop_0`` QN (``!core_rate``)
+``spare_00_aoi21`` B         the A gate's enable (``enable_a``)
+``spare_00_aoi21`` Y         ``eco2_rate_next``, to ``spare_00_flop_0`` D
+``rate_previous`` and        ``spare_00_flop_0`` QN, in place of the core
+``rate_change`` cones        synchronizer's second stage QN
+============================ ==================================================
+
+AOI21 gives ``!(!enable_b & !core_rate | enable_a)``, which is
+``core_rate_next``, and the spare flop's QN has the polarity of the
+synchronizer output that it replaces, so no inverter is needed.
+The flop keeps its place in the chains (chain 13, position 770) and its scan input, and the synchronizer's
+flops keep theirs.
+Six nets change: the three inputs' nets, the synchronizer's output, the
+island's tie net and the new ``eco2_rate_next``.
+ECO 2's constraints name the spare flop through ``RATE_REGISTER``, and the
+switch simulation through ``--rate-register``.

@@ -1109,8 +1109,8 @@ Pin                          Net
 AOI21 gives ``!(!enable_b & !core_rate | enable_a)``, which is
 ``core_rate_next``, and the spare flop's QN has the polarity of the
 synchronizer output that it replaces, so no inverter is needed.
-The flop keeps its place in the chains (chain 13, position 770) and its scan input, and the synchronizer's
-flops keep theirs.
+The flop keeps its place in the chains (chain 13, position 770) and its scan
+input, and the synchronizer's flops keep theirs.
 Six nets change: the three inputs' nets, the synchronizer's output, the
 island's tie net and the new ``eco2_rate_next``.
 ECO 2's constraints name the spare flop through ``RATE_REGISTER``, and the

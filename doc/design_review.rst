@@ -443,3 +443,100 @@ offset and word.
      - Low
      - None; ``PROOF_CPUS`` sets them.
      - Not covered.
+
+Release 1.3 review
+------------------
+
+The plan's section on the spare-cell base and ECO 2 was read against the
+requirements, the RTL of the clock mux, the register file and the formatter,
+the interface, the 850 MHz switch record and the sign-off configurations
+(R16 to R20).
+The review of release 1.2 gave the other rows.
+ECO 2's RTL and clocking change was read by a reviewer with no part in it;
+its findings follow in a table of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - R16
+     - No single mux wire gives an exact clearing edge both ways: read
+       straight from the mux, an enable falls after the old side's last edge
+       has left the pin, and a synchronized enable lands on either of two
+       edges.
+     - High
+     - ECO 2's rate register reads both enables and changes only while one
+       is high; ``rate_change`` follows it, and the clearing edge is the new
+       clock's third edge at the core (``interface.rst``).
+     - The window plan on the base's netlist with SDF (must fail) and on
+       ECO 2's at SS and FF (must pass), and the switch simulation without
+       delays on the patched RTL and both netlists (``eco2``).
+   * - R17
+     - The new mux-to-core path fails hold in rate_a and rate_b, and scan
+       shift timing, and the crossing check would take the enables'
+       synchronizer entry for it.
+     - High
+     - ``constraints/eco2.sdc``, read after each mode's: a hold false path
+       from the same-clock enable with the switch simulation's assertion
+       behind it, a bound of one period for setup, both enables bounded in
+       scan shift, and a crossing entry of its own.
+     - Sign-off's slack, sdc, exceptions and crossings in both ECO 2
+       configurations, and the assertion's faults ``rate_hold_lost`` and
+       ``gate_a_early`` (``eco2``).
+   * - R18
+     - An incremental route on the routed database moves neighbours and
+       clock trunks on M5 to M7.
+     - Medium
+     - The changed nets are routed in a session of their own from the base's
+       DEF with every other net held as special wiring, on M2 to M4, and
+       spliced into the base's DEF.
+     - Sign-off's frozen check (base layers, M5 to M7 and V4 to V6) and
+       ``nets_rerouted`` in both ECO 2 configurations (``eco2``).
+   * - R19
+     - Inverter pairs for duty cycle cost pulse width.
+     - Medium
+     - No cell was added; the rate clock enters the scan mux on A2, whose
+       fall is nearer its rise.
+     - The static pulse widths at both mux outputs at 1176 and 1250 ps on the
+       base (``base-1.3``, low phase 568.3 ps at SS and 1176 ps against
+       1.2's 567.2) and on ECO 2 (``eco2``).
+   * - R20
+     - A spare flop off the tree could only be clocked by new wiring on M5
+       to M7.
+     - Medium
+     - Every spare flop is a sink of the core tree and a link of a chain,
+       with its data tied.
+     - ``make spare-check`` (each flop traced to the core tree's root) and
+       the scan shift simulation with every spare flop probed
+       (``base-1.3``).
+   * - F4
+     - ``make switch-timed`` ran the aimed plan only, and the full plan with
+       delays ran one seed a corner on 1.1's layout.
+     - Medium
+     - ``make switch-timed`` runs the full and aimed plans, and
+       ``make switch-window`` the window plan.
+     - ``switch-window``; the runs of both plans on ECO 2's layout belong to
+       the release run.
+   * - F5
+     - No assertion held ``header_done`` to 62 words.
+     - Low
+     - A bound check in ``tb/bound``.
+     - ``bench-checks``; it runs on the RTL only, since sign-off's bench
+       refuses a bound module.
+   * - F6
+     - Nothing checked that the vectoring CORDIC's stages hold across idle
+       cycles.
+     - Low
+     - A unit test with idle gaps.
+     - ``bench-checks``, failing on both faults in ``tests/unit/faults``.
+   * - F7
+     - ``doc/final.png`` showed neither the units nor the data flow.
+     - Low
+     - ``make layout-picture`` colours the cells by unit and marks the clock
+       mux, the spare islands and a list of ECO cells.
+     - ``doc/final.png``.

@@ -61,7 +61,10 @@ Rate change
 
 A ``RATE`` write clears the tag queue and the formatter on one core clock edge,
 the clearing edge.
-It is meant to come in the new clock's first two cycles, and does so on its
+This subsection gives releases 1.0 to 1.2; release 1.3 puts the clearing edge
+on one stated edge (next subsection), and the word rules below hold for both.
+In releases 1.0 to 1.2 it is meant to come in the new clock's first two
+cycles, and does so on its
 first edge in the simulations without cell delays and on the first or second in
 the timed simulations.
 The select reaches the core's synchronizer and the mux's synchronizers by
@@ -107,7 +110,10 @@ change follows that register.
 The clearing edge is therefore the new clock's third rising edge at the core,
 counting the first edge that the new clock gives the core as the first.
 Every rate change clears on that edge, with and without cell delays, and none
-clears on the old clock's edges.
+clears on the old clock's edges, with one exception: a change whose new clock
+reaches the core while the core reset is asserted, or in the three cycles after
+its release, gives no clearing edge, since the reset has already cleared the
+queue and the formatter (release 1.2 behaves the same).
 
 ================================== ============================================ =============================================
 Item                               Release 1.2                                  Release 1.3 (ECO 2)

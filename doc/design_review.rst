@@ -540,3 +540,76 @@ its findings follow in a table of their own.
      - ``make layout-picture`` colours the cells by unit and marks the clock
        mux, the spare islands and a list of ECO cells.
      - ``doc/final.png``.
+
+ECO 2 review
+------------
+
+ECO 2's RTL, constraints, benches and layout mapping were read by a reviewer
+with no part in them, who also ran short simulations of the clock mux and the
+register file with the kit's cell models: 40 random switches, resets in either
+rate, scan entry and exit, and reversed selects.
+No functional fault was found; every switch within the register port's rule
+moved ``core_rate`` on the new clock's first edge and cleared on its third, and
+the layout mapping matched the patched RTL, net by net.
+The findings are G1 to G8 (ECO 1's review used E).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - G1
+     - The plan named a record of the ECO 2 layout runs that did not exist
+       yet.
+     - Medium
+     - ``runs/eco2.rst``.
+     - ``eco2``.
+   * - G2
+     - The timed switch simulations of ECO 2's layout had not all run.
+     - Medium
+     - The full, aimed and window plans with SDF at SS and FF.
+     - ``eco2`` gives what ran; the rest belongs to the release run.
+   * - G3
+     - A change whose new clock reaches the core during a core reset or in
+       the three settle cycles after it gives no clearing edge, which the
+       interface did not say.
+     - Low
+     - ``interface.rst`` states it; the reset has cleared the queue already.
+     - Not covered by a committed test; the reviewer's simulation showed it.
+   * - G4
+     - The interface's first rate change text read as current and gave a
+       second rule for the clearing edge.
+     - Low
+     - It is marked as releases 1.0 to 1.2.
+     - Reading only.
+   * - G5
+     - During a power-on reset the core clock stops, so a pending
+       ``rate_change`` reaches the first A edge after release.
+     - Low
+     - None; it has no visible effect, and 1.2 behaves the same.
+     - Not covered.
+   * - G6
+     - ``eco2.sdc``'s scan shift comment credits the mode file with a bound
+       that the ECO's file sets; in scan capture the rate register samples
+       enables of rate clocks that ``scan_capture.sdc`` does not define.
+     - Low
+     - None yet; the capture point is a test-pattern matter.
+     - Not covered.
+   * - G7
+     - The bench assertion behind the hold exceptions compares settled
+       values at the sources' falling edges and probes the enable flops, not
+       the AOI21's inputs, so it could not see a glitch at the register's D.
+     - Low
+     - None yet; the reviewer's reading of the AOI21 finds no glitch for the
+       single-input changes involved.
+     - Not covered by a proof.
+   * - G8
+     - A bench comment calls the clearing edge the third after the hand-over
+       where the check takes the third edge itself.
+     - Low
+     - None; the check is right.
+     - Reading only.

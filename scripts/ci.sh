@@ -90,6 +90,13 @@ SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_early \
   signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/grade_early"
 tally grade_early
 
+# ECO 2's patched copy: its lock, design and bench
+run eco_source make eco-source
+tally eco_source
+SIGNOFF_CONFIG=signoff/sacile_fid_eco2.toml run eco_function \
+  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/eco_function"
+tally eco_function
+
 wait "$function_job"
 tally function
 

@@ -207,7 +207,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools flow constraints -type f))
 
-.PHONY: eco-source eco-synth eco-layout eco-checks
+.PHONY: eco-source eco-synth eco-layout eco-checks eco-picture
 
 $(ECO_BUILD)/source.sum: FORCE
 	@mkdir -p $(ECO_BUILD)
@@ -272,6 +272,16 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
 	$(call stream,$(ECO_BUILD)/final.def,$(DESIGN),$@,$(ECO_BUILD))
 
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+
+# Picture of ECO 2's routed layout with the spares it uses marked, for doc/final.png
+$(ECO_BUILD)/picture.sum: FORCE $(ECO_BUILD)/final.def
+	@scripts/content_sum $@ $(ECO_BUILD)/final.def $(ECO_BUILD)/spares_used.txt scripts/layout_picture.py
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/picture.sum
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--eco-cells $(ECO_BUILD)/spares_used.txt --title "$(DESIGN) with ECO 2" --threads 2 --out $@
+
+eco-picture: $(ECO_BUILD)/final.png
 
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode and
 # rate A period its constraints and a timing model at each corner, written one corner a

@@ -701,6 +701,8 @@ The 146 spare flops add about 1% to the core tree's sinks.
 Each takes 0.48 fF of clock pin and about 1 fJ a cycle inside, so with its share
 of leaf wire and buffers about 2 fJ a cycle, or 0.25 mW at 850 MHz, 0.5% of
 the block's power.
+Sign-off's power check gives the base 52.7 mW at 850 MHz against release
+1.2's 52.3 mW (run ``base-1.3``), a rise that also holds the re-layout.
 The utilization at the start is given with and without them
 (``scripts/check_utilization.py``): 54.5% of the free area without the spares,
 55.1% with them.

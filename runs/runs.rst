@@ -361,3 +361,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `base-1.3.rst <base-1.3.rst>`_
+   * - eco2
+     - ECO 2 on the base's database; sign-off of both ECO configurations, own checks, timed and window switch simulations
+     - Release 1.2's RTL with ECO 2 in metal on the base
+     - +27.5 (1176 ps), +99.3 (1250 ps)
+     - 0
+     - +9.4 (FF)
+     - n/a (6 nets rerouted on M2 to M4)
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `eco2.rst <eco2.rst>`_

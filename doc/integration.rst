@@ -54,6 +54,20 @@ layout, so compare the abstract with that of 1.1 before you reuse the top's
 wiring (Comparing the abstract, below).
 The views of the 850 MHz grade are new.
 
+Changes in 1.3
+~~~~~~~~~~~~~~
+
+Release 1.3's base is release 1.2's design laid out again with 73 islands of
+spare cells, and its abstract equals 1.2's (run ``base-1.3``).
+ECO 2 changes the rate change's clearing edge to the new clock's third edge
+(``interface.rst``, Rate change in release 1.3), in metal and vias only.
+Against the base it changes six nets, routed with M1 to M4 and the vias
+VIA12, VIA23 and VIA34, so the masks that differ are M1 to M4 and V1 to V3.
+The base layers, the placement and every layer from V4 up are the base's
+(sign-off's frozen check, run ``eco2``).
+Release 1.3's views come from ECO 2's database; the release run that builds
+them is still to be made.
+
 Building the views
 ~~~~~~~~~~~~~~~~~~
 

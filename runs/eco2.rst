@@ -121,7 +121,7 @@ seeds at SS with the late delays and three at FF with the early ones:
 ============================== ============================== ==============================
 Plan                           SS                             FF
 ============================== ============================== ==============================
-Full                           3 of 3 pass (112 checks each)  3 of 3 pass (112 checks each) 
+Full                           3 of 3 pass (112 checks each)  3 of 3 pass (112 checks each)
 Aimed                          3 of 3 pass (48 checks each)   3 of 3 pass (48 checks each)
 ============================== ============================== ==============================
 

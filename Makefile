@@ -19,7 +19,7 @@ SYNTH_PERIOD = $(BUILD)/synth_period.txt
 LAYOUT_PERIOD = $(BUILD)/layout_period.txt
 
 .PHONY: all synth floorplan global_place place path-classes picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff timing-views handoff-check signoff signoff-scripts release record switch-timed switch-window
+	eco handoff handoff-base timing-views handoff-check signoff signoff-scripts release record switch-timed switch-window switch-plans
 
 all: place picture check-floorplan
 
@@ -287,12 +287,14 @@ eco-picture: $(ECO_BUILD)/final.png
 # rate A period its constraints and a timing model at each corner, written one corner a
 # run, and the rate-switch simulation of the netlist
 # The 800 MHz set keeps the release names and the 850 MHz grade's set adds _850.
-VIEW_BUILD ?= $(BUILD)
-# An ECO's views take its patched benches (VIEW_SOURCE), its own constraints after each
-# mode's (VIEW_ECO_SDC) and the switch simulation's options for its netlist.
-VIEW_SOURCE ?= .
-VIEW_ECO_SDC ?=
-SWITCH_NETLIST_ARGS ?=
+# The release's views are ECO 2's: they take its patched benches (VIEW_SOURCE), its own
+# constraints after each mode's (VIEW_ECO_SDC) and the switch simulation's options for
+# its netlist. make handoff-base writes the base's.
+VIEW_BUILD ?= $(ECO_BUILD)
+VIEW_SOURCE ?= $(ECO_SRC)
+VIEW_ECO_SDC ?= $(ECO_SDC_FILE)
+SWITCH_NETLIST_ARGS ?= --rate-register $(ECO_RATE_REGISTER)
+BASE_VIEWS = VIEW_BUILD=$(BUILD) VIEW_SOURCE=. VIEW_ECO_SDC= SWITCH_NETLIST_ARGS=
 VIEW_ENV = $(if $(VIEW_ECO_SDC),ECO_SDC=$(VIEW_ECO_SDC) RATE_REGISTER=$(ECO_RATE_REGISTER))
 HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
@@ -306,7 +308,7 @@ TIMING_VIEWS_1176 = $(call timing_view_set,1176)
 TIMING_VIEWS = $(TIMING_VIEWS_1250) $(TIMING_VIEWS_1176)
 RESOLVED_SDC = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_NAME_$(period))_$(mode).sdc))
 ABSTRACT = $(HANDOFF)/$(DESIGN).lef
-HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
+HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(VIEW_ECO_SDC) $(SETTINGS) flow/handoff.tcl
 
 $(VIEW_BUILD)/handoff.sum: FORCE $(VIEW_BUILD)/final.def
 	@scripts/content_sum $@ $(HANDOFF_INPUTS)
@@ -352,6 +354,9 @@ handoff: $(VIEW_BUILD)/final.gds
 	$(if $(LEF_REFERENCE),$(MAKE) --no-print-directory lef-compare VIEW_BUILD=$(VIEW_BUILD))
 	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
+
+handoff-base:
+	$(MAKE) --no-print-directory handoff $(BASE_VIEWS)
 
 # Hand-off views read back at a stand-in top against the routed block, each mode, corner
 # and rate A period in a run of its own. It reads the views that VIEW_BUILD holds and
@@ -399,6 +404,24 @@ PULSE_JOBS ?= 6
 pulse-width: $(CHECK_BUILD)/final.def
 	@status=0; $(MAKE) --no-print-directory -j $(PULSE_JOBS) $(PULSE_RUNS) CHECK_BUILD=$(CHECK_BUILD) > /dev/null || status=1; \
 	grep -h "^pulse_width:" $(foreach run,$(PULSE_RUNS),$(CHECK_BUILD)/$(subst -,_,$(run)).log); \
+	exit $$status
+
+# Clock arrival after extraction from the final database and from the final DEF read into
+# a fresh database, in CHECK_BUILD
+CLOCK_SOURCES = db def
+CLOCK_EXTRACTION_RUNS = $(foreach source,$(CLOCK_SOURCES),clock-extraction-$(source))
+.PHONY: clock-extraction $(CLOCK_EXTRACTION_RUNS)
+
+$(CLOCK_EXTRACTION_RUNS): THREADS = 4
+$(CLOCK_EXTRACTION_RUNS): clock-extraction-%: $(CHECK_BUILD)/final.def
+	CLOCK_SOURCE=$* CLK_A_PERIOD=$(CLK_A_PERIOD) $(call layout,flow/clock_extraction.tcl,$(CHECK_BUILD),clock_extraction_$*)
+
+clock-extraction:
+	@status=0; $(MAKE) --no-print-directory -k -j 2 $(CLOCK_EXTRACTION_RUNS) CHECK_BUILD=$(CHECK_BUILD) > /dev/null || status=1; \
+	for source in $(CLOCK_SOURCES); do \
+		grep -sh "^clock_extraction:" $(CHECK_BUILD)/clock_extraction_$$source.log \
+			|| { echo "clock_extraction: $$source: no result"; status=1; }; \
+	done; \
 	exit $$status
 
 # Pulse widths of a clock mux trial: TRIAL_EDITS (flow/pulse_trial.tcl) applied to the final
@@ -484,6 +507,31 @@ switch-window:
 		echo "$$run:"; \
 		grep -sh "^\[switch\] window [AB] to [AB], timed\|select windows, \|^\[switch\] FAIL  every RATE write\|^\[switch\] \(PASS\|FAIL\):" \
 			$(SWITCH_SIMS)/$$run.log || { echo "$$run: no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every plan of the switch simulation without delays, on the RTL, the synthesized netlist
+# and the routed netlist of VIEW_BUILD, at both rate A periods and three seeds each, with
+# the benches of VIEW_SOURCE. The routed netlist takes SWITCH_NETLIST_ARGS.
+SWITCH_PLAN_DESIGNS = rtl synth final
+SWITCH_PLAN_RUNS = $(foreach design,$(SWITCH_PLAN_DESIGNS),$(foreach plan,full aimed window,$(foreach period,$(SWITCH_WINDOW_PERIODS),$(foreach seed,$(SWITCH_SEEDS),switch-plan-$(design)-$(plan)-$(period)-$(seed)))))
+.PHONY: switch-plans $(SWITCH_PLAN_RUNS)
+
+plan_design = $(word 1,$(run_words))
+$(SWITCH_PLAN_RUNS): switch-plan-%:
+	@mkdir -p $(SWITCH_SIMS)
+	SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/plan_$(subst -,_,$*) $(VIEW_SOURCE)/tests/switch/run.sh \
+		$(if $(filter rtl,$(plan_design)),,--netlist $(abspath $(VIEW_BUILD))/$(plan_design).v) \
+		$(if $(filter final,$(plan_design)),$(SWITCH_NETLIST_ARGS)) \
+		--plan $(word 2,$(run_words)) --clk-a-period $(word 3,$(run_words)) --seed $(word 4,$(run_words)) \
+		> $(SWITCH_SIMS)/plan_$(subst -,_,$*).log 2>&1
+
+switch-plans:
+	@status=0; $(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) $(SWITCH_PLAN_RUNS) VIEW_BUILD=$(VIEW_BUILD) \
+		SWITCH_SIMS=$(SWITCH_SIMS) || status=1; \
+	for run in $(subst -,_,$(patsubst switch-%,%,$(SWITCH_PLAN_RUNS))); do \
+		echo "$$run: $$(grep -sh '^\[switch\] \(PASS\|FAIL\):' $(SWITCH_SIMS)/$$run.log || echo 'no result')"; \
+		grep -sq '^\[switch\] PASS:' $(SWITCH_SIMS)/$$run.log || status=1; \
 	done; \
 	exit $$status
 

@@ -10,13 +10,18 @@ floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 from the final database into
-``build/sacile_fid/handoff``, and ``make signoff`` builds them too.
-Release 1.2 is one layout for two rate A clocks, so the abstract, GDS,
+``make handoff`` writes the views of release 1.3 from ECO 2's final database
+into ``build/sacile_fid_eco2/handoff``, and ``make signoff`` builds them too;
+``make handoff VIEW_BUILD=build/sacile_fid`` writes those of the base.
+The views keep release 1.2's names.
+Release 1.3 is one layout for two rate A clocks, so the abstract, GDS,
 netlist and parasitics serve both, while the constraints and timing models of
 each mode come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of
 earlier releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the
 name.
+ECO 2's views are written with ECO 2's constraints read after each mode's
+(``constraints/eco2.sdc`` in the patched copy), and its written SDC files hold
+both.
 
 ==================================== ==================================================================
 File                                 Contents
@@ -32,14 +37,14 @@ File                                 Contents
 ``sacile_fid_850_MODE.sdc``          The constraints of each mode in the 850 MHz grade
 ``sacile_fid_850_MODE_CORNER.lib``   A timing model of each mode at SS and at FF, in the grade
 ``sacile_fid_scan_chains.txt``       Length and inversion of each scan chain
-``switch/switch.log``                The rate-switch simulation of the routed netlist
+``switch_PERIOD/switch.log``         The rate-switch simulation of the routed netlist, no delays
 ==================================== ==================================================================
 
-MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, and CORNER is ``ss`` or
-``ff``.
+MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, CORNER is ``ss`` or
+``ff``, and PERIOD is ``1250`` or ``1176``.
 The timed switch simulations of the routed netlist, with SDF delays at SS and
 FF at the grade's 1176 ps and three seeds a corner, are in
-``build/sacile_fid/sims/switch_timed_PLAN_ss_1`` to ``_3`` and
+``build/sacile_fid_eco2/sims/switch_timed_PLAN_ss_1`` to ``_3`` and
 ``switch_timed_PLAN_ff_1`` to ``_3``, where PLAN is ``full`` or ``aimed``.
 
 Changes in 1.2
@@ -74,19 +79,20 @@ Building the views
 Each view can be built alone from a clean checkout, and every target first
 builds the stages it needs.
 
-=================================== ==============================================================
+=================================== ==================================================================
 View                                Command
-=================================== ==============================================================
-Routed database, DEF, netlist, SPEF ``make final`` (``build/sacile_fid/final.*``)
-GDS                                 ``make gds``
-One timing model                    ``make build/sacile_fid/handoff/sacile_fid_850_rate_a_ss.lib``,
+=================================== ==================================================================
+Routed database, DEF, netlist, SPEF ``make eco-layout`` (``build/sacile_fid_eco2/final.*``), which
+and GDS                             first builds the base (``make final gds``, ``build/sacile_fid``)
+One timing model                    ``make build/sacile_fid_eco2/handoff/sacile_fid_850_rate_a_ss.lib``,
                                     for example (an SS model's run also writes its mode's SDC)
-The abstract                        ``make build/sacile_fid/handoff/sacile_fid.lef``
+The abstract                        ``make build/sacile_fid_eco2/handoff/sacile_fid.lef``
 Every model, SDC and the abstract   ``make -j 6 timing-views`` (13 runs)
 Everything above, the read-back,    ``make handoff``, with ``LEF_REFERENCE`` for the comparison
 the switch simulations and the
 comparison of the abstract
-=================================== ==============================================================
+The same for the base               ``make handoff-base`` (``build/sacile_fid/handoff``)
+=================================== ==================================================================
 
 Each timing model is written in a run of its own with only its corner's cells
 loaded, because with both corners loaded the fast model takes the slow delays

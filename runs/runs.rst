@@ -371,3 +371,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `eco2.rst <eco2.rst>`_
+   * - switch-eco2
+     - Rate-switch simulation of ECO 2: full and aimed plans with SDF delays at 1250 ps, three seeds at SS and FF; every plan without delays on the patched RTL and both netlists at both periods
+     - Release 1.2's RTL with ECO 2 in metal on the base
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `switch-eco2.rst <switch-eco2.rst>`_

@@ -4,7 +4,7 @@ ECO 2 on the base (eco2)
 ECO 2 was made with ``make eco-layout`` on the base's final DEF (run
 ``base-1.3``, the working tree's build of the same sources) and signed off in
 the working tree as ``sacile_fid_eco2`` and ``sacile_fid_eco2_850``.
-These are trial runs ahead of the release run, which has not been made.
+These are trial runs ahead of the release run, ``release-1.3``.
 
 Layout
 ------
@@ -138,3 +138,6 @@ Not run
   they belong to the release run.
 * The window plan without delays on the patched RTL and its synthesized
   netlist.
+
+All three ran later: the first and third in ``switch-eco2``, the second in
+``release-1.3``.

@@ -381,3 +381,13 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `switch-eco2.rst <switch-eco2.rst>`_
+   * - release-1.3
+     - Release run: release 1.2's abstract from its commit; make signoff RECORD=1 (base and ECO 2 from the RTL, four configurations, own checks on both builds, ECO 2's hand-off) and make release from fresh clones
+     - Release 1.2's RTL with the spare fabric, and ECO 2 in metal on it
+     - +27.5 (1176 ps), +99.3 (1250 ps)
+     - 0
+     - +9.4 (FF, ECO 2), +12.0 (FF, base)
+     - 86 tracks, 0 after detailed routing (base)
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.3.rst <release-1.3.rst>`_

@@ -286,7 +286,8 @@ The grade's plan was read against the requirements, the plan and the grade's
 limits before the work, and the release 1.1 review listed three points for the
 grade.
 R10 to R15 are the grade's findings, F1 to F3 those of release 1.1.
-Figures name their runs (``runs/runs.rst``); ``release-1.2`` is the release run.
+Figures name their runs (``runs/runs.rst``); ``release-1.2`` was the release run
+of the review below, and ``release-1.3`` is the current one.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +476,8 @@ its findings follow in a table of their own.
        clock's third edge at the core (``interface.rst``).
      - The window plan on the base's netlist with SDF (must fail) and on
        ECO 2's at SS and FF (must pass), and the switch simulation without
-       delays on the patched RTL and both netlists (``eco2``).
+       delays on the patched RTL and both netlists (``eco2``,
+       ``switch-eco2``).
    * - R17
      - The new mux-to-core path fails hold in rate_a and rate_b, and scan
        shift timing, and the crossing check would take the enables'
@@ -520,8 +522,8 @@ its findings follow in a table of their own.
      - Medium
      - ``make switch-timed`` runs the full and aimed plans, and
        ``make switch-window`` the window plan.
-     - ``switch-window``; the runs of both plans on ECO 2's layout belong to
-       the release run.
+     - ``switch-window``; both plans with SDF on ECO 2's layout at 1176 ps
+       (``eco2``, ``release-1.3``) and 1250 ps (``switch-eco2``).
    * - F5
      - No assertion held ``header_done`` to 62 words.
      - Low
@@ -572,7 +574,9 @@ The findings are G1 to G8 (ECO 1's review used E).
      - The timed switch simulations of ECO 2's layout had not all run.
      - Medium
      - The full, aimed and window plans with SDF at SS and FF.
-     - ``eco2`` gives what ran; the rest belongs to the release run.
+     - ``eco2`` (window plan, full and aimed plans at 1176 ps),
+       ``switch-eco2`` (full and aimed plans at 1250 ps, every plan without
+       delays) and ``release-1.3``.
    * - G3
      - A change whose new clock reaches the core during a core reset or in
        the three settle cycles after it gives no clearing edge, which the

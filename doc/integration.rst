@@ -12,7 +12,7 @@ Hand-off views
 
 ``make handoff`` writes the views of release 1.3 from ECO 2's final database
 into ``build/sacile_fid_eco2/handoff``, and ``make signoff`` builds them too;
-``make handoff VIEW_BUILD=build/sacile_fid`` writes those of the base.
+``make handoff-base`` writes those of the base (not built for release 1.3).
 The views keep release 1.2's names.
 Release 1.3 is one layout for two rate A clocks, so the abstract, GDS,
 netlist and parasitics serve both, while the constraints and timing models of
@@ -70,8 +70,7 @@ Against the base it changes six nets, routed with M1 to M4 and the vias
 VIA12, VIA23 and VIA34, so the masks that differ are M1 to M4 and V1 to V3.
 The base layers, the placement and every layer from V4 up are the base's
 (sign-off's frozen check, run ``eco2``).
-Release 1.3's views come from ECO 2's database; the release run that builds
-them is still to be made.
+Release 1.3's views come from ECO 2's database (run ``release-1.3``).
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -156,19 +155,21 @@ and ``clk_b``, which the block does not time.
 The target reads the views that ``VIEW_BUILD`` holds and builds nothing first.
 
 Run ``handoff-850`` read back the views of release 1.1's layout and of two
-layouts built at 1176 ps, at both periods.
+trial layouts built at 1176 ps, at both periods, and run ``release-1.3`` those
+of ECO 2 (its largest difference is at ``reg_rdata[8]`` in scan shift at SS).
 
 ======================================= ========= ============ ====================================
 Layout                                  Runs      Largest      Result
                                         passed    difference
 ======================================= ========= ============ ====================================
+Release 1.3, ECO 2 (``release-1.3``)    12 of 12  1.4 ps       Both periods as released
 Release 1.1                             12 of 12  1.2 ps       800 MHz views as released
 Two layouts built at 1176 ps            0 of 12   3.4 ps       Setup and hold of ``s_axis_tdata``
                                                                over the tolerance in every run
 ======================================= ========= ============ ====================================
 
 The figures of each layout were the same at both periods within 0.1 ps.
-On the layouts built at 1176 ps every figure over the tolerance is at a stream
+On the trial layouts built at 1176 ps every figure over the tolerance is at a stream
 input whose port net runs 82 um or more from its pin to its port buffer.
 The model's lumped pin capacitance leaves out that wire's resistance, and its
 setup figures there are up to 3.4 ps optimistic and its hold figures up to
@@ -191,7 +192,9 @@ origin and obstructions of 1.1, and its rate clock, reset, scan and supply
 pins, but 172 of their 258 pins have moved along their edges: all stream pins
 (up to 41.3 um on the west edge and 24.6 um on the east edge) and 33 of the
 register port's, ``reg_clk`` among them (up to 4.6 um).
-The comparison with the final layout of 1.2 has not been made yet.
+Release 1.2's final abstract equals 1.1's (run ``release-1.2``), and in run
+``release-1.3`` ECO 2's abstract equals 1.2's, built from 1.2's release commit
+(``e011aa2``): frame and 258 pins alike, and no obstruction differs.
 
 Outline and placement
 ---------------------

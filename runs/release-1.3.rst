@@ -62,6 +62,10 @@ committed from runs ``base-1.3`` and ``eco2``, so the file did not change, and
 the base's figures (setup, hold, wire length, power) equal ``base-1.3``'s: the
 layout is rebuilt exactly.
 
+CI (``.ci/run``, the README's test command) from a fresh clone at
+``df47bf9`` with an empty ``HOME`` passed 14 of 14 steps in 17 minutes, ECO
+2's ``lock,design,bench`` among them.
+
 Sign-off figures
 ----------------
 

@@ -52,8 +52,8 @@ read_rtl -top $top {*}[setting SYNTH_FILES]
 setting CLK_A_PERIOD
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
-# Keep the hand-placed kit cells of the clock path
-foreach pattern {*u_clock_mux* *u_reg_clock_select* *u_core_reset_sync* *u_reg_reset_sync* *u_reg_power_on_sync*} {
+# Keep the hand-placed kit cells of the clock path and the rate register's gate
+foreach pattern {*u_clock_mux* *u_reg_clock_select* *u_core_reset_sync* *u_reg_reset_sync* *u_reg_power_on_sync* *u_rate_register.u_gate*} {
     set cells [get_cells -quiet $pattern]
     if {[llength $cells]} { set_dont_touch $cells }
 }

@@ -19,7 +19,7 @@ SYNTH_PERIOD = $(BUILD)/synth_period.txt
 LAYOUT_PERIOD = $(BUILD)/layout_period.txt
 
 .PHONY: all synth floorplan global_place place path-classes picture ci ci-place ci-equivalence check-floorplan early clean FORCE \
-	eco handoff handoff-base timing-views handoff-check signoff signoff-scripts release record switch-timed switch-window switch-plans
+	eco handoff timing-views handoff-check signoff signoff-scripts release record switch-timed switch-window switch-plans
 
 all: place picture check-floorplan
 
@@ -196,106 +196,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 
-# ECO 2: the core's rate register follows the clock mux's enables
-# The frozen RTL and scripts stay as they are. Make applies eco/eco2.patch to a copy of
-# the sources and synthesizes the patched RTL, which the layout stage maps onto the base
-# database's spare cells.
-ECO = eco2
-ECO_DESIGN = $(DESIGN)_$(ECO)
-ECO_BUILD = build/$(ECO_DESIGN)
-ECO_SRC = $(ECO_BUILD)/src
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_COPY_INPUTS = eco/$(ECO).patch scripts/eco_copy.sh design.json $(sort $(shell find rtl tb tests tools flow constraints -type f))
-
-.PHONY: eco-source eco-synth eco-layout eco-checks eco-picture
-
-$(ECO_BUILD)/source.sum: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@scripts/content_sum $@ $(ECO_COPY_INPUTS)
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sum
-	scripts/eco_copy.sh eco/$(ECO).patch $(ECO_SRC)
-
-eco-source: $(ECO_SRC)/design.json
-
-# Synthesis of the patched RTL, at the base's period and with its script
-$(ECO_BUILD)/synth.sum: FORCE $(ECO_SRC)/design.json $(SYNTH_PERIOD)
-	@scripts/content_sum $@ $(ECO_RTL) $(MAIN_SDC) $(SYNTHESIS_SCRIPT) tools/flow.mk $(SYNTH_PERIOD)
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
-	@echo "synth: $(ECO_DESIGN), the patched RTL at a rate A period of $(SYNTH_CLK_A_PERIOD) ps"
-	CLK_A_PERIOD=$(SYNTH_CLK_A_PERIOD) $(call synthesize,$(DESIGN),$(ECO_RTL),$(MAIN_SDC),$(ECO_BUILD))
-	@grep "FLOW-040" $(ECO_BUILD)/synth.log
-
-eco-synth: $(ECO_BUILD)/synth.v
-
-# ECO 2 layout: metal only, on the base's final database
-# The netlist change (flow/eco2_netlist.tcl) is applied in a routing session of its own
-# from the base's DEF, where every other net is held as special wiring, and the changed
-# nets' new wiring is spliced into the base's DEF. Cells, places and the upper metals stay.
-ECO_ROUTE_INPUTS = $(BUILD)/final.def $(SETTINGS) flow/eco_edit.tcl flow/eco2_netlist.tcl flow/eco2_route.tcl
-
-$(ECO_BUILD)/route.sum: FORCE $(BUILD)/final.def
-	@mkdir -p $(ECO_BUILD)
-	@scripts/content_sum $@ $(ECO_ROUTE_INPUTS)
-
-$(ECO_BUILD)/eco2_route.def: $(ECO_BUILD)/route.sum
-	@echo "eco2 route: $(ECO_DESIGN) on the base's final DEF"
-	ECO_START=$(BUILD) $(call layout,flow/eco2_route.tcl,$(ECO_BUILD))
-	@grep "^eco2_route:\|^eco:" $(ECO_BUILD)/eco2_route.log | cut -c 1-200
-
-$(ECO_BUILD)/splice.sum: FORCE $(ECO_BUILD)/eco2_route.def
-	@scripts/content_sum $@ $(BUILD)/final.def $(ECO_BUILD)/eco2_route.def $(ECO_BUILD)/eco2_nets.txt scripts/eco_splice.py flow/eco2_db.tcl
-
-$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/splice.sum
-	python3 scripts/eco_splice.py --base $(BUILD)/final.def --routed $(ECO_BUILD)/eco2_route.def \
-		--nets $(ECO_BUILD)/eco2_nets.txt --out $(ECO_BUILD)/eco2_patched.def
-	ECO_START=$(BUILD) $(call layout,flow/eco2_db.tcl,$(ECO_BUILD))
-	@grep "^eco2_db:" $(ECO_BUILD)/eco2_db.log
-	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chain_order.txt $(BUILD)/floorplan.def $(BUILD)/global_place.def $(ECO_BUILD)/
-
-# Final database, DEF, netlist and parasitics of ECO 2, timed with its own constraints
-# Its constraints name the spare flop that flow/eco2_netlist.tcl makes the rate register.
-ECO_SDC_FILE = $(ECO_SRC)/constraints/eco2.sdc
-ECO_RATE_REGISTER = spare_00_flop_0
-
-$(ECO_BUILD)/final.sum: FORCE $(ECO_BUILD)/fill.odb $(ECO_SRC)/design.json $(LAYOUT_PERIOD)
-	@scripts/content_sum $@ $(ECO_BUILD)/fill.odb $(MODE_SDC) $(ECO_SDC_FILE) $(SETTINGS) $(LAYOUT_PERIOD) flow/final.tcl flow/clock_report.tcl
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.sum
-	@echo "final: $(ECO_DESIGN)"
-	ECO_SDC=$(ECO_SDC_FILE) RATE_REGISTER=$(ECO_RATE_REGISTER) $(call layout,flow/final.tcl,$(ECO_BUILD))
-	@grep "^final:" $(ECO_BUILD)/final.log
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
-	@echo "gds: $(ECO_DESIGN)"
-	$(call stream,$(ECO_BUILD)/final.def,$(DESIGN),$@,$(ECO_BUILD))
-
-eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
-
-# Picture of ECO 2's routed layout with the spares it uses marked, for doc/final.png
-$(ECO_BUILD)/picture.sum: FORCE $(ECO_BUILD)/final.def
-	@scripts/content_sum $@ $(ECO_BUILD)/final.def $(ECO_BUILD)/spares_used.txt scripts/layout_picture.py
-
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/picture.sum
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_BUILD)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-		--eco-cells $(ECO_BUILD)/spares_used.txt --title "$(DESIGN) with ECO 2" --threads 2 --out $@
-
-eco-picture: $(ECO_BUILD)/final.png
-
 # Hand-off views: routed database, GDS, abstract, netlist and parasitics, for each mode and
 # rate A period its constraints and a timing model at each corner, written one corner a
 # run, and the rate-switch simulation of the netlist
 # The 800 MHz set keeps the release names and the 850 MHz grade's set adds _850.
-# The release's views are ECO 2's: they take its patched benches (VIEW_SOURCE), its own
-# constraints after each mode's (VIEW_ECO_SDC) and the switch simulation's options for
-# its netlist. make handoff-base writes the base's.
-VIEW_BUILD ?= $(ECO_BUILD)
-VIEW_SOURCE ?= $(ECO_SRC)
-VIEW_ECO_SDC ?= $(ECO_SDC_FILE)
-SWITCH_NETLIST_ARGS ?= --rate-register $(ECO_RATE_REGISTER)
-BASE_VIEWS = VIEW_BUILD=$(BUILD) VIEW_SOURCE=. VIEW_ECO_SDC= SWITCH_NETLIST_ARGS=
-VIEW_ENV = $(if $(VIEW_ECO_SDC),ECO_SDC=$(VIEW_ECO_SDC) RATE_REGISTER=$(ECO_RATE_REGISTER))
+VIEW_BUILD ?= $(BUILD)
+VIEW_SOURCE ?= .
 HANDOFF = $(VIEW_BUILD)/handoff
 VIEW_MODES = rate_a rate_b scan_shift
 VIEW_CORNERS = ss ff
@@ -308,7 +214,7 @@ TIMING_VIEWS_1176 = $(call timing_view_set,1176)
 TIMING_VIEWS = $(TIMING_VIEWS_1250) $(TIMING_VIEWS_1176)
 RESOLVED_SDC = $(foreach period,$(VIEW_PERIODS),$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_NAME_$(period))_$(mode).sdc))
 ABSTRACT = $(HANDOFF)/$(DESIGN).lef
-HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(VIEW_ECO_SDC) $(SETTINGS) flow/handoff.tcl
+HANDOFF_INPUTS = $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.spef $(MODE_SDC) $(SETTINGS) flow/handoff.tcl
 
 $(VIEW_BUILD)/handoff.sum: FORCE $(VIEW_BUILD)/final.def
 	@scripts/content_sum $@ $(HANDOFF_INPUTS)
@@ -324,7 +230,7 @@ VIEW_CORNER = $(lastword $(subst _, ,$(VIEW_STEM)))
 $(TIMING_VIEWS) $(ABSTRACT): THREADS = 2
 $(TIMING_VIEWS): $(HANDOFF)/%.lib: $(VIEW_BUILD)/handoff.sum
 	@mkdir -p $(HANDOFF)
-	$(VIEW_ENV) CLK_A_PERIOD=$(VIEW_PERIOD) HANDOFF_VIEW=timing HANDOFF_NAME=$(VIEW_NAME_$(VIEW_PERIOD)) \
+	CLK_A_PERIOD=$(VIEW_PERIOD) HANDOFF_VIEW=timing HANDOFF_NAME=$(VIEW_NAME_$(VIEW_PERIOD)) \
 		HANDOFF_MODE=$(patsubst %_$(VIEW_CORNER),%,$(VIEW_STEM)) HANDOFF_CORNER=$(VIEW_CORNER) \
 		$(call layout,flow/handoff.tcl,$(VIEW_BUILD),handoff_$*)
 	@grep "^handoff:" $(VIEW_BUILD)/handoff_$*.log
@@ -347,16 +253,13 @@ handoff: $(VIEW_BUILD)/final.gds
 	cp $(VIEW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
 	cp $(VIEW_BUILD)/scan_chain_order.txt $(HANDOFF)/$(DESIGN)_scan_chain_order.txt
 	for period in $(SWITCH_PERIODS); do \
-		SWITCH_OUT=$(abspath $(HANDOFF))/switch_$$period $(VIEW_SOURCE)/tests/switch/run.sh --clk-a-period $$period $(SWITCH_NETLIST_ARGS) \
+		SWITCH_OUT=$(abspath $(HANDOFF))/switch_$$period $(VIEW_SOURCE)/tests/switch/run.sh --clk-a-period $$period \
 			--netlist $(HANDOFF)/$(DESIGN).v || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff-check VIEW_BUILD=$(VIEW_BUILD)
 	$(if $(LEF_REFERENCE),$(MAKE) --no-print-directory lef-compare VIEW_BUILD=$(VIEW_BUILD))
 	$(MAKE) --no-print-directory switch-timed VIEW_BUILD=$(VIEW_BUILD)
 	@ls $(HANDOFF)
-
-handoff-base:
-	$(MAKE) --no-print-directory handoff $(BASE_VIEWS)
 
 # Hand-off views read back at a stand-in top against the routed block, each mode, corner
 # and rate A period in a run of its own. It reads the views that VIEW_BUILD holds and
@@ -370,7 +273,7 @@ CHECK_SETTINGS = CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(su
 
 $(CHECK_RUNS): THREADS = 2
 $(CHECK_RUNS): handoff-check-%:
-	$(VIEW_ENV) $(CHECK_SETTINGS) $(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
+	$(CHECK_SETTINGS) $(call layout,flow/port_timing.tcl,$(VIEW_BUILD),port_timing_$(subst -,_,$*))
 	$(CHECK_SETTINGS) $(call layout,flow/handoff_check.tcl,$(VIEW_BUILD),handoff_check_$(subst -,_,$*))
 
 # Old logs are removed first, so that a run that stops early cannot show an earlier PASS.
@@ -467,7 +370,7 @@ $(VIEW_BUILD)/final_%.sdf: $(VIEW_BUILD)/final.def $(MAIN_SDC) $(SETTINGS) flow/
 # and the rate A period.
 switch_timed = mkdir -p $(SWITCH_SIMS) && SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/$(1) \
 	$(VIEW_SOURCE)/tests/switch/run.sh --netlist $(abspath $(VIEW_BUILD))/final.v --sdf $(abspath $(VIEW_BUILD))/final_$(3).sdf \
-	--delays $(4) --seed $(5) --clk-a-period $(6) --plan $(2) $(SWITCH_NETLIST_ARGS) > $(SWITCH_SIMS)/$(1).log 2>&1
+	--delays $(4) --seed $(5) --clk-a-period $(6) --plan $(2) > $(SWITCH_SIMS)/$(1).log 2>&1
 run_words = $(subst -, ,$*)
 
 $(SWITCH_SS_RUNS): switch-timed-%: $(VIEW_BUILD)/final_ss.sdf
@@ -512,7 +415,7 @@ switch-window:
 
 # Every plan of the switch simulation without delays, on the RTL, the synthesized netlist
 # and the routed netlist of VIEW_BUILD, at both rate A periods and three seeds each, with
-# the benches of VIEW_SOURCE. The routed netlist takes SWITCH_NETLIST_ARGS.
+# the benches of VIEW_SOURCE.
 SWITCH_PLAN_DESIGNS = rtl synth final
 SWITCH_PLAN_RUNS = $(foreach design,$(SWITCH_PLAN_DESIGNS),$(foreach plan,full aimed window,$(foreach period,$(SWITCH_WINDOW_PERIODS),$(foreach seed,$(SWITCH_SEEDS),switch-plan-$(design)-$(plan)-$(period)-$(seed)))))
 .PHONY: switch-plans $(SWITCH_PLAN_RUNS)
@@ -522,7 +425,6 @@ $(SWITCH_PLAN_RUNS): switch-plan-%:
 	@mkdir -p $(SWITCH_SIMS)
 	SIM_THREADS=1 SWITCH_OUT=$(abspath $(SWITCH_SIMS))/plan_$(subst -,_,$*) $(VIEW_SOURCE)/tests/switch/run.sh \
 		$(if $(filter rtl,$(plan_design)),,--netlist $(abspath $(VIEW_BUILD))/$(plan_design).v) \
-		$(if $(filter final,$(plan_design)),$(SWITCH_NETLIST_ARGS)) \
 		--plan $(word 2,$(run_words)) --clk-a-period $(word 3,$(run_words)) --seed $(word 4,$(run_words)) \
 		> $(SWITCH_SIMS)/plan_$(subst -,_,$*).log 2>&1
 
@@ -534,6 +436,12 @@ switch-plans:
 		grep -sq '^\[switch\] PASS:' $(SWITCH_SIMS)/$$run.log || status=1; \
 	done; \
 	exit $$status
+
+# Lockstep simulation of the RTL against release 1.3's RTL with ECO 2, on every bench run,
+# the switch plans and a register read cut by a core reset
+.PHONY: lockstep
+lockstep:
+	SIM_THREADS=4 tests/lockstep/run.sh
 
 # Picture of the routed layout, cells coloured by unit
 # PICTURE_ECO_CELLS can name a file of ECO instances, one a line, to mark them.
@@ -568,11 +476,9 @@ spare-check: $(BUILD)/final.def
 	@grep -q "^spares: PASS" $(BUILD)/spare_check.log
 
 # The project's own checks on one build: clock tree, SLVT share, utilization, scan shift,
-# spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at both rate A periods,
-# the four-state reset simulation of the final netlist, and the pulse widths at the clock
-# mux outputs at both periods. The arguments are the build folder and, for an ECO, the
-# patched copy of the sources whose benches run and the switch simulation's options for
-# the ECO's routed netlist.
+# spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at
+# both rate A periods, the four-state reset simulation of the final netlist, and the pulse
+# widths at the clock mux outputs at both periods. The argument is the build folder.
 SWITCH_PERIODS = 1250 1176
 project_checks = \
 	echo "checks: $(1)"; \
@@ -589,13 +495,13 @@ project_checks = \
 	grep "^scan_capture:" $(1)/scan_capture.log; \
 	! grep -q "^scan_capture: FAIL" $(1)/scan_capture.log || status=1; \
 	for period in $(SWITCH_PERIODS); do \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period || status=1; \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_rtl_$$period tests/switch/run.sh --clk-a-period $$period || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_synth_$$period tests/switch/run.sh --clk-a-period $$period \
 			--netlist $(abspath $(1))/synth.v || status=1; \
-		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period $(or $(2),.)/tests/switch/run.sh --clk-a-period $$period $(3) \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period tests/switch/run.sh --clk-a-period $$period \
 			--netlist $(abspath $(1))/final.v || status=1; \
 	done; \
-	RESET_OUT=$(abspath $(1))/sims/reset $(or $(2),.)/tests/reset/run.sh --netlist $(abspath $(1))/final.v || status=1; \
+	RESET_OUT=$(abspath $(1))/sims/reset tests/reset/run.sh --netlist $(abspath $(1))/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1
 
 PROJECT_CHECKS = status=0; $(call project_checks,$(BUILD))
@@ -603,21 +509,17 @@ PROJECT_CHECKS = status=0; $(call project_checks,$(BUILD))
 signoff-scripts: $(BUILD)/final.def
 	@$(PROJECT_CHECKS); exit $$status
 
-# The whole sign-off run: the base at 800 MHz and in the 850 MHz grade, ECO 2 on the base's
-# database in both, the project's checks on both builds and the hand-off views of ECO 2,
-# however each ends
+# The whole sign-off run: the layout at 800 MHz and in the 850 MHz grade, the project's
+# checks and the hand-off views, however each ends
 # The checks and views run beside the sign-off runs, and their log follows at the end.
 # RECORD=1 has the sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
 GRADE = $(DESIGN)_850
-CONFIGS = $(DESIGN) $(GRADE) $(ECO_DESIGN) $(ECO_DESIGN)_850
+CONFIGS = $(DESIGN) $(GRADE)
 CHECKS_LOG = build/checks.log
-ECO_VIEWS = VIEW_BUILD=$(ECO_BUILD) VIEW_SOURCE=$(ECO_SRC) VIEW_ECO_SDC=$(ECO_SDC_FILE) \
-	SWITCH_NETLIST_ARGS="--rate-register $(ECO_RATE_REGISTER)"
-ECO_CHECKS = $(call project_checks,$(ECO_BUILD),$(ECO_SRC),--rate-register $(ECO_RATE_REGISTER))
-ALL_CHECKS = status=0; $(call project_checks,$(BUILD)); $(ECO_CHECKS); $(MAKE) handoff $(ECO_VIEWS) || status=1
+ALL_CHECKS = status=0; $(call project_checks,$(BUILD)); $(MAKE) handoff || status=1
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	@status=0; \
 	( $(ALL_CHECKS); exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
@@ -626,19 +528,15 @@ signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 
 # The same under the release bars, where an open item fails
 # A release compares the figures with runs/signoff.csv, which a recording run writes.
-release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+release: $(BUILD)/final.gds $(BUILD)/final.png
 	@status=0; \
 	( $(ALL_CHECKS); exit $$status ) > $(CHECKS_LOG) 2>&1 & checks=$$!; \
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml --release || status=1; done; \
 	wait $$checks || status=1; cat $(CHECKS_LOG); exit $$status
 
 # Whole sign-off runs that write their figures to runs/signoff.csv, without the checks
-record: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+record: $(BUILD)/final.gds
 	for config in $(CONFIGS); do signoff run signoff/$$config.toml --record || exit 1; done
-
-# The project's checks on ECO 2's build
-eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
-	@status=0; $(ECO_CHECKS); exit $$status
 
 # Picture of the placed layout
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl

@@ -9,6 +9,7 @@
     "rtl/fid_reset_sync.sv",
     "rtl/fid_reg_port.sv",
     "rtl/fid_reg_bridge.sv",
+    "rtl/fid_rate_register.sv",
     "rtl/fid_registers.sv",
     "rtl/fid_input.sv",
     "rtl/fid_partial_sums.sv",

@@ -89,8 +89,8 @@ if {[llength $lockup_latches]} {
 }
 
 # Rate select into clk_a and clk_b
-# The select is a reg_clk register read by two-flop synchronizers in the mux and in the
-# register file. The bound keeps its copies within one destination cycle of each other.
+# The select is a reg_clk register read by the mux's two-flop synchronizers. The bound
+# keeps their copies within one destination cycle of each other.
 set rate_select [get_cells u_reg_port.rate_select*]
 set_max_delay $clk_a_period -ignore_clock_latency -from $rate_select -to [get_clocks clk_a]
 set_false_path -hold -from $rate_select -to [get_clocks clk_a]
@@ -106,6 +106,19 @@ set_max_delay $clk_a_period -ignore_clock_latency -from $enable_a -to [get_clock
 set_false_path -hold -from $enable_a -to [get_clocks clk_b]
 set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
+
+# Rate register
+# The core's rate register follows both enables through its AOI21. The same-clock enable,
+# enable_a, is launched at the pin and the register is clocked through the tree, so
+# its hold check fails by most of the insertion delay. That path is false for hold: the
+# clock gate latched the enable low before the edge that raises it, so that edge never
+# reaches the core, and on the old side's last edge, which comes after the enable falls,
+# the AOI21's other inputs hold its output whatever the enable. The switch simulation
+# asserts both, and the gate's inputs, at every edge of each source. Setup keeps a bound
+# of one core cycle. The other side's enable is a crossing, bounded above.
+set rate_register [get_cells u_registers.u_rate_register.rate*]
+set_max_delay $clk_a_period -ignore_clock_latency -from $enable_a -to $rate_register
+set_false_path -hold -from $enable_a -to $rate_register
 
 # Register bridge, register side to core
 # The request is synchronized in the core. The held write, address and data are stable

@@ -23,6 +23,15 @@ set srams [get_cells -filter "ref_name == fakeram_256x64" *]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
+# Rate register
+# In capture the core's rate register takes its functional input from the mux enables,
+# which are off the chains and clocked by clk_a and clk_b. The rate clocks run freely in
+# test and have no timing relation to scan_clk, so this mode defines no clock for them
+# and the paths are false. The enables move only after the rate select does, so a pattern
+# that keeps the select steady captures a steady value, and any other must take the rate
+# register's captured value as unknown.
+set_false_path -from [get_cells {u_clock_mux.enable_a* u_clock_mux.enable_b*}] -to [get_cells u_registers.u_rate_register.rate*]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

@@ -79,6 +79,14 @@ set_false_path -hold -from $enable_a -to [get_clocks clk_b]
 set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clocks clk_a]
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 
+# Rate register
+# The core's rate register is a scan flop, and scan_en selects its scan input here, so
+# what the enables put on its data input is never taken. Both paths are false for hold
+# and keep a bound of one clk_a cycle for setup, which sign-off asks of every crossing.
+set rate_register [get_cells u_registers.u_rate_register.rate*]
+set_max_delay $clk_a_period -ignore_clock_latency -from [list $enable_a $enable_b] -to $rate_register
+set_false_path -hold -from [list $enable_a $enable_b] -to $rate_register
+
 # Power-on reset into the mux
 # Both resets low together clear the mux flops, with the synchronizers bypassed in test.
 # The ports already carry the tester's 4 ns budget here, so the bound is that budget

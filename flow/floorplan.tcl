@@ -9,6 +9,11 @@ set_wire_values
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Keep the rate register's gate
+# Its hold exception needs the AOI21 that the RTL names, so repair may not resize,
+# buffer through or remove it.
+set_dont_touch [get_cells $kept_cells]
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }

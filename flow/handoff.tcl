@@ -70,7 +70,6 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 read_sdc $view_sdc
-if {[info exists ::env(ECO_SDC)]} { read_sdc $::env(ECO_SDC) }
 set_propagated_clock [all_clocks]
 
 # Check the rate A period

@@ -24,7 +24,6 @@ set ::clock_tree_built 1
 
 # Time the mode on the extracted wires
 read_sdc [dict get $mode_sdc $mode]
-if {[info exists ::env(ECO_SDC)]} { read_sdc $::env(ECO_SDC) }
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 relate_ports_to_clocks

@@ -53,7 +53,6 @@ proc read_corner_views {} {
 
 # A mode's scenes must stand before its constraints are read, since the port budgets
 # take the mean clock arrival from the scenes that time that clock.
-# An ECO's own constraints (ECO_SDC) are read after each mode's.
 proc read_modes {} {
     set first 1
     foreach {mode sdc} $::mode_sdc {
@@ -63,7 +62,6 @@ proc read_modes {} {
             define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
         }
         read_sdc -mode $mode $sdc
-        if {[info exists ::env(ECO_SDC)]} { read_sdc -mode $mode $::env(ECO_SDC) }
         set first 0
     }
     set_mode [lindex $::mode_sdc 0]
@@ -165,6 +163,7 @@ set clock_max_skew 40
 set clock_max_slew 70
 set clock_mux_cells u_clock_mux.*
 set core_clock_root u_clock_mux.u_scan_select.u_select
+set kept_cells u_registers.u_rate_register.u_gate
 set register_clock_root u_reg_clock_select.u_select
 
 # Timing repair

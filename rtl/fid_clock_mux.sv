@@ -7,7 +7,9 @@ module fid_clock_mux (
   input  logic scan_mode,
   input  logic rate_select,
   input  logic power_on_reset_n,
-  output logic core_clk
+  output logic core_clk,
+  output logic enable_a,
+  output logic enable_b
 );
 
   logic reset_a_n;
@@ -15,8 +17,6 @@ module fid_clock_mux (
   logic select_in_a;
   logic want_a;
   logic want_b;
-  logic enable_a;
-  logic enable_b;
   logic enable_b_seen_by_a;
   logic enable_a_seen_by_b;
   logic gated_a;

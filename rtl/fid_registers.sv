@@ -11,7 +11,8 @@ module fid_registers
   input  logic [9:0]                 bus_address,
   input  logic [31:0]                bus_write_data,
   output logic [31:0]                bus_read_data,
-  input  logic                       rate_select,
+  input  logic                       mux_enable_a,
+  input  logic                       mux_enable_b,
   input  logic                       comb_lock,
   input  logic                       committed,
   input  logic [FORMAT_WIDTH-1:0]    committed_format,
@@ -69,7 +70,7 @@ module fid_registers
   logic [31:0] status;
   logic [31:0] pattern_word;
   logic [31:0] read_value;
-  logic        rate_synced;
+  logic        core_rate;
   logic        rate_previous;
   logic [1:0]  rate_settle;
 
@@ -224,16 +225,18 @@ module fid_registers
     end
   end
 
-  // bring the rate select into the core clock
-  fid_sync u_rate_sync (
+  // Follow the clock mux for the core's own rate
+  // The register moves only while one enable is high, so the old side's last edge
+  // leaves it as it was and the new side's first edge sets it.
+  fid_rate_register u_rate_register (
     .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (rate_select),
-    .data_out (rate_synced)
+    .enable_a (mux_enable_a),
+    .enable_b (mux_enable_b),
+    .rate     (core_rate)
   );
 
-  // Let the synchronizer settle for three cycles after reset, so that a
-  // core reset alone under rate B raises no rate change.
+  // Hold off the rate change for three cycles after reset, so that a core reset
+  // alone under rate B raises none.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rate_settle <= '0;
@@ -243,8 +246,8 @@ module fid_registers
       if (rate_settle != 2'd3) begin
         rate_settle <= rate_settle + 2'd1;
       end
-      rate_previous <= rate_synced;
-      rate_change <= (rate_settle == 2'd3) && (rate_synced != rate_previous);
+      rate_previous <= core_rate;
+      rate_change <= (rate_settle == 2'd3) && (core_rate != rate_previous);
     end
   end
 

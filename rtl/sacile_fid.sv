@@ -40,6 +40,8 @@ module sacile_fid
   logic reg_reset_n;
   logic reg_power_on_reset_n;
   logic rate_select;
+  logic enable_a;
+  logic enable_b;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -55,7 +57,9 @@ module sacile_fid
     .scan_mode        (scan_mode),
     .rate_select      (rate_select),
     .power_on_reset_n (power_on_reset_n),
-    .core_clk         (core_clk)
+    .core_clk         (core_clk),
+    .enable_a         (enable_a),
+    .enable_b         (enable_b)
   );
 
   fid_clock_select u_reg_clock_select (
@@ -177,7 +181,8 @@ module sacile_fid
     .bus_address      (bus_address),
     .bus_write_data   (bus_write_data),
     .bus_read_data    (bus_read_data),
-    .rate_select      (rate_select),
+    .mux_enable_a     (enable_a),
+    .mux_enable_b     (enable_b),
     .comb_lock        (comb_lock),
     .committed        (committed),
     .committed_format (committed_format),

@@ -30,6 +30,14 @@ names = ["scan_lockup_*"]
 reason = "a DLLx1 at each scan hop between the register tree and the later core tree holds the shift data for half a cycle"
 
 # Clock-domain crossings
+# The rate register comes ahead of the enables' synchronizer entry, which would
+# otherwise take its crossings.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+to = ["u_registers.u_rate_register.rate"]
+reason = "the rate register reads both mux enables through one AOI21 without a synchronizer: a side's enable stays low until the other side's has fallen and been synchronized, so it is steady on every core edge of the other side, and on the old side's last edge the gate's other inputs hold its output whatever the falling enable, which the switch simulation asserts at every edge; in scan shift the register takes its scan input"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.rate_select"]

@@ -119,3 +119,9 @@ min = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 40000
+
+# Workload power at 800 MHz: a tenth below the 49.9 mW of the spare-cell base, with
+# each SRAM at the specification's 1.15 mW
+[[goal]]
+figure = "power_mw"
+max = 44.9

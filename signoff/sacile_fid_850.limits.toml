@@ -120,3 +120,9 @@ min = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 40000
+
+# Workload power in the grade: a tenth below the 52.7 mW of the spare-cell base, with
+# each SRAM at the specification's 1.2125 mW
+[[goal]]
+figure = "power_mw"
+max = 47.4

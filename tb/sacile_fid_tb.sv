@@ -30,6 +30,9 @@ module sacile_fid_tb;
   localparam logic [9:0] ADDR_PATTERN = 10'h040;
   localparam logic [31:0] BLOCK_ID = 32'h5AC1_F1D0;
 
+  // A rate change clears on the new clock's edge 2, its first edge being edge 0.
+  localparam int CLEAR_EDGE = 2;
+
   // bench limits
   localparam int MAX_LINES = 1 << 16;
   localparam int MAX_WORDS = 1 << 17;
@@ -301,6 +304,7 @@ module sacile_fid_tb;
   bit      watch_to_b = 1'b0;
   realtime old_last_change = -1.0;
   realtime new_first_change = -1.0;
+  realtime clearing_change = -1.0;
   int      edge_word = -1;
   int      last_before = -1;
   int      watch_word = -1;
@@ -491,8 +495,12 @@ module sacile_fid_tb;
 
     // record the words on either side of the clearing edge
     if (edge_watch) begin
-      if (new_first_change >= 0 && (rate_b ? rise_b : rise_a) == new_first_change) edge_word = o;
-      else if (new_first_change < 0) last_before = o;
+      realtime rise;
+      realtime half;
+      rise = rate_b ? rise_b : rise_a;
+      half = (rate_b ? period_b : period_a) / 2.0;
+      if (clearing_change >= 0 && rise > clearing_change - half && rise < clearing_change + half) edge_word = o;
+      else if (clearing_change < 0 || rise < clearing_change) last_before = o;
       if (o == watch_word) begin
         watch_user = m_axis_tuser;
         watch_last = m_axis_tlast;
@@ -1145,7 +1153,9 @@ module sacile_fid_tb;
 
   // rate changes aimed at a superframe
 
-  localparam int HOLD_WORDS = 2;
+  // Words played up to an aimed target leave on the old clock's last two edges
+  // and on each edge of the new clock before the clearing edge.
+  localparam int HOLD_WORDS = 2 + CLEAR_EDGE;
   localparam int CUT_SCENARIOS = 16;
   localparam real EDGE_TOLERANCE = 0.0005;
 
@@ -1154,11 +1164,16 @@ module sacile_fid_tb;
   real last_old_delay [2] = '{-1.0, -1.0};
   real clear_delay [2] = '{-1.0, -1.0};
 
-  // the first change on an edge of the new clock is the clearing edge
+  // The first change on an edge of the new clock marks its first edge, and the
+  // clearing edge comes CLEAR_EDGE periods later.
   always @(m_axis_tdata or m_axis_tvalid or m_axis_tlast or m_axis_tuser) begin
     if (edge_watch && new_first_change < 0) begin
-      if ($realtime == (watch_to_b ? rise_b : rise_a)) new_first_change = $realtime;
-      else if ($realtime == (watch_to_b ? rise_a : rise_b)) old_last_change = $realtime;
+      if ($realtime == (watch_to_b ? rise_b : rise_a)) begin
+        new_first_change = $realtime;
+        clearing_change = $realtime + CLEAR_EDGE * (watch_to_b ? period_b : period_a);
+      end else if ($realtime == (watch_to_b ? rise_a : rise_b)) begin
+        old_last_change = $realtime;
+      end
     end
   end
 
@@ -1166,6 +1181,7 @@ module sacile_fid_tb;
     watch_to_b = to_b;
     old_last_change = -1.0;
     new_first_change = -1.0;
+    clearing_change = -1.0;
     edge_word = -1;
     last_before = -1;
     watch_word = -1;
@@ -1206,7 +1222,7 @@ module sacile_fid_tb;
                            old_last_change < 0 ? "old" : "new"));
           end
           last_old_delay[direction] = old_last_change - request_time;
-          clear_delay[direction] = new_first_change - request_time;
+          clear_delay[direction] = clearing_change - request_time;
           $display("[tb] change to %s: old clock's last edge %0.3f ns, clearing edge %0.3f ns after the RATE request",
                    direction ? "B" : "A", last_old_delay[direction], clear_delay[direction]);
         end
@@ -1287,7 +1303,7 @@ module sacile_fid_tb;
         end
 
         // the word that releases target goes latency edges ahead of the one it leaves on
-        last_valid = edges + (on_edge ? 1 : 0) - int'(latency);
+        last_valid = edges + (on_edge ? 1 : 0) + CLEAR_EDGE - int'(latency);
         first_valid = last_valid - HOLD_WORDS;
         if (first_valid < 1) fail($sformatf("only %0d old clock edges between the RATE request and the hand-over", edges));
         after = on_edge ? edges - last_valid : long_gap ? 0 : edges - last_valid - 1;
@@ -1310,7 +1326,7 @@ module sacile_fid_tb;
         s_axis_tvalid = 1'b0;
         #(period_old / 4.0);
         core_paused = 1'b1;
-        #(clearing - period_new / 4.0 - $realtime);
+        #(clearing - (CLEAR_EDGE + 0.25) * period_new - $realtime);
         rate_b = to_b;
         core_paused = 1'b0;
       end
@@ -1320,8 +1336,8 @@ module sacile_fid_tb;
     switching = 1'b0;
 
     // the change must have hit its target
-    if (new_first_change < 0 || (new_first_change - clearing > EDGE_TOLERANCE) || (clearing - new_first_change > EDGE_TOLERANCE)) begin
-      fail($sformatf("clearing edge at %0.3f ns, aimed at %0.3f ns", new_first_change, clearing));
+    if (clearing_change < 0 || (clearing_change - clearing > EDGE_TOLERANCE) || (clearing - clearing_change > EDGE_TOLERANCE)) begin
+      fail($sformatf("clearing edge at %0.3f ns, aimed at %0.3f ns", clearing_change, clearing));
     end
     if ((old_last_change - last_old > EDGE_TOLERANCE) || (last_old - old_last_change > EDGE_TOLERANCE)) begin
       fail($sformatf("old clock's last output change at %0.3f ns, aimed at %0.3f ns", old_last_change, last_old));

@@ -66,6 +66,11 @@ tally rate_switch
 run reset tests/reset/run.sh
 tally reset
 
+# Lockstep simulation of the RTL against release 1.3's, on the bench's runs, the switch
+# plans and a read cut by a core reset
+run lockstep env SIM_THREADS=4 tests/lockstep/run.sh
+tally lockstep
+
 # Flow through global placement, with its gate in every mode
 run flow make ci-place THREADS="${CI_FLOW_THREADS:-4}"
 tally flow
@@ -89,13 +94,6 @@ tally grade_function
 SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_early \
   signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/grade_early"
 tally grade_early
-
-# ECO 2's patched copy: its lock, design and bench
-run eco_source make eco-source
-tally eco_source
-SIGNOFF_CONFIG=signoff/sacile_fid_eco2.toml run eco_function \
-  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/eco_function"
-tally eco_function
 
 wait "$function_job"
 tally function

@@ -81,8 +81,8 @@ status=0
 $simulator "$list" reset_tb > "$log" 2>&1 || status=$?
 grep '^\[reset\]\|^PASS\|^FAIL\|passed,' "$log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^PASS$' "$log" || ! grep -q '^[0-9]* passed, 0 failed$' "$log"; then
-  echo "[reset] FAIL (simulator exit $status, log $log)"
   tail -n 20 "$log" | grep -v '^\[reset\]\|^PASS$\|^FAIL$\|passed,' || true
+  echo "[reset] FAIL (simulator exit $status, log $log)"
   exit 1
 fi
 echo "[reset] PASS"

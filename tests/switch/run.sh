@@ -23,7 +23,9 @@ delays=max
 period=1250
 seed=${SIM_SEED:-1}
 plan=full
-usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed|window]"
+rate_register='u_registers.u_rate_register.rate$_DFF_P_'
+rate_gate='u_registers.u_rate_register.u_gate'
+usage="usage: tests/switch/run.sh [--netlist FILE [--sdf FILE [--delays min|max]]] [--fault PATCH] [--clk-a-period PS] [--seed N] [--plan full|aimed|window|reset] [--rate-register INSTANCE] [--rate-gate INSTANCE]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$(cd "$start" && realpath "$2"); shift 2 ;;
@@ -33,6 +35,8 @@ while [ $# -gt 0 ]; do
     --clk-a-period) period=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --plan) plan=$2; shift 2 ;;
+    --rate-register) rate_register=$2; shift 2 ;;
+    --rate-gate) rate_gate=$2; shift 2 ;;
     *) echo "$usage"; exit 1 ;;
   esac
 done
@@ -42,8 +46,8 @@ case "$period$seed" in
   *[!0-9]*) echo "[switch] FAIL: --clk-a-period and --seed take whole numbers"; exit 1 ;;
 esac
 case "$plan" in
-  full|aimed|window) ;;
-  *) echo "[switch] FAIL: --plan takes full, aimed or window, not $plan"; exit 1 ;;
+  full|aimed|window|reset) ;;
+  *) echo "[switch] FAIL: --plan takes full, aimed, window or reset, not $plan"; exit 1 ;;
 esac
 export SIM_SEED=$seed
 
@@ -70,6 +74,21 @@ if [ -n "$fault" ]; then
   echo "[switch] fault planted from $fault"
 fi
 
+# name the netlist's rate register and its gate
+# An ECO's layout can map the flop onto a spare of another name.
+{
+  printf '`define RATE_FLOP dut.\\%s \n' "$rate_register"
+  printf '`define RATE_GATE dut.\\%s \n' "$rate_gate"
+} > "$out/rate_register.svh"
+if [ -n "$netlist" ]; then
+  for instance in "$rate_register" "$rate_gate"; do
+    if ! grep -qF "\\$instance " "$netlist"; then
+      echo "[switch] FAIL: no instance $instance in $netlist"
+      exit 1
+    fi
+  done
+fi
+
 # write the file list
 {
   echo "$rtl/fid_pkg.sv"
@@ -79,6 +98,7 @@ fi
     done
   else
     echo "+define+GATE_LEVEL"
+    echo "+incdir+$out"
     echo "$netlist"
   fi
   echo "tb/models/fakeram_256x64.sv"
@@ -122,9 +142,10 @@ if [ "$plan" = window ] && [ -n "$sdf" ]; then
   echo "[switch] timing the select of $netlist with the $delays delays of $sdf"
   timed=1
   FLOW_BUILD="$out" SELECT_NETLIST="$netlist" SELECT_SDF="$sdf" SELECT_DELAYS="$delays" SELECT_OUTPUT="$figures" \
+    SELECT_RATE_REGISTER="$rate_register" \
     $timer tests/switch/select_delays.tcl "$out/select_delays.log" || timed=0
   grep -s '^select_delays:' "$out/select_delays.log" | sed 's/^/[switch] /' || true
-  select_figures=$(sed -n 's/^select_delay_ps \([-0-9.]*\(,[-0-9.]*\)\{5\}\)$/\1/p' "$figures" 2> /dev/null || true)
+  select_figures=$(sed -n 's/^select_delay_ps \([-0-9.]*\(,[-0-9.]*\)\{3\}\)$/\1/p' "$figures" 2> /dev/null || true)
   clock_figures=$(sed -n 's/^clock_delay_ps \([-0-9.]*\(,[-0-9.]*\)\{3\}\)$/\1/p' "$figures" 2> /dev/null || true)
   if [ "$timed" = 0 ] || [ -z "$select_figures" ] || [ -z "$clock_figures" ]; then
     echo "[switch] FAIL: no select delays found for $netlist (log $out/select_delays.log)"

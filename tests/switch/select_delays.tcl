@@ -44,12 +44,12 @@ proc one_cell {pattern} {
     return $cells
 }
 
-# Find the select's flop and the three first stages
+# Find the select's flop, the two first stages and the rate register
 set launch [one_cell {u_reg_port.rate_select*}]
 set stages [list \
     clk_a_side [one_cell {u_clock_mux.u_sync_a.first_stage\[1\]*}] \
-    clk_b_side [one_cell {u_clock_mux.u_sync_b.first_stage\[1\]*}] \
-    core [one_cell {u_registers.u_rate_sync.first_stage*}]]
+    clk_b_side [one_cell {u_clock_mux.u_sync_b.first_stage\[1\]*}]]
+set rate_register [one_cell $::env(SELECT_RATE_REGISTER)]
 set launch_output [get_pins -of_objects $launch -filter "direction == output"]
 if {[llength $launch_output] != 1} {
     puts "select_delays: FAIL, [get_full_name $launch] has [llength $launch_output] outputs"
@@ -81,8 +81,15 @@ foreach {name stage} $stages {
     }
 }
 
+# Time the rate register's clock from both sources, on the paths from the enables
+set ends [find_timing_paths -path_delay $delays -to [get_pins -of_objects $rate_register -filter "name == D"] \
+    -group_path_count 8 -endpoint_path_count 8]
+foreach end $ends {
+    dict set clocks rate_register [get_name [$end target_clk]] [expr {[$end target_clk_delay] * 1e12}]
+}
+
 # Take each stage's clock from the source that the bench counts it on
-set clock_sources {clk_a_side clk_a clk_b_side clk_b core clk_a core clk_b}
+set clock_sources {clk_a_side clk_a clk_b_side clk_b rate_register clk_a rate_register clk_b}
 set clock_figures {}
 foreach {name clock} $clock_sources {
     if {![dict exists $clocks $name $clock]} {
@@ -96,7 +103,7 @@ foreach {name clock} $clock_sources {
 
 # Write the figures in the order of the bench's plusargs
 set select_figures {}
-foreach name {clk_a_side clk_b_side core} {
+foreach name {clk_a_side clk_b_side} {
     foreach rate {A B} {
         lappend select_figures [format %.3f [dict get $selects $name $rate]]
     }

@@ -18,7 +18,7 @@ module switch_tb;
   localparam int ACK_TIMEOUT = 100;
   localparam int RANDOM_SWITCHES = 6;
   localparam int BUSY_CYCLES_AFTER = 64;
-  localparam int CLEAR_CYCLES = 2;
+  localparam int CLEAR_CYCLE = 2;
   localparam int AIM_LEAD_WORDS = 48;
   localparam int AIM_CANDIDATES = 40;
 
@@ -100,29 +100,28 @@ module switch_tb;
   wire core_clock = probe[1];
 
   // The clearing edge is the core clock edge that takes the registered rate
-  // change. The first stages of the three synchronizers of the select (the
-  // mux's clk_a and clk_b sides and the core's) show when the select reaches
-  // each of them and when each is clocked, which is all the aiming needs.
+  // change. The first stages of the mux's two synchronizers of the select show
+  // when the select reaches each side and when each is clocked, which is all the
+  // aiming needs. The rate register's clock shows the core tree's delay.
   wire       rate_change_seen;
-  wire [2:0] sync_data;
+  wire [1:0] sync_data;
   wire [2:0] sync_clock;
 
 `ifdef GATE_LEVEL
+`include "rate_register.svh"
   assign rate_change_seen = !dut.\u_registers.rate_change$_DFF_P_ .QN;
   assign sync_data[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .D;
   assign sync_clock[0] = dut.\u_clock_mux.u_sync_a.first_stage[1]$_DFF_PN0_ .CLK;
   assign sync_data[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .D;
   assign sync_clock[1] = dut.\u_clock_mux.u_sync_b.first_stage[1]$_DFF_PN0_ .CLK;
-  assign sync_data[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .D;
-  assign sync_clock[2] = dut.\u_registers.u_rate_sync.first_stage$_DFF_P_ .CLK;
+  assign sync_clock[2] = `RATE_FLOP .CLK;
 `else
   assign rate_change_seen = dut.u_registers.rate_change;
   assign sync_data[0] = dut.u_clock_mux.rate_select;
   assign sync_clock[0] = dut.u_clock_mux.clk_a;
   assign sync_data[1] = dut.u_clock_mux.rate_select;
   assign sync_clock[1] = dut.u_clock_mux.clk_b;
-  assign sync_data[2] = dut.u_registers.rate_select;
-  assign sync_clock[2] = dut.u_registers.clk;
+  assign sync_clock[2] = dut.u_registers.u_rate_register.clk;
 `endif
 
   // run settings
@@ -131,6 +130,7 @@ module switch_tb;
   string plan = "full";
   bit    aimed_plan = 1'b0;
   bit    window_plan = 1'b0;
+  bit    reset_plan = 1'b0;
 
   // The seed draws the three clocks' starts, an offset of up to 200 ppm from 1.6 ns
   // for clk_b, and one of up to 1,000 ppm from 10 ns for reg_clk. The rate clocks
@@ -151,11 +151,11 @@ module switch_tb;
   realtime reg_hold_after = 0.0;
 
   // Delays that run.sh timed on the netlist, in ps, in the order of select_delay
-  // (clk_a side, clk_b side and core, each to A and to B) and of the first stages'
-  // clocks (clk_a side from clk_a, clk_b side from clk_b, core from each)
+  // (clk_a side and clk_b side, each to A and to B) and of the clocks (clk_a side
+  // from clk_a, clk_b side from clk_b, rate register from each)
   bit  delays_given = 1'b0;
   bit  delays_malformed = 1'b0;
-  real given_select [3][2];
+  real given_select [2][2];
   real given_clock [3][2];
 
   initial begin
@@ -166,14 +166,15 @@ module switch_tb;
     void'($value$plusargs("plan=%s", plan));
     aimed_plan = plan == "aimed";
     window_plan = plan == "window";
+    reset_plan = plan == "reset";
 
     // Read the timed delays in this block, since a block of its own would move the
     // random draws of the run that follows.
     if ($value$plusargs("select_delay_ps=%s", text)) begin
-      count = $sscanf(text, "%f,%f,%f,%f,%f,%f", given_select[0][0], given_select[0][1], given_select[1][0],
-                      given_select[1][1], given_select[2][0], given_select[2][1]);
-      if (count != 6) begin
-        $display("[switch] +select_delay_ps=%s does not give six figures", text);
+      count = $sscanf(text, "%f,%f,%f,%f", given_select[0][0], given_select[0][1], given_select[1][0],
+                      given_select[1][1]);
+      if (count != 4) begin
+        $display("[switch] +select_delay_ps=%s does not give four figures", text);
         delays_malformed = 1'b1;
       end
       text = "";
@@ -427,6 +428,173 @@ module switch_tb;
     end
   end
 
+  // The rate register's hold exception in rate_a and rate_b rests on two facts,
+  // checked at every edge of each source: an edge that raises its own side's
+  // enable makes no core clock edge, and across an edge that drops it and still
+  // makes one, the rate register, its data input and the other side's enable keep
+  // their values. Each is sampled at the source's falling edges, where the edge
+  // between them has settled.
+  wire [1:0] mux_enable;
+  wire       core_rate;
+  wire       core_rate_next;
+  wire [1:0] source_clock = {clk_b, clk_a};
+
+`ifdef GATE_LEVEL
+  assign mux_enable[0] = !dut.\u_clock_mux.enable_a$_DFF_PN0_ .QN;
+  assign mux_enable[1] = !dut.\u_clock_mux.enable_b$_DFF_PN0_ .QN;
+  assign core_rate = !`RATE_FLOP .QN;
+  assign core_rate_next = `RATE_FLOP .D;
+`else
+  assign mux_enable[0] = dut.u_clock_mux.enable_a;
+  assign mux_enable[1] = dut.u_clock_mux.enable_b;
+  assign core_rate = dut.u_registers.u_rate_register.rate;
+  assign core_rate_next = dut.u_registers.u_rate_register.rate_next;
+`endif
+
+  int enable_rises_checked = 0;
+  int enable_drops_checked = 0;
+  int hold_exception_errors = 0;
+
+  for (genvar n = 0; n < 2; n++) begin : g_hold_exception
+    logic [3:0] earlier = 4'bxxxx;
+
+    always @(negedge source_clock[n]) begin
+      logic [3:0] later;
+      bit         core_edge;
+      later = {mux_enable[1 - n], core_rate_next, core_rate, mux_enable[n]};
+      core_edge = n == 0 ? rise_a >= 0.0 && join_rise_a >= rise_a : rise_b >= 0.0 && join_rise_b >= rise_b;
+      if (pulse_watch && !$isunknown({earlier, later})) begin
+        if (!earlier[0] && later[0]) begin
+          enable_rises_checked++;
+          if (core_edge) begin
+            hold_exception_errors++;
+            $display("[switch] the clk_%s edge at %0.3f ns raised enable_%s and reached the core", n ? "b" : "a",
+                     n ? rise_b : rise_a, n ? "b" : "a");
+          end
+        end
+        if (earlier[0] && !later[0] && core_edge) begin
+          enable_drops_checked++;
+          if (later[3:1] != earlier[3:1]) begin
+            hold_exception_errors++;
+            $display("[switch] the clk_%s edge at %0.3f ns dropped enable_%s and moved the rate register's inputs (other enable, next, rate %b to %b)",
+                     n ? "b" : "a", n ? rise_b : rise_a, n ? "b" : "a", earlier[3:1], later[3:1]);
+          end
+        end
+      end
+      earlier = later;
+    end
+  end
+
+  // Watch the rate register's AOI21 at its own pins, where a glitch between the
+  // source edges would show. When the old side's enable falls at the gate (B for
+  // enable_a, A1 rising for enable_b), the other pins must already hold the values
+  // that keep Y still, and neither Y nor the flop's D may move until the flop's
+  // next clock edge or until the new side's enable reaches the gate.
+  wire gate_a1;
+  wire gate_a2;
+  wire gate_b;
+  wire gate_y;
+  wire rate_d;
+  wire rate_clock;
+
+`ifdef GATE_LEVEL
+  assign gate_a1 = `RATE_GATE .A1;
+  assign gate_a2 = `RATE_GATE .A2;
+  assign gate_b = `RATE_GATE .B;
+  assign gate_y = `RATE_GATE .Y;
+  assign rate_d = `RATE_FLOP .D;
+  assign rate_clock = `RATE_FLOP .CLK;
+`else
+  assign gate_a1 = dut.u_registers.u_rate_register.u_gate.A1;
+  assign gate_a2 = dut.u_registers.u_rate_register.u_gate.A2;
+  assign gate_b = dut.u_registers.u_rate_register.u_gate.B;
+  assign gate_y = dut.u_registers.u_rate_register.u_gate.Y;
+  assign rate_d = dut.u_registers.u_rate_register.rate_next;
+  assign rate_clock = dut.u_registers.u_rate_register.clk;
+`endif
+
+  int      gate_checks [2] = '{0, 0};
+  int      gate_input_errors = 0;
+  int      gate_moves = 0;
+  int      gate_watch = -1;
+  realtime gate_watch_start = 0.0;
+  logic    gate_a1_before = 1'bx;
+  logic    gate_b_before = 1'bx;
+
+  // time from the flop's last clock edge to the falling enable, and from there to the
+  // flop's next clock edge where that ends the watch
+  realtime gate_last_clock = -1.0;
+  realtime gate_least_after = 1.0e9;
+  realtime gate_largest_after = -1.0;
+  int      gate_clock_ends = 0;
+  realtime gate_least_gap = 1.0e9;
+  realtime gate_largest_gap = -1.0;
+
+  function automatic void open_gate_watch(input int side);
+    bit held;
+    gate_checks[side]++;
+    gate_watch = side;
+    gate_watch_start = $realtime;
+    if (gate_last_clock >= 0.0 && $realtime - gate_last_clock < gate_least_after) begin
+      gate_least_after = $realtime - gate_last_clock;
+    end
+    if (gate_last_clock >= 0.0 && $realtime - gate_last_clock > gate_largest_after) begin
+      gate_largest_after = $realtime - gate_last_clock;
+    end
+    held = side == 0 ? gate_a1 === 1'b1 && gate_a2 === 1'b1 : gate_a2 === 1'b0 && gate_b === 1'b0;
+    if (!held) begin
+      gate_input_errors++;
+      if (gate_input_errors <= 5) begin
+        $display("[switch] enable_%s falls at the rate gate at %0.3f ns with A1 %b, A2 %b, B %b", side ? "b" : "a",
+                 $realtime, gate_a1, gate_a2, gate_b);
+      end
+    end
+  endfunction
+
+  always @(gate_b) begin
+    if (gate_b_before === 1'b1 && gate_b === 1'b0) open_gate_watch(0);
+    else if (gate_watch == 1) gate_watch = -1;
+    gate_b_before = gate_b;
+  end
+
+  always @(gate_a1) begin
+    if (gate_a1_before === 1'b0 && gate_a1 === 1'b1) open_gate_watch(1);
+    else if (gate_watch == 0) gate_watch = -1;
+    gate_a1_before = gate_a1;
+  end
+
+  always @(posedge rate_clock) begin
+    gate_last_clock = $realtime;
+    if (gate_watch >= 0) begin
+      gate_clock_ends++;
+      if ($realtime - gate_watch_start < gate_least_gap) gate_least_gap = $realtime - gate_watch_start;
+      if ($realtime - gate_watch_start > gate_largest_gap) gate_largest_gap = $realtime - gate_watch_start;
+    end
+    gate_watch = -1;
+  end
+
+  always @(gate_a2) begin
+    if (gate_watch >= 0) begin
+      gate_input_errors++;
+      if (gate_input_errors <= 5) begin
+        $display("[switch] rate gate A2 moves to %b at %0.3f ns, %0.4f ns after enable_%s fell there", gate_a2,
+                 $realtime, $realtime - gate_watch_start, gate_watch ? "b" : "a");
+      end
+    end
+  end
+
+  // A move that the other enable explains is left to the checks of the new clock.
+  always @(gate_y or rate_d) begin
+    if (gate_watch == 0 && gate_a1 === 1'b0 || gate_watch == 1 && gate_b === 1'b1) gate_watch = -1;
+    if (gate_watch >= 0) begin
+      gate_moves++;
+      if (gate_moves <= 5) begin
+        $display("[switch] rate gate Y %b, flop D %b at %0.3f ns, %0.4f ns after enable_%s fell at the gate", gate_y,
+                 rate_d, $realtime, $realtime - gate_watch_start, gate_watch ? "b" : "a");
+      end
+    end
+  end
+
   // core clock edges, the source of each and the hand-overs
   int      core_cycles = 0;
   realtime core_rise = -1.0;
@@ -436,16 +604,17 @@ module switch_tb;
   realtime handover_time = 0.0;
 
   // Delays of the select from the reg_clk edge that sets RATE to each first
-  // stage's data pin, by the new select, and of each first stage's clock from its
-  // source port, by source. They stay 0 without cell delays.
+  // stage's data pin, by the new select, and of each first stage's clock and the
+  // rate register's from the source port, by source. They stay 0 without cell
+  // delays.
   bit      select_moving = 1'b0;
   bit      select_target = 1'b0;
-  realtime select_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
-  bit      select_measured [3][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}, '{1'b0, 1'b0}};
+  realtime select_delay [2][2] = '{'{0.0, 0.0}, '{0.0, 0.0}};
+  bit      select_measured [2][2] = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
   realtime sampling_delay [3][2] = '{'{0.0, 0.0}, '{0.0, 0.0}, '{0.0, 0.0}};
   realtime select_launch = -1.0;
 
-  for (genvar n = 0; n < 3; n++) begin : g_sync
+  for (genvar n = 0; n < 2; n++) begin : g_sync
     always @(sync_data[n]) begin
       if (select_moving && pulse_watch && rise_reg >= 0.0) begin
         select_delay[n][select_target] = $realtime - rise_reg;
@@ -453,7 +622,9 @@ module switch_tb;
         select_launch = rise_reg;
       end
     end
+  end
 
+  for (genvar n = 0; n < 3; n++) begin : g_clock_delay
     always @(posedge sync_clock[n]) begin
       bit from_b;
       from_b = n == 1 || (n == 2 && core_from_b);
@@ -676,8 +847,12 @@ module switch_tb;
   int  busy_until = 0;
   int  idle_in_switch = 0;
 
-  // clearing edges, one for each RATE write
+  // Clearing edges, one for each RATE write but those that a core reset hides.
+  // The core edges after rst_n rises place the new clock's first edge against the reset.
   int  rate_writes = 0;
+  int  hidden_clears = 0;
+  int  edges_after_release = 0;
+  int  handover_landing = -1;
   int  write_handovers = 0;
   int  clears = 0;
   int  misplaced_clears = 0;
@@ -697,6 +872,7 @@ module switch_tb;
     end
     core_cycles++;
     core_rise = $realtime;
+    if (rst_n === 1'b1) edges_after_release++;
 
     // a source change is a hand-over; the new segment starts with this edge's word
     if (pulse_watch && from_a != from_b && from_b != core_from_b) begin
@@ -704,6 +880,7 @@ module switch_tb;
       handovers++;
       handover_cycle = core_cycles;
       handover_time = $realtime;
+      handover_landing = rst_n === 1'b1 ? edges_after_release : 0;
       if (switch_armed) begin
         late_swaps++;
         swap_late = 1'b1;
@@ -725,15 +902,15 @@ module switch_tb;
     end
 
     // The flops take the rate change on this edge, so it is the clearing edge. It
-    // must come after the hand-over of the latest write, in the new clock's first
-    // two cycles.
+    // must be the new clock's third edge after the hand-over of the latest write,
+    // cycle CLEAR_CYCLE counted from the hand-over edge as 0.
     if (pulse_watch && rst_n === 1'b1 && rate_change_seen === 1'b1) begin
       clears++;
       clear_cycle = core_cycles;
       clear_write = rate_writes;
       clear_resolved = 1'b0;
       clear_new_cycle = handovers > write_handovers ? core_cycles - handover_cycle : -1;
-      if (clear_new_cycle < 0 || clear_new_cycle >= CLEAR_CYCLES) begin
+      if (clear_new_cycle != CLEAR_CYCLE) begin
         misplaced_clears++;
         if (misplaced_clears <= 5) begin
           $display("[switch] clearing edge at %0.3f ns, %s", $realtime,
@@ -809,6 +986,21 @@ module switch_tb;
     count++;
     if (count <= 5) $display("[switch] %s", text);
   endfunction
+
+  // A core reset drops the words in flight and the formatter's state, so the next
+  // output word is the first taken after it.
+  always @(negedge rst_n) begin
+    if (pulse_watch) begin
+      edges_after_release = 0;
+      words_out = words_taken;
+      in_frame = 1'b0;
+      frame_count = 0;
+      lane = 0;
+      open_frame = -1;
+      last_word_closed = 1'b0;
+      clear_resolved = 1'b1;
+    end
+  end
 
   // Sample the outputs half a cycle after the edge that sets them, so that a
   // netlist's flop outputs never race the sample.
@@ -1214,13 +1406,13 @@ module switch_tb;
   // Aim a rate change at the first tagged superframe of the running segment.
   // A word leaves four core edges after the word 1,869 behind it is taken. The
   // old clock gives two more edges after the one on which its mux side takes the
-  // select, and the clear comes three core edges after the one on which the core
-  // takes it, so the reg_clk edge of the request fixes the clearing edge. The
-  // stream is then held for a few cycles so that the release word is taken four
-  // edges before that edge, or five with the edge after it left idle when no word
-  // is to leave on the clearing edge. A request whose select would reach a first
-  // stage within aim_guard of its clock edge is passed over, since the aim cannot
-  // be trusted there.
+  // select, the new clock's first edge follows, and the clear comes CLEAR_CYCLE
+  // core edges after that, so the reg_clk edge of the request fixes the clearing
+  // edge. The stream is then held for a few cycles so that the release word is
+  // taken four edges before that edge, or five with the edge after it left idle
+  // when no word is to leave on the clearing edge. A request whose select would
+  // reach a first stage within aim_guard of its clock edge is passed over, since
+  // the aim cannot be trusted there.
   task automatic aimed_switch(input int place, input int id, input int first, input int last, input string what);
     int      frame_start;
     int      target;
@@ -1236,7 +1428,6 @@ module switch_tb;
     bit      found;
     int      old_side;
     int      side_edge;
-    int      core_edge;
     int      clear_offset;
     int      release_offset;
     realtime last_rise;
@@ -1244,13 +1435,12 @@ module switch_tb;
     realtime request_edge;
     realtime settle;
     realtime side_distance;
-    realtime core_distance;
     int      base_cycle;
     int      offset_in_frame;
 
     to_b = !rate_b;
     old_side = rate_b;
-    if (!select_measured[old_side][to_b] || !select_measured[2][to_b]) begin
+    if (!select_measured[old_side][to_b]) begin
       $display("[switch] no delay of the select measured for a change to %s yet", to_b ? "B" : "A");
       failed++;
       finish_run();
@@ -1327,10 +1517,8 @@ module switch_tb;
       settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
       side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
                                 sampling_delay[old_side][old_side], side_distance);
-      core_edge = sampling_edge(settle + select_delay[2][to_b], last_rise, period_old, sampling_delay[2][old_side],
-                                core_distance);
-      if (side_distance < aim_guard || core_distance < aim_guard || core_edge > side_edge + 2) continue;
-      clear_offset = core_edge + 3;
+      if (side_distance < aim_guard) continue;
+      clear_offset = side_edge + 3 + CLEAR_CYCLE;
       release_offset = clear_offset - (on_edge ? 4 : 5);
       if (release_offset < edges_to_release) continue;
       found = 1'b1;
@@ -1352,9 +1540,8 @@ module switch_tb;
     aim_place_found = -1;
     aim_seen_cycle = -1;
     aim_seen_word = -1;
-    $display("[switch] request at %0.3f ns: old side takes the select on its edge %0d (%0.3f ns clear), the core on edge %0d (%0.3f ns clear); clearing edge predicted at core cycle %0d, %0d idle cycles before",
-             request_edge, side_edge, side_distance, core_edge, core_distance, aim_clear_cycle,
-             release_offset - edges_to_release);
+    $display("[switch] request at %0.3f ns: old side takes the select on its edge %0d (%0.3f ns clear); clearing edge predicted at core cycle %0d, %0d idle cycles before",
+             request_edge, side_edge, side_distance, aim_clear_cycle, release_offset - edges_to_release);
 
     #(request_edge - period_reg / 4.0 - $realtime);
     aim_waiting = 1'b1;
@@ -1376,56 +1563,41 @@ module switch_tb;
   // Select window
   // A first stage takes the new select on the first edge of its clock at the port
   // that comes later than its figure: the select's delay from the launching reg_clk
-  // edge to its D, less the delay of its clock from the port. Where the core's figure
-  // lies below the old side's, an old clock edge between them reaches the core's
-  // first stage after the select and the mux's before it, so the core takes the
-  // select one edge first and the clear comes on the old clock's last edge. Where it
-  // lies above, the clear comes one edge later.
+  // edge to its D, less the delay of its clock from the port. An old clock edge near
+  // the old side's figure decides on which of two edges that side takes the select.
+  // The rate register follows the enables, so the clear must come on the new clock's
+  // third edge on either side of that point.
   localparam int WINDOW_POINTS = 6;
   localparam realtime DELAY_TOLERANCE = 0.002;
 
-  // figure of a first stage for a change, from this run's delays or the timed ones
-  function automatic realtime select_figure(input int n, input bit to_b, input bit timed);
-    bit clock_b;
-    clock_b = n == 1 || (n == 2 && !to_b);
-    if (timed) return (given_select[n][to_b] - given_clock[n][clock_b]) / 1000.0;
-    return select_delay[n][to_b] - sampling_delay[n][clock_b];
+  // figure of the old side's first stage for a change, from this run's delays or the timed ones
+  function automatic realtime select_figure(input bit to_b, input bit timed);
+    int side;
+    side = !to_b;
+    if (timed) return (given_select[side][to_b] - given_clock[side][side]) / 1000.0;
+    return select_delay[side][to_b] - sampling_delay[side][side];
   endfunction
 
   task automatic describe_window(input bit to_b, input bit timed);
-    realtime side;
-    realtime core;
-    side = select_figure(!to_b, to_b, timed);
-    core = select_figure(2, to_b, timed);
-    if (core > side - 0.0001 && core < side + 0.0001) begin
-      $display("[switch] window %s, %s: core and mux's clk_%s side both %0.4f ns after the launching reg_clk edge, so no edge falls between them",
-               to_b ? "A to B" : "B to A", timed ? "timed on the netlist" : "measured in this run", to_b ? "a" : "b", side);
-      return;
-    end
-    $display("[switch] window %s, %s: core %0.4f ns, mux's clk_%s side %0.4f ns after the launching reg_clk edge; a clk_%s edge between them clears %s (%0.1f ps of %0.1f ps)",
-             to_b ? "A to B" : "B to A", timed ? "timed on the netlist" : "measured in this run", core, to_b ? "a" : "b",
-             side, to_b ? "a" : "b", core < side ? "on the old clock's last edge" : "one edge later",
-             1000.0 * (core < side ? side - core : core - side), 1000.0 * (to_b ? period_a : period_b));
+    $display("[switch] window %s, %s: the mux's clk_%s side takes the select %0.4f ns after the launching reg_clk edge",
+             to_b ? "A to B" : "B to A", timed ? "timed on the netlist" : "measured in this run", to_b ? "a" : "b",
+             select_figure(to_b, timed));
   endtask
 
   // Aim a change so that an edge of the old clock comes offset after the reg_clk edge
-  // that launches the select, and check that the clear lands where the delays put it.
+  // that launches the select, and check that the clear lands on the new clock's third edge.
   int window_changes = 0;
   int window_early = 0;
 
-  task automatic window_switch(input bit to_b, input realtime offset, input realtime low, input realtime high);
+  task automatic window_switch(input bit to_b, input realtime offset, input realtime figure);
     bit      old_side;
     realtime period_old;
     realtime old_edge;
     realtime launch;
     realtime side_distance;
-    realtime core_distance;
     int      side_edge;
-    int      core_edge;
-    int      predicted;
     int      handovers_before;
     string   found;
-    string   expected;
     old_side = !to_b;
     window_changes++;
 
@@ -1440,18 +1612,11 @@ module switch_tb;
     reg_hold = old_edge - offset - launch;
     reg_hold_after = fall_reg + 1.5 * period_reg;
     launch = old_edge - offset;
-
-    // predict the clearing edge from this run's delays
     side_edge = sampling_edge(launch + select_delay[old_side][to_b], old_edge - period_old, period_old,
                               sampling_delay[old_side][old_side], side_distance);
-    core_edge = sampling_edge(launch + select_delay[2][to_b], old_edge - period_old, period_old,
-                              sampling_delay[2][old_side], core_distance);
-    predicted = core_edge < side_edge ? -1 : core_edge - side_edge;
-    expected = predicted < 0 ? "on the old clock's last edge" : $sformatf("in cycle %0d of the new clock", predicted);
-    $display("[switch] window change %0d to %s: reg_clk edge at %0.4f ns launches the select, clk_%s edge at %0.4f ns, %0.4f ns after it (window %0.4f to %0.4f ns)",
-             window_changes, to_b ? "B" : "A", launch, old_side ? "b" : "a", old_edge, offset, low, high);
-    $display("[switch] the core takes the select on that clock's edge %0d (%0.4f ns clear), the mux's clk_%s side on edge %0d (%0.4f ns clear), so the clearing edge comes %s",
-             core_edge, core_distance, old_side ? "b" : "a", side_edge, side_distance, expected);
+    $display("[switch] window change %0d to %s: reg_clk edge at %0.4f ns launches the select, clk_%s edge at %0.4f ns, %0.4f ns after it (figure %0.4f ns); the mux takes the select on that clock's edge %0d (%0.4f ns clear)",
+             window_changes, to_b ? "B" : "A", launch, old_side ? "b" : "a", old_edge, offset, figure, side_edge,
+             side_distance);
 
     handovers_before = handovers;
     write_rate(to_b);
@@ -1463,24 +1628,20 @@ module switch_tb;
     if (clear_write == rate_writes && clear_new_cycle < 0) window_early++;
     $display("[switch] window change %0d: %s, launched at %0.4f ns", window_changes, found, select_launch);
     check(handovers == handovers_before + 1 && select_launch > launch - 0.001 && select_launch < launch + 0.001
-          && clear_write == rate_writes && clear_new_cycle == predicted,
-          $sformatf("window change %0d to %s, old clock edge %0.1f ps after the launch (window %0.1f to %0.1f ps): %s, predicted %s",
-                    window_changes, to_b ? "B" : "A", 1000.0 * offset, 1000.0 * low, 1000.0 * high, found, expected));
+          && clear_write == rate_writes && clear_new_cycle == CLEAR_CYCLE,
+          $sformatf("window change %0d to %s, old clock edge %0.1f ps after the launch (figure %0.1f ps): %s, expected in cycle %0d",
+                    window_changes, to_b ? "B" : "A", 1000.0 * offset, 1000.0 * figure, found, CLEAR_CYCLE));
   endtask
 
-  // Aim changes each way at points before, inside and after each window. The points
-  // inside lie a fifth of the window apart. A window under 1 ps wide, as without cell
-  // delays, gets points 1, 3 and 10 ps either side of it instead.
+  // Aim changes each way at points 1, 3 and 10 ps either side of the old side's figure.
   task automatic window_plan_changes();
-    realtime low [2];
-    realtime high [2];
+    realtime figure [2];
     realtime offset [2][WINDOW_POINTS];
     realtime largest;
     realtime difference;
     int      clock_stage [4] = '{0, 1, 2, 2};
     int      clock_source [4] = '{0, 1, 0, 1};
-    if (delays_malformed || !select_measured[0][1] || !select_measured[1][0] || !select_measured[2][0]
-        || !select_measured[2][1]) begin
+    if (delays_malformed || !select_measured[0][1] || !select_measured[1][0]) begin
       $display("[switch] the timed delays were not read, or the select's were not measured on both switches");
       failed++;
       finish_run();
@@ -1489,7 +1650,7 @@ module switch_tb;
     // compare the timed delays with the measured ones
     if (delays_given) begin
       largest = 0.0;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 2; n++) begin
         for (int t = 0; t < 2; t++) begin
           difference = select_delay[n][t] - given_select[n][t] / 1000.0;
           if (difference < 0.0) difference = -difference;
@@ -1504,7 +1665,7 @@ module switch_tb;
       describe_window(1'b0, 1'b1);
       describe_window(1'b1, 1'b1);
       check(largest <= DELAY_TOLERANCE,
-            $sformatf("the select's and first stages' clock delays timed on the netlist are those of the run within %0.1f ps (largest difference %0.1f ps)",
+            $sformatf("the select's and the clocks' delays timed on the netlist are those of the run within %0.1f ps (largest difference %0.1f ps)",
                       1000.0 * DELAY_TOLERANCE, 1000.0 * largest));
     end else begin
       $display("[switch] no delays timed on the netlist, so the window is where the launching reg_clk edge meets the old clock's edge");
@@ -1514,26 +1675,156 @@ module switch_tb;
 
     // points, then the changes, from A to B and back each time
     for (int t = 0; t < 2; t++) begin
-      low[t] = select_figure(2, t, 1'b0);
-      high[t] = select_figure(t == 1 ? 0 : 1, t, 1'b0);
-      if (low[t] > high[t]) begin
-        difference = low[t];
-        low[t] = high[t];
-        high[t] = difference;
-      end
-      if (high[t] - low[t] >= 0.001) begin
-        offset[t] = '{low[t] - 0.01, low[t] + 0.2 * (high[t] - low[t]), low[t] + 0.4 * (high[t] - low[t]),
-                      low[t] + 0.6 * (high[t] - low[t]), low[t] + 0.8 * (high[t] - low[t]), high[t] + 0.01};
-      end else begin
-        offset[t] = '{low[t] - 0.01, low[t] - 0.003, low[t] - 0.001, high[t] + 0.001, high[t] + 0.003, high[t] + 0.01};
-      end
+      figure[t] = select_figure(t, 1'b0);
+      offset[t] = '{figure[t] - 0.01, figure[t] - 0.003, figure[t] - 0.001, figure[t] + 0.001, figure[t] + 0.003,
+                    figure[t] + 0.01};
     end
     for (int i = 0; i < WINDOW_POINTS; i++) begin
-      window_switch(1'b1, offset[1][i], low[1], high[1]);
-      window_switch(1'b0, offset[0][i], low[0], high[0]);
+      window_switch(1'b1, offset[1][i], figure[1]);
+      window_switch(1'b0, offset[0][i], figure[0]);
     end
     $display("[switch] %0d changes aimed at the select windows, %0d of them cleared before the hand-over", window_changes,
              window_early);
+  endtask
+
+  // Rate change around a core reset
+  // A change whose new clock reaches the core while rst_n is low, or on one of the
+  // first RESET_QUIET_EDGES core edges after rst_n rises, gives no clearing edge,
+  // since the reset has already cleared the queue and the formatter. A later one
+  // clears on the new clock's third edge. The stream is stopped before the reset,
+  // so that the words on the wire during the reset synchronizer's edges are not
+  // counted as taken, and restarts from the case's first word after it.
+  localparam int RESET_QUIET_EDGES = 4;
+  localparam int RESET_LANDINGS = 7;
+  localparam realtime RESET_LEAD = 40.0;
+
+  int reset_changes = 0;
+
+  // Release rst_n so that the new clock's first edge at the core is core edge landing
+  // after the release, or well after the hand-over for landing 0. The old side's
+  // first stage takes the select on its edge side_edge, the old side's enable falls
+  // two edges later, and that edge is the old clock's last at the core.
+  task automatic reset_switch(input bit to_b, input int landing);
+    bit      old_side;
+    bit      found;
+    int      side_edge;
+    int      handovers_before;
+    int      clears_before;
+    int      found_landing;
+    bit      quiet;
+    bit      ok;
+    realtime period_old;
+    realtime last_rise;
+    realtime request_edge;
+    realtime settle;
+    realtime side_distance;
+    realtime last_old_edge;
+    realtime release_time;
+    string   found_clear;
+    old_side = !to_b;
+    reset_changes++;
+    quiet = landing <= RESET_QUIET_EDGES;
+
+    // Stop the stream and assert the core reset just after a rising core clock edge.
+    // The reset synchronizer passes the assertion on at once, and it reaches the D pins
+    // of the flops with a synchronous reset within the cycle, so with delays it must
+    // arrive near mid-cycle to stay clear of their setup and hold checks.
+    playing = 1'b0;
+    repeat (8) @(negedge core_clock);
+    @(posedge core_clock);
+    #0.02;
+    rst_n = 1'b0;
+    $display("[switch] reset change %0d: rst_n asserted at %0.3f ns, stream stopped", reset_changes, $realtime);
+    #(RESET_LEAD);
+
+    // The first request whose select the old side takes clear of its clock edge. The
+    // select drifts slowly against the old clock from one reg_clk cycle to the next, so
+    // where none is found, a longer low phase of reg_clk moves the requests along.
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      if (attempt > 0) begin
+        reg_hold = period_old / 3.0;
+        reg_hold_after = $realtime;
+        repeat (4) @(negedge reg_clk);
+      end
+      last_rise = old_side ? rise_b : rise_a;
+      period_old = old_side ? rise_b - rise_b_before : rise_a - rise_a_before;
+      for (int k = 1; k <= AIM_CANDIDATES && !found; k++) begin
+        request_edge = fall_reg + k * (fall_reg - fall_reg_before);
+        if (request_edge - $realtime < period_reg / 4.0) continue;
+        settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
+        side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
+                                  sampling_delay[old_side][old_side], side_distance);
+        if (side_distance >= aim_guard) found = 1'b1;
+      end
+    end
+    if (!found) begin
+      $display("[switch] no request can be aimed for reset change %0d", reset_changes);
+      failed++;
+      finish_run();
+    end
+    last_old_edge = last_rise + (side_edge + 2) * period_old + sampling_delay[2][old_side];
+    release_time = landing > 0 ? last_old_edge - (landing - 1.5) * period_old : -1.0;
+    $display("[switch] reset change %0d to %s: request at %0.3f ns, old clock's last core edge predicted at %0.3f ns, %s",
+             reset_changes, to_b ? "B" : "A", request_edge, last_old_edge,
+             landing > 0 ? $sformatf("rst_n rises at %0.3f ns for the new clock's first edge on core edge %0d after it",
+                                     release_time, landing)
+                         : "rst_n rises after the hand-over");
+
+    // write RATE and release the reset where aimed
+    #(request_edge - period_reg / 4.0 - $realtime);
+    handovers_before = handovers;
+    clears_before = clears;
+    fork
+      write_rate(to_b);
+      if (landing > 0) begin
+        #(release_time - $realtime);
+        rst_n = 1'b1;
+      end
+    join
+    while (handovers == handovers_before && $realtime < request_edge + 200.0) #1;
+    found_landing = handover_landing;
+    if (landing == 0) begin
+      repeat (20) @(negedge core_clock);
+      rst_n = 1'b1;
+    end
+    repeat (40) @(negedge core_clock);
+    rate_b = to_b;
+    if (quiet) hidden_clears++;
+
+    // check the landing and the clearing edge
+    if (clears == clears_before) found_clear = "no clearing edge";
+    else if (clears > clears_before + 1) found_clear = $sformatf("%0d clearing edges", clears - clears_before);
+    else if (clear_new_cycle < 0) found_clear = "clearing edge before the hand-over";
+    else found_clear = $sformatf("clearing edge in cycle %0d of the new clock", clear_new_cycle);
+    ok = handovers == handovers_before + 1 && found_landing == landing;
+    if (quiet) ok = ok && clears == clears_before;
+    else ok = ok && clears == clears_before + 1 && clear_new_cycle == CLEAR_CYCLE;
+    $display("[switch] reset change %0d to %s: the new clock's first edge is %s, %s", reset_changes, to_b ? "B" : "A",
+             found_landing > 0 ? $sformatf("core edge %0d after rst_n rises", found_landing) : "in the reset",
+             found_clear);
+    check(ok, $sformatf("reset change %0d to %s, new clock's first edge %s (aimed %s): %s, expected %s", reset_changes,
+                        to_b ? "B" : "A",
+                        found_landing > 0 ? $sformatf("on core edge %0d after rst_n rises", found_landing) : "in the reset",
+                        landing > 0 ? $sformatf("edge %0d", landing) : "the reset", found_clear,
+                        quiet ? "none" : $sformatf("one in cycle %0d", CLEAR_CYCLE)));
+  endtask
+
+  // Change each way with the new clock landing in the reset, in each of the quiet
+  // edges and on the two edges after them, each time with a stream that has locked
+  // and has a tagged superframe in the queue. The reset clears the patterns and
+  // the enable, so they are written again before the stream restarts.
+  task automatic reset_plan_changes(input int id, input int first, input int last);
+    for (int landing = 0; landing < RESET_LANDINGS; landing++) begin
+      for (int t = 0; t < 2; t++) begin
+        while (relock_words[segment] < 0 && play_next < play_end) @(negedge core_clock);
+        repeat (300) @(negedge core_clock);
+        reset_switch(!rate_b, landing);
+        check_segment(segment, words_taken);
+        configure_block();
+        start_stream(id, first, last, $sformatf("from the case's first word after reset change %0d", reset_changes));
+      end
+    end
   endtask
 
   // Every superframe that the case tags and that has left whole before the
@@ -1571,6 +1862,19 @@ module switch_tb;
                     relock_output[s], expected));
   endtask
 
+  // identity, patterns and enable, which rst_n clears
+  task automatic configure_block();
+    logic [31:0] value;
+    register_read(ID_ADDRESS, value);
+    check(value === BLOCK_ID, $sformatf("ID reads %08x", value));
+    for (int h = 0; h < 16; h++) begin
+      register_write(PATTERN_ADDRESS + 10'(2 * h), patterns[0][h][31:0]);
+      register_write(PATTERN_ADDRESS + 10'(2 * h + 1), patterns[0][h][63:32]);
+    end
+    register_write(CONTROL_ADDRESS, 32'h1);
+    $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
+  endtask
+
   // Aimed places in order. The full plan takes each place once each way. The
   // aimed plan takes each once, in an order that the seed rotates.
   int full_places [8] = '{PLACE_FIRST, PLACE_LAST, PLACE_GAP_INSIDE, PLACE_GAP_AFTER_LAST, PLACE_LAST, PLACE_FIRST,
@@ -1595,15 +1899,16 @@ module switch_tb;
     mixed_folder = "tests/cases/rate_switch";
     slowest_folder = "tests/cases/slowest_place_pattern15";
     #0;
-    if (plan != "full" && plan != "aimed" && plan != "window" || period_a_ps < 1000 || period_a_ps > 2000) begin
-      $display("[switch] plan %s or clk_a period %0d ps not taken (plans full, aimed and window, 1000 to 2000 ps)", plan,
-               period_a_ps);
+    if (plan != "full" && plan != "aimed" && plan != "window" && plan != "reset" || period_a_ps < 1000
+        || period_a_ps > 2000) begin
+      $display("[switch] plan %s or clk_a period %0d ps not taken (plans full, aimed, window and reset, 1000 to 2000 ps)",
+               plan, period_a_ps);
       failed++;
       finish_run();
     end
-    aimed_changes = window_plan ? 0 : aimed_plan ? 4 : 8;
-    idle_switches = window_plan ? 0 : aimed_plan ? 8 : 32;
-    fast_switches = window_plan ? 0 : aimed_plan ? 8 : 16;
+    aimed_changes = window_plan || reset_plan ? 0 : aimed_plan ? 4 : 8;
+    idle_switches = window_plan || reset_plan ? 0 : aimed_plan ? 8 : 32;
+    fast_switches = window_plan || reset_plan ? 0 : aimed_plan ? 8 : 16;
     load_case(late_folder[0], late[0]);
     load_case(late_folder[1], late[1]);
     load_case(mixed_folder, mixed);
@@ -1627,17 +1932,9 @@ module switch_tb;
     #100;
     $display("[switch] resets released at %0.1f ns", $realtime);
 
-    // identity, patterns and enable
-    register_read(ID_ADDRESS, value);
-    check(value === BLOCK_ID, $sformatf("ID reads %08x", value));
-    for (int h = 0; h < 16; h++) begin
-      register_write(PATTERN_ADDRESS + 10'(2 * h), patterns[0][h][31:0]);
-      register_write(PATTERN_ADDRESS + 10'(2 * h + 1), patterns[0][h][63:32]);
-    end
-    register_write(CONTROL_ADDRESS, 32'h1);
-    $display("[switch] patterns loaded, block enabled at %0.1f ns", $realtime);
+    configure_block();
 
-    if (aimed_plan || window_plan) begin
+    if (aimed_plan || window_plan || reset_plan) begin
       // Switch twice without traffic, which gives the select's delays each way, and
       // start the first stream of the two-stream case at rate A.
       write_rate(1'b1);
@@ -1693,10 +1990,15 @@ module switch_tb;
       check_segment(segment - 1, segment_start[segment]);
     end
 
-    // Run the last segment out, or in the aimed and window plans only until its lock
-    // flag is back. The window plan plays on long enough for a thousand output words.
+    // changes around a core reset
+    if (reset_plan) begin
+      reset_plan_changes(mixed, case_first_line[mixed], case_first_line[mixed] + part_two);
+    end
+
+    // Run the last segment out, or in the aimed, window and reset plans only until its
+    // lock flag is back. The window plan plays on long enough for a thousand output words.
     padding = 1'b0;
-    if (aimed_plan || window_plan) begin
+    if (aimed_plan || window_plan || reset_plan) begin
       while (relock_words[segment] < 0 && play_next < play_end) @(negedge core_clock);
       repeat (window_plan ? 1200 : 16) @(negedge core_clock);
     end else begin
@@ -1745,9 +2047,20 @@ module switch_tb;
     check(user_errors == 0 && frame_errors == 0 && start_errors == 0,
           $sformatf("tagged superframes start on a case superframe with its format, 1,792 words and tlast (%0d, %0d, %0d errors)",
                     start_errors, frame_errors, user_errors));
-    check(clears == rate_writes && misplaced_clears == 0,
-          $sformatf("every RATE write gives one clearing edge, in the new clock's first %0d cycles (%0d writes, %0d clearing edges, %0d outside)",
-                    CLEAR_CYCLES, rate_writes, clears, misplaced_clears));
+    check(clears == rate_writes - hidden_clears && misplaced_clears == 0,
+          $sformatf("every RATE write gives one clearing edge, in cycle %0d of the new clock, but the %0d that a core reset hides (%0d writes, %0d clearing edges, %0d elsewhere)",
+                    CLEAR_CYCLE, hidden_clears, rate_writes, clears, misplaced_clears));
+    check(hold_exception_errors == 0 && enable_rises_checked > 0 && enable_drops_checked > 0,
+          $sformatf("no source edge that raises its own enable reaches the core, and the rate register's inputs hold across each that drops it (%0d rises, %0d drops, %0d did not)",
+                    enable_rises_checked, enable_drops_checked, hold_exception_errors));
+    $display("[switch] rate gate checks: %0d as enable_a fell, %0d as enable_b fell, %0.4f to %0.4f ns after the flop's last clock edge; %s",
+             gate_checks[0], gate_checks[1], gate_least_after, gate_largest_after,
+             gate_clock_ends == 0 ? "each watch ended at the other enable"
+                                  : $sformatf("%0d ended at the flop's next clock edge, %0.4f to %0.4f ns after the enable fell",
+                                              gate_clock_ends, gate_least_gap, gate_largest_gap));
+    check(gate_checks[0] > 0 && gate_checks[1] > 0 && gate_input_errors == 0 && gate_moves == 0,
+          $sformatf("at the rate gate's pins each falling enable meets the other inputs that hold Y, and Y and D stay still until the next clock edge at the flop or the other enable (%0d and %0d checks, %0d inputs wrong, %0d moves)",
+                    gate_checks[0], gate_checks[1], gate_input_errors, gate_moves));
     check(cut_errors == 0,
           $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
                     cut_errors));
@@ -1769,10 +2082,9 @@ module switch_tb;
     for (int p = 0; p < PLACES; p++) begin
       $display("[switch] clearing edges whose first word at or after them met %s: %0d", place_name[p], place_count[p]);
     end
-    $display("[switch] select delays from reg_clk (to A, to B): clk_a side %0.4f, %0.4f ns; clk_b side %0.4f, %0.4f ns; core %0.4f, %0.4f ns",
-             select_delay[0][0], select_delay[0][1], select_delay[1][0], select_delay[1][1], select_delay[2][0],
-             select_delay[2][1]);
-    $display("[switch] first-stage clock delays from the port: clk_a side %0.4f ns, clk_b side %0.4f ns, core %0.4f ns (A), %0.4f ns (B)",
+    $display("[switch] select delays from reg_clk (to A, to B): clk_a side %0.4f, %0.4f ns; clk_b side %0.4f, %0.4f ns",
+             select_delay[0][0], select_delay[0][1], select_delay[1][0], select_delay[1][1]);
+    $display("[switch] clock delays from the port: clk_a side %0.4f ns, clk_b side %0.4f ns, rate register %0.4f ns (A), %0.4f ns (B)",
              sampling_delay[0][0], sampling_delay[1][1], sampling_delay[2][0], sampling_delay[2][1]);
 
     // pulse summary

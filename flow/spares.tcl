@@ -171,10 +171,16 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A register with no free stretch within the reach, such as one in a channel too narrow
+# for an island, gets no island of its own, since one farther away would not bring it
+# closer; it is listed, and the spare check judges its distance against the bound.
 set reach [expr {round($spare_fill_reach * $dbu)}]
+set unserved {}
 while 1 {
     set farthest 0
+    set far_register {}
     foreach register $registers {
+        if {$register in $unserved} continue
         lassign $register x y
         set nearest 1e18
         foreach centre $centres {
@@ -188,8 +194,24 @@ while 1 {
     if {$farthest <= $reach} break
     set stretch [free_stretch {*}$far_register]
     if {$stretch eq ""} { error "spares: no room for an island near [join $far_register ,]" }
+    if {[lindex $stretch 3] > $reach} {
+        lappend unserved $far_register
+        puts "spares: no free row within [format %.1f [expr {$reach / $dbu}]] um of the register at\
+            [format %.1f [expr {[lindex $far_register 0] / $dbu}]], [format %.1f [expr {[lindex $far_register 1] / $dbu}]] um,\
+            [format %.1f [expr {$farthest / $dbu}]] um from the nearest island"
+        continue
+    }
     lay_island gap {*}[lrange $stretch 0 2]
 }
 close $report
 puts "spares: $islands islands of [llength $spare_island] cells and a tie each, [format %.2f [expr {double($island_width) / $dbu}]] um wide"
+set farthest 0
+foreach register $registers {
+    lassign $register x y
+    set nearest 1e18
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+}
 puts "spares: farthest register [format %.1f [expr {$farthest / $dbu}]] um from an island before legalization"

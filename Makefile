@@ -417,7 +417,7 @@ switch-window:
 # and the routed netlist of VIEW_BUILD, at both rate A periods and three seeds each, with
 # the benches of VIEW_SOURCE.
 SWITCH_PLAN_DESIGNS = rtl synth final
-SWITCH_PLAN_RUNS = $(foreach design,$(SWITCH_PLAN_DESIGNS),$(foreach plan,full aimed window,$(foreach period,$(SWITCH_WINDOW_PERIODS),$(foreach seed,$(SWITCH_SEEDS),switch-plan-$(design)-$(plan)-$(period)-$(seed)))))
+SWITCH_PLAN_RUNS = $(foreach design,$(SWITCH_PLAN_DESIGNS),$(foreach plan,full aimed window reset,$(foreach period,$(SWITCH_WINDOW_PERIODS),$(foreach seed,$(SWITCH_SEEDS),switch-plan-$(design)-$(plan)-$(period)-$(seed)))))
 .PHONY: switch-plans $(SWITCH_PLAN_RUNS)
 
 plan_design = $(word 1,$(run_words))
@@ -436,6 +436,17 @@ switch-plans:
 		grep -sq '^\[switch\] PASS:' $(SWITCH_SIMS)/$$run.log || status=1; \
 	done; \
 	exit $$status
+
+# Power profile of the last sign-off runs at both rate A clocks, from the power check's
+# per-instance file and activity and the final netlist
+PROFILE_LABEL ?= $(DESIGN)
+.PHONY: power-profile
+power-profile:
+	@mkdir -p build/power_profile
+	for config in $(CONFIGS); do \
+		python3 scripts/power_profile.py --signoff build/signoff/$$config --layout $(BUILD) --label "$(PROFILE_LABEL), $$config" \
+			--out-rst build/power_profile/$$config.rst --out-json build/power_profile/$$config.json || exit 1; \
+	done
 
 # Lockstep simulation of the RTL against release 1.3's RTL with ECO 2, on every bench run,
 # the switch plans and a register read cut by a core reset
@@ -477,7 +488,8 @@ spare-check: $(BUILD)/final.def
 
 # The project's own checks on one build: clock tree, SLVT share, utilization, scan shift,
 # spare cells and scan capture, the rate-switch simulation of the RTL and both netlists at
-# both rate A periods, the four-state reset simulation of the final netlist, and the pulse
+# both rate A periods with the reset plan on the final netlist, the four-state reset
+# simulation of the final netlist, and the pulse
 # widths at the clock mux outputs at both periods. The argument is the build folder.
 SWITCH_PERIODS = 1250 1176
 project_checks = \
@@ -500,6 +512,8 @@ project_checks = \
 			--netlist $(abspath $(1))/synth.v || status=1; \
 		SWITCH_OUT=$(abspath $(1))/sims/switch_$$period tests/switch/run.sh --clk-a-period $$period \
 			--netlist $(abspath $(1))/final.v || status=1; \
+		SWITCH_OUT=$(abspath $(1))/sims/switch_reset_$$period tests/switch/run.sh --clk-a-period $$period \
+			--plan reset --netlist $(abspath $(1))/final.v || status=1; \
 	done; \
 	RESET_OUT=$(abspath $(1))/sims/reset tests/reset/run.sh --netlist $(abspath $(1))/final.v || status=1; \
 	$(MAKE) --no-print-directory pulse-width CHECK_BUILD=$(1) || status=1

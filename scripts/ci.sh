@@ -63,6 +63,8 @@ tally bench
 # Simulations of the rate switch and the resets on the RTL
 run rate_switch tests/switch/run.sh
 tally rate_switch
+run rate_switch_reset env SWITCH_OUT=build/sims/switch_reset tests/switch/run.sh --plan reset
+tally rate_switch_reset
 run reset tests/reset/run.sh
 tally reset
 

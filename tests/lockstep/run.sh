@@ -150,7 +150,7 @@ while read -r entry; do
   done
 done < tb/runs.txt
 [ "${#runs[@]}" -gt 0 ] || fail "no entries read from tb/runs.txt"
-for plan in full aimed window; do
+for plan in full aimed window reset; do
   for period in 1250 1176; do
     runs+=("switch plan=$plan,clk_a_period_ps=$period|switch.f|switch_tb|+clk_a_period_ps=$period +seed=$seed +plan=$plan")
   done

@@ -583,7 +583,14 @@ The findings are G1 to G8 (ECO 1's review used E).
        interface did not say.
      - Low
      - ``interface.rst`` states it; the reset has cleared the queue already.
-     - Not covered by a committed test; the reviewer's simulation showed it.
+       The committed test found that the quiet edges are the first four core
+       edges after ``rst_n`` rises, not three, and the interface now says so
+       (release 1.4).
+     - The switch simulation's reset plan (``tests/switch/run.sh --plan
+       reset``): changes each way landing in the reset and on core edges 1
+       to 6 after it, on the RTL, both netlists and with SDF at SS and FF;
+       the faults ``rate_change_late``, ``rate_change_early`` and
+       ``clear_from_select`` fail it (``fold-1.4``).
    * - G4
      - The interface's first rate change text read as current and gave a
        second rule for the clearing edge.
@@ -601,19 +608,89 @@ The findings are G1 to G8 (ECO 1's review used E).
        that the ECO's file sets; in scan capture the rate register samples
        enables of rate clocks that ``scan_capture.sdc`` does not define.
      - Low
-     - None yet; the capture point is a test-pattern matter.
-     - Not covered.
+     - From release 1.4 each mode's file sets the rate register's bounds, and
+       ``scan_capture.sdc`` excepts the enables with the reason: they run on
+       rate clocks with no timing relation to ``scan_clk`` and move only
+       after the select; ``integration.rst`` (Scan) tells the patterns to keep
+       the select steady or mask the register.
+     - Reading; the capture check passes with the exception (``fold-1.4``).
    * - G7
      - The bench assertion behind the hold exceptions compares settled
        values at the sources' falling edges and probes the enable flops, not
        the AOI21's inputs, so it could not see a glitch at the register's D.
      - Low
-     - None yet; the reviewer's reading of the AOI21 finds no glitch for the
-       single-input changes involved.
-     - Not covered by a proof.
+     - The switch simulation checks the AOI21's own pins: when the falling
+       enable reaches the gate its other inputs must hold the output, and the
+       output and the flop's input must not move until the flop's next edge.
+     - The switch plans on the RTL, both netlists and with SDF delays
+       (``fold-1.4``); the fault ``gate_input_glitch`` fails only this check,
+       and ``rate_hold_lost`` and ``rate_gate_a2_high`` fail it too. No proof
+       covers a glitch shorter than a cell's delay, which the cell models
+       filter.
    * - G8
      - A bench comment calls the clearing edge the third after the hand-over
        where the check takes the third edge itself.
      - Low
      - None; the check is right.
      - Reading only.
+
+Release 1.4 review
+------------------
+
+The plan's section on power recovery was read against the requirements, the
+released RTL, its constraints and ECO 2's patch, with concrete cases worked
+through it (R21 to R24).
+Pulse width, the abstract and outline, the clearing edge and hold at FF in
+rate B gave no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - R21
+     - A gate shut between one pilot's correction and the next stops the
+       phase accumulator, which advances by 4f on every valid word, so
+       ``CARRIER_PHASE`` reads frozen and the next correction is off by
+       about 960f.
+     - High
+     - Phase and frequency stay on the slot's own gate; only the vectoring
+       CORDIC, the distance and sample registers and the loop filter go
+       behind a nested gate, opened from a registered window ahead of the
+       expected result, on clear and reset, and for the whole dwell while
+       scanning.
+     - The locked testbench's runs and the lockstep simulation
+       (``tests/lockstep``) against release 1.3's RTL.
+   * - R22
+     - A root gate on the register file withholds the edge that clears
+       ``restart``, the read data load on a read, the counters' events and
+       the rate register's first new edge.
+     - High
+     - No root gate on the register file; the control, pulse and rate
+       registers stay on the ungated clock, and a group is gated only by its
+       own event where the profile shows power.
+     - The testbench's register runs, the lockstep simulation and the switch
+       plans.
+   * - R23
+     - Gates opened during reset would load the read data and the bridge's
+       read hold with the reset counter's 0 during a core reset that cuts a
+       read.
+     - Medium
+     - The reset rule covers only groups with a reset or a clear; the read
+       data and read hold keep their functional enable.
+     - The lockstep simulation's cut-read bench at both rate A periods, which
+       also checks the value that the interface states, and its fault
+       ``read_hold_reset``.
+   * - R24
+     - The power budget counted measures that release 1.3 already had and
+       took the header decoder's duty as 16 words in 1,792.
+     - Medium
+     - The profile comes first (``plan.rst``, Power), with a yield table of
+       measures, the cells each touches and its saving; no measure is
+       credited where the profile shows no power, and none against the SRAMs.
+     - Run ``power-profile``; the profile also found that the SRAMs take
+       27.4 mW of the check's figure, not 9.2 mW.

@@ -65,7 +65,7 @@ Changes in 1.3
 Release 1.3's base is release 1.2's design laid out again with 73 islands of
 spare cells, and its abstract equals 1.2's (run ``base-1.3``).
 ECO 2 changes the rate change's clearing edge to the new clock's third edge
-(``interface.rst``, Rate change in release 1.3), in metal and vias only.
+(``interface.rst``, Rate change from release 1.3), in metal and vias only.
 Against the base it changes six nets, routed with M1 to M4 and the vias
 VIA12, VIA23 and VIA34, so the masks that differ are M1 to M4 and V1 to V3.
 The base layers, the placement and every layer from V4 up are the base's
@@ -360,3 +360,8 @@ chain, the base's 146 spare flops among them, shifted by ``scan_clk`` with
 The flow writes the chain lengths and inversions to
 ``build/sacile_fid/scan_chains.txt``, which the tester's patterns need.
 Tie ``scan_mode`` and ``scan_en`` to 0 in use.
+In capture the core's rate register (``u_registers.u_rate_register``) samples
+the clock mux's enables, which run on clk_a and clk_b with no timing relation
+to ``scan_clk``.
+Keep the rate select steady through a pattern, or mask that register's
+captured value.

@@ -99,11 +99,12 @@ the lock flag low, until a superframe tagged after the change starts, which
 takes a new acquisition (``plan.rst``, Acquisition time).
 Data, latency and the count of output words do not change.
 
-Rate change in release 1.3 (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rate change from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's design with ECO 2 made in metal on its layout.
-In release 1.3 the core no longer reads the select.
+Release 1.3 is release 1.2's design with ECO 2 made in metal on its layout,
+and from release 1.4 the same logic is in the RTL.
+From release 1.3 the core no longer reads the select.
 It keeps its own rate register (``core_rate``, 1 for B), which reads the clock
 mux's two enables and changes only on the new clock's first edge, and the rate
 change follows that register.
@@ -111,9 +112,11 @@ The clearing edge is therefore the new clock's third rising edge at the core,
 counting the first edge that the new clock gives the core as the first.
 Every rate change clears on that edge, with and without cell delays, and none
 clears on the old clock's edges, with one exception: a change whose new clock
-reaches the core while the core reset is asserted, or in the three cycles after
-its release, gives no clearing edge, since the reset has already cleared the
-queue and the formatter (release 1.2 behaves the same).
+reaches the core while the core reset is asserted, or whose first edge is one
+of the first four core edges after ``rst_n`` rises, gives no clearing edge,
+since the reset has already cleared the queue and the formatter.
+A change whose first edge is the fifth or a later one clears on its third
+edge as any other.
 
 ================================== ============================================ =============================================
 Item                               Release 1.2                                  Release 1.3 (ECO 2)

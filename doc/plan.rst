@@ -681,9 +681,12 @@ legalization under the 25 um that the floorplan allows.
 Two more islands stand beside the core clock mux, one beside the register
 clock mux, one beside the register port and two beside the formatter, where
 both ECOs so far have fallen.
-On the base layout this gives 73 islands (66 on the grid, one filling a gap,
-six extra), 133 um2, or 1.0% of the other cells' area, with the farthest
-register 15.8 um from an island (``make spare-check``).
+On release 1.3's base layout this gives 73 islands (66 on the grid, one
+filling a gap, six extra), 133 um2, or 1.0% of the other cells' area, with the
+farthest register 15.8 um from an island (``make spare-check``).
+The gap fill adds an island only where the grid leaves a register beyond the
+reach, so the count follows the placement: release 1.4's layout needs no gap
+island and has 72 islands with 144 spare flops (run ``fold-1.4``).
 
 The spares are placed after global placement, ahead of scan stitching.
 Every input is tied low by the island's TIELO, and every output is left open.
@@ -697,7 +700,7 @@ be clocked only by new wiring there, so every spare flop is a sink of the core
 tree and a link of a scan chain from the base, with its data tied.
 The chain files list them, and the scan shift simulation probes each one.
 
-The 146 spare flops add about 1% to the core tree's sinks.
+The 146 spare flops of release 1.3 add about 1% to the core tree's sinks.
 Each takes 0.48 fF of clock pin and about 1 fJ a cycle inside, so with its share
 of leaf wire and buffers about 2 fJ a cycle, or 0.25 mW at 850 MHz, 0.5% of
 the block's power.
@@ -936,184 +939,204 @@ The ECO's scripts, its sign-off configuration with the ``frozen`` goals
 (18 cells added, none moved, 66 nets rerouted) and its records stay with
 release 1.1's commit (``runs/eco1.rst``, ``runs/release-1.1.rst``).
 
-ECO 2
------
-
-Release 1.3 lays out release 1.2's RTL again with spare cells in its base
-layers, and then makes ECO 2 on that base in metal and via layers only.
-The frozen RTL, benches and scripts stay as they are.
-ECO 2's changes to them are ``eco/eco2.patch``, which ``make eco-source``
-applies to a copy in ``build/sacile_fid_eco2/src`` and ``make eco-synth``
-synthesizes with the base's script and period.
-The layout stage maps the netlist change onto spare cells.
-
 Rate register
-~~~~~~~~~~~~~
+-------------
+
+Release 1.3 made the core's rate register as ECO 2, in metal on the spare cells
+of its base (``runs/eco2.rst``, rebuilt from commit ``fa5ea92``).
+From release 1.4 it is in the RTL, and the ECO's patch, configurations and
+layout steps are gone.
+
+Function
+~~~~~~~~
 
 The clearing edge must follow from the logic, not from which of three
 synchronizers sees the select first (Rate change in ``interface.rst``).
-No single mux wire serves both directions, so the core keeps a rate register,
-``core_rate`` in ``fid_registers`` (1 for B), that reads both mux enables:
+No single mux wire serves both directions, so the core keeps a rate register
+(1 for B) that reads both mux enables:
 
-``core_rate_next = !enable_a & (enable_b | core_rate)``
+``rate_next = !enable_a & (enable_b | rate)``
 
 It is 0 while ``enable_a`` is high, 1 while only ``enable_b`` is high, and it
 holds while both are low.
 In a change from A to B, ``enable_a`` falls on clk_a edge n.
 The clock gate latched it high before that edge, so edge n still reaches the
 core and is the old clock's last edge.
-It reaches ``core_rate`` about one insertion delay after ``enable_a`` has fallen
+It reaches the register about one insertion delay after ``enable_a`` has fallen
 at the pin, or at the same time without delays, and because ``enable_b`` cannot
 rise before clk_b's synchronizer sees ``enable_a`` low, the input is 0 for
 either value of ``enable_a``.
 ``enable_b`` rises on clk_b edge m, which the gate cuts because it latched
 ``enable_b`` low, so the first B pulse is edge m + 1, a whole period later, and
-``core_rate`` takes 1 on it.
+the register takes 1 on it.
 A change from B to A is the mirror image, with the input at 1 on B's last edge.
-``core_rate`` therefore changes on the new clock's first edge, with and without
+The register therefore changes on the new clock's first edge, with and without
 delays.
 It needs no reset: on every core edge but the old side's last one exactly one
 enable is high and fixes its value, and after both resets the first core edge
 comes from A with ``enable_a`` high.
-In the layout it is a spare scan flop (SDFHx1, with no reset and only an
-inverted output) behind an AOI21 (Layout below).
 
-Clearing edge
-~~~~~~~~~~~~~
-
-``rate_previous``, ``rate_settle`` and ``rate_change`` keep their flops and
-logic and take ``core_rate`` in place of the synchronized select.
-``core_rate`` changes on the new clock's first edge, ``rate_change`` rises on
+``rate_previous``, ``rate_settle`` and ``rate_change`` take the register's
+output.
+The register changes on the new clock's first edge, ``rate_change`` rises on
 its second, and the tag queue, the formatter and the acquisition restart take
 it on its third, the clearing edge.
-No cycle is added elsewhere, and the header path is unchanged.
-The core's synchronizer of the select has no reader after the change, so the
-patched RTL leaves it out, as synthesis would.
-Its two flops stay in the layout with their outputs open, like spare cells.
+
+Structure
+~~~~~~~~~
+
+The hold exception below needs the register's input to stay still while the
+old side's enable falls.
+An AOI21 does: with ``!enable_b`` and ``!rate`` both 1 (A to B) its output is 0
+whatever ``enable_a``, and with ``!rate`` at 0 and ``enable_a`` at 0 (B to A) it
+is 1 whatever ``enable_b``.
+A mux that synthesis might choose for the same function has a static hazard on
+its select.
+So the register stands behind a wrapper, ``fid_rate_register``
+(``u_registers.u_rate_register``), like the synchronizers: one AOI21x1 that the
+RTL names (``u_gate``, A1 = ``!enable_b``, A2 = ``!rate``, B = ``enable_a``) and
+one flop (``rate``).
+Synthesis keeps the gate and the flop (the gate is don't-touch, and registers
+keep their names), and the floorplan stage marks the gate don't-touch, so
+repair can neither resize it nor buffer through it.
+The flop's inverted output drives A2 and an inverter on ``enable_b`` drives
+A1, and the flop becomes a scan flop in the chains like any other.
 
 Constraints
 ~~~~~~~~~~~
 
-``constraints/eco2.sdc`` is read after each mode's own file.
-It finds the mode from the clock that reaches ``core_rate`` (clk_a, clk_b or
-scan_clk), which the mode's case analysis sets, and stops with an error for any
-other.
+Each mode's own file constrains the register's paths from the enables, beside
+the enables' other paths.
 
 ============ =========================== ====================================== ==================================================
 Mode         Path                        Exception                              Why it is safe
 ============ =========================== ====================================== ==================================================
-rate_a       ``enable_a`` to             Hold false; setup bounded by one       The gate latched ``enable_a`` low before the edge
-             ``core_rate``               clk_a period                           that raises it, so that edge makes no core edge,
-                                                                                and on the last A edge the input is 0 for either
-                                                                                value of ``enable_a``
-rate_b       ``enable_b`` to             Hold false; setup bounded by 1600 ps   As in rate_a, with the input at 1 on the last B
-             ``core_rate``                                                      edge
-scan_shift   Both enables to             Hold false; setup bounded by one       ``scan_en`` selects the flop's scan input, so its
-             ``core_rate``               clk_a period                           data input is never taken
+rate_a       ``enable_a`` to the rate    Hold false; setup bounded by one       The gate latched ``enable_a`` low before the edge
+             register                    clk_a period                           that raises it, so that edge makes no core edge,
+                                                                                and on the last A edge the AOI21's other inputs
+                                                                                hold its output at 0
+rate_b       ``enable_b`` to the rate    Hold false; setup bounded by 1600 ps   As in rate_a, with the output held at 1 on the
+             register                                                           last B edge
+scan_shift   Both enables to the rate    Hold false; setup bounded by one       ``scan_en`` selects the flop's scan input, so its
+             register                    clk_a period                           data input is never taken
+scan capture Both enables to the rate    False                                  The enables are off the chains on clk_a and clk_b,
+             register                                                           which run freely in test with no timing relation
+                                                                                to scan_clk; they move only after the rate
+                                                                                select does
 ============ =========================== ====================================== ==================================================
 
 The launch is at the pin and the capture is through the core tree, so the
-hold checks of rate_a and rate_b fail by most of the insertion delay, and no
-metal change could close them.
-The other side's enable is a crossing in rate_a and rate_b, already bounded
-by one clk_a period in the mode's own file.
+hold checks of rate_a and rate_b fail by most of the insertion delay.
+The other side's enable is a crossing in rate_a and rate_b, bounded by one
+clk_a period like the enables' other crossings.
 In scan_shift both enables cross into scan_clk, and sign-off asks a bound of
 every crossing, so they keep the same bound there although nothing takes them.
-The switch simulation asserts both facts behind the hold exceptions at every
-edge of each source, on the RTL and on netlists: no source edge that raises its
-own enable reaches the core, and across every edge that drops it and still
-reaches the core, ``core_rate``, its input and the other enable keep their
-values.
-The fault ``tests/switch/faults/rate_hold_lost.patch`` (a register that copies
-``enable_b``) passes every other check without delays and fails this one, and
-``gate_a_early.patch`` (a gate that opens on the edge that raises
-``enable_a``) fails it too.
-
-The crossing check lists ``core_rate`` in an entry of its own, ahead of the
+``scan_capture.sdc`` defines no rate clock, so without its exception the
+enables would be unclocked startpoints of the capture check.
+A pattern that keeps the rate select steady captures a steady rate register,
+and any other must take its captured value as unknown (``integration.rst``,
+Scan).
+The crossing check lists the register in an entry of its own, ahead of the
 enables' synchronizer entry, with scheme ``other``.
 
-Sign-off
-~~~~~~~~
+The switch simulation asserts the facts behind the hold exceptions at every
+edge of each source, on the RTL and on netlists with and without delays: no
+source edge that raises its own enable reaches the core, across every edge
+that drops it and still reaches the core the register, its input and the
+other enable keep their values, and at the AOI21's own pins the other two
+inputs hold their values while the falling enable changes, with no transition
+at its output or the flop's input until the next core edge.
 
-``signoff/sacile_fid_eco2.toml`` and ``signoff/sacile_fid_eco2_850.toml`` judge
-the ECO's database against the block's and the grade's locked limits.
-Their ``[frozen]`` table keeps the base's cells, placement, pins, outline and
-ports, and M5 to M7 with V4 to V6, against ``build/sacile_fid/final.def``.
-No cell may be added, removed, moved or resized, and at most 40 nets may be
-rerouted.
+Power
+-----
 
-Verification
-~~~~~~~~~~~~
+Release 1.4 must take the workload power a tenth below release 1.3's 49.9 mW
+at 800 MHz and 52.7 mW in the grade, to 44.9 and 47.4 mW, with each SRAM at
+the specification's 1.15 and 1.2125 mW and no cycle moved at any port or
+register.
+Sign-off's power check on the workload (``test=workload_a`` on its released
+case) measures it, and ``scripts/power_profile.py`` (``make power-profile``)
+breaks the check's per-instance file down by unit and class, with each clock
+gate's enabled share, the flops that no gate covers and how often their data
+changes, and the sizes of the flops and buffers.
+The profiles of the folded layout, the baseline, are
+``runs/power-profile/fold-1.4-800.rst`` and ``fold-1.4-850.rst`` (run
+``power-profile``).
 
-You run the tests on the patched copy that ``make eco-source`` writes, from
-its own root (``build/sacile_fid_eco2/src``), with ``make eco-synth`` for the
-netlist.
-The switch simulation checks that every change clears in cycle 2 counted from
-the hand-over edge, and aims its changes at that edge.
-The testbench aims its cut scenarios two new clock periods after the new
-clock's first edge.
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
 
-===================================================== ==========================================================
-Run                                                   Result on ECO 2
-===================================================== ==========================================================
-Testbench, the 12 runs of ``tb/runs.txt``             All pass
-Switch simulation without delays, 1250 and 1176 ps,   All eight pass; 64 changes in each full plan and 22 in each
-plans full and aimed, RTL and synthesized netlist     aimed one, every one cleared in cycle 2, the hold facts
-                                                      held at every rise and drop of an enable
-Reset simulation, RTL and synthesized netlist         45 checks pass in each
-Unit tests                                            27 pass
-Sign-off design, bench, coverage, mutants             Pass: lines 99.6%, branches 99.4%, mutants 28 of 30
-                                                      and 17 of 20 in control logic
-Early sign-off on the patched netlist                 sdc, constrained and exceptions pass
-===================================================== ==========================================================
+The check gives the folded layout 49.81 mW at 800 MHz and 52.54 mW in the
+grade (run ``fold-1.4``).
 
-The faults in ``tests/switch/faults`` fail as follows on the RTL with the
-aimed plan at 1250 ps.
-``clear_from_select`` (release 1.2's clear path) clears in cycle 0 in every
-change.
-``rate_change_early`` clears in cycle 1 and ``rate_change_late`` in cycle 4.
-``rate_hold_lost`` and ``gate_a_early`` fail the hold facts.
-Without delays the release 1.2 clear path always lands on the new clock's first
-edge, so its early clear on the old clock's last edge can only show in a timed
-simulation of a layout at FF.
-The runs on the ECO 2 layout are in ``runs/eco2.rst``.
+=============================================== ========= =========
+Class (mW)                                      800 MHz   850 MHz
+=============================================== ========= =========
+SRAMs, Liberty (the fakeram's clock pin energy)  17.23     18.31
+SRAMs, the specification's figure                 9.20      9.70
+Flop clock pins                                   7.57      8.02
+Combinational cells                               7.16      7.48
+Clock tree buffers and their wire                 3.30      3.50
+Flop data and outputs                             3.66      3.82
+Leakage (1.03 of it in the SRAMs)                 1.09      1.09
+Repair and hold buffers, clock gates              0.61      0.63
+Total                                            49.81     52.54
+=============================================== ========= =========
 
-Layout
-~~~~~~
+The SRAMs take 27.4 mW, not the 9.2 mW of the specification: the check adds
+the specification's figure to each instance on top of what the fakeram's
+Liberty view states, and that view charges 1.345 pJ on each clock edge whether
+or not the SRAM is enabled.
+The SRAMs are clocked on 99.7% of core edges and enabled on 17.5% of them.
+The specification's figure (4 mW accessed, 0.2 mW idle) already holds each
+SRAM's whole power, so the view's clock energy is counted twice, and no
+measure is credited against it: a gate on each SRAM's clock would cut the
+measured figure by about 14 mW without a matching cut in the specification's
+SRAM power.
+The standard cells therefore take 22.4 mW at 800 MHz, not the 40.7 mW that
+a tenth of the total assumed, and the 5.0 mW asked for is 22% of them.
 
-``make eco-layout`` makes ECO 2 on the base's final DEF in three steps, and
-changes no cell.
+Of the flops, 7,013 of 14,728 have no clock gate, and their clock pins and
+leaf buffers take 8.5 mW at 800 MHz.
+The largest groups are the correlator's window and pair sums (3,550 flops,
+4.3 mW of clock, their data changing on 10% to 50% of edges) and the header
+decoder's four rotation CORDICs and their feed (2,142 flops, 2.6 mW, every one
+changing on fewer than 10% of edges).
+The idle hypothesis slot's registers are gated (open on 3.4% of cycles), but
+its combinational cells take 2.0 mW, because the shared pair sums that feed
+them change on every valid word.
+The flops are SDFHx1 but for 660 SDFHx2 and 50 SDFHx4, whose clock energy per
+edge is within a few percent of SDFHx1's, the 4,253 hold buffers take 0.16 mW,
+and the repair buffers 0.41 mW.
 
-1. ``flow/eco2_route.tcl`` reads the base's DEF in a session of its own and
-   makes the netlist change of ``flow/eco2_netlist.tcl``.
-   Every other net's wiring becomes special wiring, which the router only
-   routes around, and the changed nets are routed on M2 to M4.
-2. ``scripts/eco_splice.py`` takes the changed nets, and nothing else, from
-   that session's DEF into a copy of the base's DEF.
-3. ``flow/eco2_db.tcl`` reads the spliced DEF, checks every cell against the
-   base's, and the base's final stage writes the database, netlist and
-   parasitics with ECO 2's constraints.
+Yield
+~~~~~
 
-The change uses two cells of ``spare_00``, the island west of the core clock
-mux:
+The measures are taken in this order.
+Each estimate is the profile's power of the cells that the measure touches
+times the share of cycles it saves, at 800 MHz; the grade's figures are about
+6% higher.
 
-============================ ==================================================
-Pin                          Net
-============================ ==================================================
-``spare_00_aoi21`` A1        ``enable_b`` flop's QN (``!enable_b``)
-``spare_00_aoi21`` A2        ``spare_00_flop_0`` QN (``!core_rate``)
-``spare_00_aoi21`` B         the A gate's enable (``enable_a``)
-``spare_00_aoi21`` Y         ``eco2_rate_next``, to ``spare_00_flop_0`` D
-``rate_previous`` and        ``spare_00_flop_0`` QN, in place of the core
-``rate_change`` cones        synchronizer's second stage QN
-============================ ==================================================
+== =============================================== ============================== ========= =========
+#  Measure                                         Cells it touches               800 MHz   850 MHz
+== =============================================== ============================== ========= =========
+1  Gate the rotation CORDICs and their feed,       About 2,100 header decoder      2.0 mW    2.1 mW
+   open from a take until the last stage loads     flops, 2.3 mW of clock, open
+                                                   on about 12% of cycles
+2  Gate the pair sums with a registered "window    3,550 correlator flops, 4.3    1.3 mW    1.4 mW
+   moved" and the window with the word valid       mW of clock, held on the 30%
+                                                   of cycles with no valid word
+3  Hold the idle slot's inputs still (data that    The idle slot's adders, 2.0    1.5 mW    1.6 mW
+   toggles for nothing)                            mW, less the holding cells
+4  Nest a gate over the locked tracker's loop      About 330 tracker flops        0.2 mW    0.3 mW
+   (R21)                                           behind the slot's gate
+5  Gate control groups by their own events         Acquisition, framing, buffer   0.3 mW    0.3 mW
+   where their data rarely changes                 and bridge groups, 0.9 mW
+6  Size flops and buffers down after repair        Hold and repair buffers        0.1 mW    0.1 mW
+7  Cluster each gated group under its gate         Leaf wire of the gated groups  0.2 mW    0.2 mW
+\  All                                                                            5.6 mW    6.0 mW
+== =============================================== ============================== ========= =========
 
-AOI21 gives ``!(!enable_b & !core_rate | enable_a)``, which is
-``core_rate_next``, and the spare flop's QN has the polarity of the
-synchronizer output that it replaces, so no inverter is needed.
-The flop keeps its place in the chains (chain 13, position 770) and its scan
-input, and the synchronizer's flops keep theirs.
-Six nets change: the three inputs' nets, the synchronizer's output, the
-island's tie net and the new ``eco2_rate_next``.
-ECO 2's constraints name the spare flop through ``RATE_REGISTER``, and the
-switch simulation through ``--rate-register``.
+The total reaches the 5.0 mW and 5.3 mW asked for with little to spare, and
+measures 3 and 7 are the least certain.
+No SRAM saving is counted.

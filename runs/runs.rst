@@ -391,3 +391,23 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.3.rst <release-1.3.rst>`_
+   * - fold-1.4
+     - Layout from synthesis; sign-off of both configurations in the working tree, own checks but the switch and reset simulations
+     - Release 1.3's RTL with ECO 2 folded
+     - +46.9 (1176 ps), +118.7 (1250 ps)
+     - 0
+     - +6.2 (FF)
+     - 1 track, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `fold-1.4.rst <fold-1.4.rst>`_
+   * - power-profile
+     - Power profile of fold-1.4's sign-off power check at both rate A clocks
+     - Release 1.3's RTL with ECO 2 folded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power-profile.rst <power-profile.rst>`_

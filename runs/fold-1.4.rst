@@ -105,6 +105,8 @@ three seeds each (``make switch-window``)                 select windows in each
 Every plan (full, aimed, window, reset) without delays    72 of 72 pass
 on the RTL and both netlists, both periods, three seeds
 (``make switch-plans``)
+Reset plan with SDF at SS and FF, 1250 ps, seed 1         2 of 2 pass, 95 checks each (20 and 19
+                                                          minutes)
 Four-state reset simulation, routed netlist               45 checks pass
 ========================================================= =====================================
 

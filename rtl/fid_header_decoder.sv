@@ -110,6 +110,19 @@ module fid_header_decoder
 
   assign header_start_lane = start_lane;
 
+  // Clock the offset and the de-rotator inputs only while a header is pending or taken.
+  // The offset is read by a take alone, and a take comes at least ten cycles after the
+  // candidate that sets pending (header_after_correction below), so the offset is still
+  // refreshed on the edge before every take.
+  logic feed_clk;
+
+  fid_clock_gate u_feed_clock_gate (
+    .clk       (clk),
+    .enable    (pending | taking),
+    .scan_en   (scan_en),
+    .gated_clk (feed_clk)
+  );
+
   // Register the frequency part of each lane's angle, so that only the phase is added
   // in the cycle of a header word. The offset then lags the frequency by one cycle,
   // which is safe because the loop updates at least two cycles ahead of the header.
@@ -119,7 +132,7 @@ module fid_header_decoder
 
   assign frequency_wide = PHASE_WIDTH'(signed'(frequency));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge feed_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       offset[lane] <= (frequency_wide << 6) - PHASE_WIDTH'(lane) * frequency_wide
                       + PHASE_WIDTH'(1 << (PHASE_WIDTH - ROTATE_ANGLE_WIDTH - 1));
@@ -146,7 +159,7 @@ module fid_header_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge feed_clk) begin
     if (take) begin
       for (int lane = 0; lane < LANES; lane++) begin
         rotate_x[lane] <= CORDIC_ROTATE_WIDTH'(signed'({line[LINE_WORDS-1][16*lane +: 8], 6'd0}));
@@ -156,6 +169,29 @@ module fid_header_decoder
     end
   end
 
+  // Count the edges that a new de-rotator input needs to reach the last stage. Reset
+  // reloads the count as well, so an input loaded in the first reset cycle still flows
+  // through the pipeline as it does on the free clock.
+  logic [3:0] rotate_flush;
+  logic       rotate_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || take) begin
+      rotate_flush <= 4'(ROTATE_LATENCY);
+    end else if (rotate_flush != '0) begin
+      rotate_flush <= rotate_flush - 4'd1;
+    end
+  end
+
+  // Stop the pipeline once its input has held for ten edges. Every stage then
+  // recomputes the value that it holds.
+  fid_clock_gate u_rotate_clock_gate (
+    .clk       (clk),
+    .enable    (rotate_flush != '0),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clk)
+  );
+
   // de-rotate the four lanes
   logic [CORDIC_ROTATE_WIDTH-1:0] rotated_x [LANES];
   logic [CORDIC_ROTATE_WIDTH-1:0] rotated_y [LANES];
@@ -163,7 +199,7 @@ module fid_header_decoder
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     fid_cordic_rotate u_rotate (
-      .clk      (clk),
+      .clk      (rotate_clk),
       .x_in     (rotate_x[lane]),
       .y_in     (rotate_y[lane]),
       .angle_in (rotate_angle[lane]),
@@ -195,7 +231,17 @@ module fid_header_decoder
     assign soft_value[lane] = SOFT_WIDTH'(sum >>> 6);
   end
 
-  always_ff @(posedge clk) begin
+  // clock the soft values and groups on valid soft words
+  logic soft_clk;
+
+  fid_clock_gate u_soft_clock_gate (
+    .clk       (clk),
+    .enable    (soft_valid),
+    .scan_en   (scan_en),
+    .gated_clk (soft_clk)
+  );
+
+  always_ff @(posedge soft_clk) begin
     if (soft_valid) begin
       previous_soft <= soft_value;
     end
@@ -238,7 +284,7 @@ module fid_header_decoder
 
   assign window_first = start_lane == 2'd0 ? 3'd4 : {1'b0, start_lane};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge soft_clk) begin
     if (group_ready) begin
       group_index <= start_lane == 2'd0 ? soft_words[3:0] : soft_words[3:0] - 4'd1;
       for (int symbol = 0; symbol < LANES; symbol++) begin
@@ -298,5 +344,23 @@ module fid_header_decoder
   endproperty
 
   assert property (header_after_correction);
+
+  // check that the de-rotator's gate is open only while a take or a reset flows through
+  property rotate_gate_closes;
+    @(posedge clk) disable iff (!reset_n)
+      rotate_flush != '0 |->
+        ($past(take || !reset_n, 1) ||
+          $past(take || !reset_n, 2) ||
+          $past(take || !reset_n, 3) ||
+          $past(take || !reset_n, 4) ||
+          $past(take || !reset_n, 5) ||
+          $past(take || !reset_n, 6) ||
+          $past(take || !reset_n, 7) ||
+          $past(take || !reset_n, 8) ||
+          $past(take || !reset_n, 9) ||
+          $past(take || !reset_n, 10));
+  endproperty
+
+  assert property (rotate_gate_closes);
 
 endmodule

@@ -37,6 +37,7 @@ module fid_correlator
   fid_partial_sums u_partial_sums (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .word_data  (word_data),
     .word_valid (word_valid),
     .sum_i      (sum_i),
@@ -78,6 +79,7 @@ module fid_correlator
 
     fid_hypothesis u_hypothesis (
       .clk     (slot_clk),
+      .active  (slot_active[p]),
       .sum_i   (sum_i),
       .sum_q   (sum_q),
       .pattern (slot_pattern[p*64 +: 64]),

@@ -4,6 +4,7 @@ module fid_hypothesis
   import fid_pkg::*;
 (
   input  logic                                      clk,
+  input  logic                                      active,
   input  logic [PAIRS-1:0][3:0][PAIR_SUM_WIDTH-1:0] sum_i,
   input  logic [PAIRS-1:0][3:0][PAIR_SUM_WIDTH-1:0] sum_q,
   input  logic [63:0]                               pattern,
@@ -26,12 +27,15 @@ module fid_hypothesis
   logic                        swap [PATTERN_PAIRS];
   logic                        negate_i [PATTERN_PAIRS];
   logic                        negate_q [PATTERN_PAIRS];
+  logic [3:0]                  index_select [PATTERN_PAIRS];
   logic [CORRECTION_WIDTH-1:0] negations_i;
   logic [CORRECTION_WIDTH-1:0] negations_q;
   logic [CORRECTION_WIDTH-1:0] negated_i;
   logic [CORRECTION_WIDTH-1:0] negated_q;
   logic [CORRECTION_WIDTH-1:0] correction_i;
   logic [CORRECTION_WIDTH-1:0] correction_q;
+  pair_sum_t                   picked_i [4][PATTERN_PAIRS];
+  pair_sum_t                   picked_q [4][PATTERN_PAIRS];
   pair_sum_t                   term_i [4][PATTERN_PAIRS];
   pair_sum_t                   term_q [4][PATTERN_PAIRS];
   group_t                      group_i [4][GROUPS];
@@ -73,16 +77,42 @@ module fid_hypothesis
     correction_q <= negated_q;
   end
 
-  // select and turn the pair sums for every offset
+  // Decode each pair's sum index into four select lines, all low while the slot is idle.
+  // The shared pair sums then stop at the first gate of every term and the group adders
+  // keep still. The group registers load only when active is high, so they take the same
+  // terms as with the select unqualified.
+  always_comb begin
+    for (int m = 0; m < PATTERN_PAIRS; m++) begin
+      for (int d = 0; d < 4; d++) begin
+        index_select[m][d] = active && difference[m] == 2'(d);
+      end
+    end
+  end
+
+  // pick the pair sums for every offset
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      for (int m = 0; m < PATTERN_PAIRS; m++) begin
+        picked_i[o][m] = '0;
+        picked_q[o][m] = '0;
+        for (int d = 0; d < 4; d++) begin
+          picked_i[o][m] = picked_i[o][m] | ({PAIR_SUM_WIDTH{index_select[m][d]}} & sum_i[o+2*m][d]);
+          picked_q[o][m] = picked_q[o][m] | ({PAIR_SUM_WIDTH{index_select[m][d]}} & sum_q[o+2*m][d]);
+        end
+      end
+    end
+  end
+
+  // turn the picked sums
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       for (int m = 0; m < PATTERN_PAIRS; m++) begin
         if (swap[m]) begin
-          term_i[o][m] = sum_q[o+2*m][difference[m]] ^ {PAIR_SUM_WIDTH{negate_i[m]}};
-          term_q[o][m] = sum_i[o+2*m][difference[m]] ^ {PAIR_SUM_WIDTH{negate_q[m]}};
+          term_i[o][m] = picked_q[o][m] ^ {PAIR_SUM_WIDTH{negate_i[m]}};
+          term_q[o][m] = picked_i[o][m] ^ {PAIR_SUM_WIDTH{negate_q[m]}};
         end else begin
-          term_i[o][m] = sum_i[o+2*m][difference[m]] ^ {PAIR_SUM_WIDTH{negate_i[m]}};
-          term_q[o][m] = sum_q[o+2*m][difference[m]] ^ {PAIR_SUM_WIDTH{negate_q[m]}};
+          term_i[o][m] = picked_i[o][m] ^ {PAIR_SUM_WIDTH{negate_i[m]}};
+          term_q[o][m] = picked_q[o][m] ^ {PAIR_SUM_WIDTH{negate_q[m]}};
         end
       end
     end

@@ -5,6 +5,7 @@ module fid_partial_sums
 (
   input  logic                                      clk,
   input  logic                                      reset_n,
+  input  logic                                      scan_en,
   input  logic [63:0]                               word_data,
   input  logic                                      word_valid,
   output logic [PAIRS-1:0][3:0][PAIR_SUM_WIDTH-1:0] sum_i,
@@ -46,14 +47,26 @@ module fid_partial_sums
     end
   end
 
+  // Clock the window and the sums only for a valid word, and during reset so that the window
+  // clears. The input word also changes on idle cycles, where the sums now keep the last valid
+  // word's values. Results of idle cycles leave with result_valid low, and no unit takes them.
+  logic window_clk;
+
+  fid_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (word_valid | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   // shift the window by one word on each valid word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (!reset_n) begin
       for (int k = 0; k < HISTORY_SYMBOLS; k++) begin
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
-    end else if (word_valid) begin
+    end else begin
       for (int k = 0; k < HISTORY_SYMBOLS; k++) begin
         history_i[k] <= window_i[k+4];
         history_q[k] <= window_q[k+4];
@@ -62,7 +75,7 @@ module fid_partial_sums
   end
 
   // register the four sums of each adjacent pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     for (int i = 0; i < PAIRS; i++) begin
       sum_i[i][0] <= pair_sum_t'(window_i[i]) + pair_sum_t'(window_i[i+1]);
       sum_q[i][0] <= pair_sum_t'(window_q[i]) + pair_sum_t'(window_q[i+1]);

@@ -23,6 +23,8 @@ module fid_phase_tracker
 );
 
   localparam int DISTANCE_WIDTH = 4;
+  localparam int POSITION_WIDTH = $clog2(PILOT_SPACING);
+  localparam int DWELL_COUNT_WIDTH = $clog2(DWELL_WORDS);
   localparam logic signed [FREQUENCY_WIDTH:0] FREQUENCY_MAX = (FREQUENCY_WIDTH+1)'(2**(FREQUENCY_WIDTH-1) - 1);
 
   // gate the clock of an idle slot
@@ -36,12 +38,75 @@ module fid_phase_tracker
     .gated_clk (tracker_clk)
   );
 
+  // gate the loop between measurements
+  logic                      loop_clk;
+  logic                      loop_enable;
+  logic                      scanning;
+  logic                      pilot_window;
+  logic [2:0]                distance_valid;
+  logic                      sample_valid;
+  logic                      angle_valid;
+  logic                      correction_valid;
+
+  // Keep the loop open from a measurement until its correction has been taken, and on
+  // reset and clear, which its valid flags need.
+  assign loop_enable = scanning
+                     | pilot_window
+                     | (|distance_valid)
+                     | sample_valid
+                     | angle_valid
+                     | correction_valid
+                     | clear
+                     | !reset_n;
+
+  fid_clock_gate u_loop_clock_gate (
+    .clk       (tracker_clk),
+    .enable    (loop_enable),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
+
+  // Keep the loop open for a whole dwell after each clear, because a scanning slot can
+  // measure on any word. A slot that is still active a dwell after its last clear has
+  // locked, since the next dwell would have cleared it.
+  logic [DWELL_COUNT_WIDTH-1:0] dwell_words;
+
+  always_ff @(posedge loop_clk) begin
+    if (!reset_n || clear) begin
+      scanning <= 1'b1;
+      dwell_words <= '0;
+    end else if (scanning && word_valid) begin
+      dwell_words <= dwell_words + 1'b1;
+      if (dwell_words == DWELL_COUNT_WIDTH'(DWELL_WORDS - 1)) begin
+        scanning <= 1'b0;
+      end
+    end
+  end
+
+  // Under lock each expected pilot lies a whole number of spacings after the last
+  // measured one, so its position within the spacing is enough to find it. The correlator
+  // gives a word's result five cycles after the word, and in the cycle before that
+  // word_index is one to four words past it, so the window is set at those distances.
+  logic [POSITION_WIDTH-1:0] pilot_position;
+  logic [POSITION_WIDTH-1:0] pilot_distance;
+
+  always_ff @(posedge loop_clk) begin
+    if (measure) begin
+      pilot_position <= measure_index[POSITION_WIDTH-1:0];
+    end
+  end
+
+  assign pilot_distance = word_index[POSITION_WIDTH-1:0] - pilot_position;
+
+  always_ff @(posedge tracker_clk) begin
+    pilot_window <= (pilot_distance >= POSITION_WIDTH'(1)) && (pilot_distance <= POSITION_WIDTH'(4));
+  end
+
   // angle of the correlation
-  logic                   angle_valid;
   logic [ANGLE_WIDTH-1:0] angle;
 
   fid_cordic_vector u_cordic (
-    .clk       (tracker_clk),
+    .clk       (loop_clk),
     .reset_n   (reset_n),
     .flush     (clear),
     .valid_in  (measure),
@@ -54,10 +119,9 @@ module fid_phase_tracker
 
   // Count the words since the peak word and sample the loop three cycles after the
   // measurement, so that a correction landing until then is seen by this one.
-  logic [2:0]                distance_valid;
   logic [DISTANCE_WIDTH-1:0] distance [3];
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (!reset_n || clear) begin
       distance_valid <= '0;
     end else begin
@@ -65,7 +129,7 @@ module fid_phase_tracker
     end
   end
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (measure) begin
       distance[0] <= DISTANCE_WIDTH'(word_index - measure_index) + DISTANCE_WIDTH'(word_valid);
     end
@@ -80,11 +144,10 @@ module fid_phase_tracker
   logic [PHASE_WIDTH-1:0]     sample_phase;
   logic [FREQUENCY_WIDTH-1:0] sample_frequency;
   logic [DISTANCE_WIDTH-1:0]  sample_distance;
-  logic                       sample_valid;
   logic [ANGLE_WIDTH-1:0]     peak_phase;
   logic [PHASE_WIDTH-1:0]     ramp;
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (!reset_n || clear) begin
       sample_valid <= 1'b0;
     end else begin
@@ -92,7 +155,7 @@ module fid_phase_tracker
     end
   end
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (distance_valid[2]) begin
       sample_phase <= phase;
       sample_frequency <= frequency;
@@ -102,7 +165,7 @@ module fid_phase_tracker
 
   assign ramp = PHASE_WIDTH'(signed'(sample_frequency) * signed'({1'b0, sample_distance})) << 2;
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (sample_valid) begin
       peak_phase <= ANGLE_WIDTH'((sample_phase - ramp) >> (PHASE_WIDTH - ANGLE_WIDTH));
     end
@@ -115,7 +178,6 @@ module fid_phase_tracker
   logic [3:0]                    phase_shift;
   logic [3:0]                    frequency_shift;
   logic                          frequency_enable;
-  logic                          correction_valid;
   logic signed [PHASE_WIDTH-1:0] phase_correction;
   logic signed [PHASE_WIDTH-1:0] frequency_correction;
 
@@ -136,7 +198,7 @@ module fid_phase_tracker
     end
   end
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (!reset_n || clear) begin
       measurements <= '0;
       correction_valid <= 1'b0;
@@ -148,7 +210,7 @@ module fid_phase_tracker
     end
   end
 
-  always_ff @(posedge tracker_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (angle_valid) begin
       phase_correction <= error_scaled >>> phase_shift;
       if (frequency_enable) begin
@@ -180,6 +242,8 @@ module fid_phase_tracker
     end
   end
 
+  // Keep the accumulator on the slot's clock, because a locked slot's phase advances on
+  // every valid word.
   always_ff @(posedge tracker_clk) begin
     if (!reset_n || clear) begin
       phase <= '0;
@@ -210,5 +274,13 @@ module fid_phase_tracker
   endproperty
 
   assert property (peak_word_recent);
+
+  // check that a measurement finds the loop open
+  property measure_in_window;
+    @(posedge tracker_clk) disable iff (!reset_n)
+      measure |-> loop_enable;
+  endproperty
+
+  assert property (measure_in_window);
 
 endmodule

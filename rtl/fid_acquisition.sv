@@ -8,6 +8,7 @@ module fid_acquisition
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
   input  logic                          enable,
   input  logic                          restart,
   input  logic [PATTERNS*64-1:0]        pattern_file,
@@ -167,8 +168,28 @@ module fid_acquisition
   // open the header window from two words before each expected pilot to 40 words after it
   assign header_window = comb_lock & ((pilot_phase >= WINDOW_FIRST) | (pilot_phase <= WINDOW_LAST));
 
+  // Clock the dwell patterns and the candidates only where a load or a candidate can come:
+  // in reset, on a restart, while scanning, and while enabled without lock.
+  logic pattern_clk;
+
+  fid_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (!reset_n | restart | scanning | (enable & !comb_lock)),
+    .scan_en   (scan_en),
+    .gated_clk (pattern_clk)
+  );
+
+  // load the patterns of each dwell
+  always_ff @(posedge pattern_clk) begin
+    if (!reset_n) begin
+      slot_pattern <= '0;
+    end else if (load) begin
+      slot_pattern <= next_pattern;
+    end
+  end
+
   // update candidates from every peak in the dwell that does not detect
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pattern_clk) begin
     if (!reset_n || load) begin
       candidate_valid <= '0;
       for (int p = 0; p < SLOTS; p++) begin
@@ -195,7 +216,6 @@ module fid_acquisition
       dwell_words <= '0;
       dwell_start_index <= '0;
       results_open <= 1'b0;
-      slot_pattern <= '0;
       slot_active <= '0;
       slot_clear <= '0;
       locked_slot <= '0;
@@ -236,7 +256,6 @@ module fid_acquisition
         dwell_words <= '0;
         dwell_start_index <= word_index + WORD_INDEX_WIDTH'(word_valid);
         results_open <= 1'b0;
-        slot_pattern <= next_pattern;
         slot_active <= next_active;
         slot_clear <= '1;
       end else if (any_detect) begin

@@ -265,6 +265,7 @@ module sacile_fid
   fid_acquisition u_acquisition (
     .clk              (core_clk),
     .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
     .enable           (enable),
     .restart          (restart | rate_change),
     .pattern_file     (pattern_file),

@@ -37,6 +37,7 @@ module fid_acquisition_tb;
   fid_acquisition dut (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (1'b0),
     .enable           (enable),
     .restart          (restart),
     .pattern_file     (pattern_file),

@@ -118,7 +118,7 @@ for slots in 3 5 6; do
     continue
   fi
   if build "$name" fid_acquisition_tb "$out/package_p$slots/fid_pkg.sv" "$rtl/fid_acquisition.sv" \
-      tests/unit/fid_acquisition_tb.sv; then
+      "$rtl/fid_clock_gate.sv" tb/cells/kit_cells.sv tests/unit/fid_acquisition_tb.sv; then
     echo "[unit] running $name"
     "$out/obj_$name/fid_acquisition_tb" > "$out/$name.log" 2>&1
     tally "$out/$name.log" "$name"

@@ -411,3 +411,23 @@ A record of each run that decided something is linked in the last column.
      - n/a
      - n/a
      - `power-profile.rst <power-profile.rst>`_
+   * - power-trial-1
+     - Trial layout with the first gates; sign-off at 800 MHz, power check in the grade
+     - Gates on the header decoder, correlator window, tracker loop and acquisition
+     - +33.9 (1176 ps, flow), +115.2 (1250 ps)
+     - 0
+     - +6.2 (FF)
+     - 5 tracks, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `power-trial-1.rst <power-trial-1.rst>`_
+   * - power-trial-2
+     - Trial 1 with the idle slot held still; sign-off at 800 MHz, power check in the grade
+     - As trial 1, with the slot's selects qualified
+     - +23.1 (1176 ps, flow), +104.9 (1250 ps)
+     - 0
+     - +8.9 (FF)
+     - 0 after global routing, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `power-trial-2.rst <power-trial-2.rst>`_

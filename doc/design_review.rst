@@ -663,8 +663,10 @@ rate B gave no finding.
        behind a nested gate, opened from a registered window ahead of the
        expected result, on clear and reset, and for the whole dwell while
        scanning.
-     - The locked testbench's runs and the lockstep simulation
-       (``tests/lockstep``) against release 1.3's RTL.
+     - The locked testbench's runs, the lockstep simulation
+       (``tests/lockstep``) against release 1.3's RTL, and the tracker's
+       assertion ``measure_in_window``, which the lockstep fault
+       ``loop_window_short`` fails (``power-trial-2``).
    * - R22
      - A root gate on the register file withholds the edge that clears
        ``restart``, the read data load on a read, the counters' events and
@@ -674,7 +676,7 @@ rate B gave no finding.
        registers stay on the ungated clock, and a group is gated only by its
        own event where the profile shows power.
      - The testbench's register runs, the lockstep simulation and the switch
-       plans.
+       plans; release 1.4 adds no gate to the register file.
    * - R23
      - Gates opened during reset would load the read data and the bridge's
        read hold with the reset counter's 0 during a core reset that cuts a

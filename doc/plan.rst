@@ -1140,3 +1140,91 @@ times the share of cycles it saves, at 800 MHz; the grade's figures are about
 The total reaches the 5.0 mW and 5.3 mW asked for with little to spare, and
 measures 3 and 7 are the least certain.
 No SRAM saving is counted.
+
+Gates and isolation
+~~~~~~~~~~~~~~~~~~~
+
+Each new gate is a ``fid_clock_gate`` with ``scan_en`` on its test enable, and
+its enable comes from registers.
+A closed gate never withholds a change that a port or register could see: its
+flops either hold inputs that have not changed since they last loaded, or load
+only on an event that its enable covers.
+The enabled shares are counted on the workload's RTL run at 1.25 ns (19,027
+core edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 10 18
+
+   * - Gate
+     - Enable
+     - Flops
+     - Enabled
+   * - ``u_header_decoder.u_rotate_clock_gate``
+     - ``rotate_flush != 0``, a count reloaded to 10 by each take and by reset
+     - 1,724
+     - 6.6%
+   * - ``u_header_decoder.u_feed_clock_gate``
+     - ``pending | taking``
+     - 280
+     - 7.1%
+   * - ``u_header_decoder.u_soft_clock_gate``
+     - ``soft_valid``
+     - 88
+     - 4.2%
+   * - ``u_correlator.u_partial_sums.u_clock_gate``
+     - ``word_valid | !reset_n``
+     - 3,550
+     - 70.4%
+   * - ``g_tracker[p].u_phase_tracker.u_loop_clock_gate``, inside the slot's gate
+     - Scanning, the pilot window, the loop's valid flags, clear and reset
+     - 381 each
+     - 6.1% in the locked slot
+   * - ``u_acquisition.u_clock_gate``
+     - Reset, restart, scanning, or enabled without lock
+     - 156
+     - 3.4%
+
+The rotation CORDICs' stages load from inputs that change only on a take, so
+ten edges after a take every stage would load the value that it holds.
+The feed (the de-rotator inputs and the lane offsets) is read only by a take,
+which comes at least ten cycles after the candidate that sets ``pending``
+(the decoder's assertion ``header_after_correction``).
+The pair sums now keep the last valid word's values on idle cycles, where
+release 1.3 summed the idle word; those results leave the correlator with
+``result_valid`` low and no unit takes them.
+The tracker's nested gate keeps phase and frequency on the slot's own gate
+(R21): under lock the next pilot lies a whole number of spacings after the
+last measured one, so a window opened one to four words past that position
+covers the result, and while scanning the gate stays open for the whole
+dwell; the assertion ``measure_in_window`` holds every measurement to an open
+gate.
+The acquisition's dwell patterns and candidates change only on a load or a
+candidate, which need reset, restart, scanning or an enabled search.
+
+The idle hypothesis slot adds no gate: each pair's registered sum index is
+decoded into four select lines qualified by ``slot_active``, the signal that
+opens the slot's gate, so while the slot is idle every term is constant and
+the group adders keep still, and when it is active the selects are the same
+as before.
+
+Result
+~~~~~~
+
+Two trials, each laid out and signed off, reached both goals.
+
+============================================ ========= ========= ==========================
+Layout                                       800 MHz   850 MHz   Run
+============================================ ========= ========= ==========================
+Release 1.3's RTL with ECO 2 folded          49.81 mW  52.54 mW  ``fold-1.4``
+Measures 1, 2, 4 and the acquisition's gate  46.02 mW  48.45 mW  ``power-trial-1``
+The same and measure 3                       44.01 mW  46.35 mW  ``power-trial-2``
+Goal                                         44.9 mW   47.4 mW
+============================================ ========= ========= ==========================
+
+The flop clock pins fell by 3.0 mW, the combinational cells by 2.1 mW and the
+clock buffers by 1.0 mW at 800 MHz; the SRAMs' 26.4 mW did not move.
+The rest of measure 5 (seven event gates on the register file, bridge,
+framing and formatter, about 0.23 mW by the same estimate) and measures 6 and
+7 were not taken, because the goals were met without them and each new enable
+adds mutants that only power can show.

@@ -125,5 +125,30 @@ for slots in 3 5 6; do
   fi
 done
 
+# Hypothesis slot on its gated clock, against the bench's own correlation
+name=fid_hypothesis
+sources=("$rtl/fid_pkg.sv" "$rtl/$name.sv" "$rtl/fid_clock_gate.sv" tb/cells/kit_cells.sv "tests/unit/${name}_tb.sv")
+if [ ! -f "$rtl/$name.sv" ]; then
+  echo "FAIL $name: $rtl/$name.sv is missing"
+  failed=$((failed + 1))
+else
+  # Keep loops rolled. Unrolled, the bench's select counts take the C++ build from
+  # seconds to about a minute and a half.
+  if build "$name" "${name}_tb" --unroll-count 1 "${sources[@]}"; then
+    echo "[unit] running $name"
+    "$out/obj_$name/${name}_tb" > "$out/$name.log" 2>&1
+    tally "$out/$name.log" "$name"
+  fi
+  if command -v "${simulator%% *}" > /dev/null; then
+    printf '%s\n' "${sources[@]}" > "$out/${name}.f"
+    echo "[unit] running $name in four states"
+    $simulator "$out/${name}.f" "${name}_tb" "+suffix=_four_state" > "$out/${name}_four_state.log" 2>&1
+    tally "$out/${name}_four_state.log" "${name}_four_state"
+  else
+    echo "FAIL ${name}_four_state: no simulator command ($simulator); set SIMULATOR"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,18 +10,16 @@ floorplan in ``plan.rst``.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3 from ECO 2's final database
-into ``build/sacile_fid_eco2/handoff``, and ``make signoff`` builds them too;
-``make handoff-base`` writes those of the base (not built for release 1.3).
+``make handoff`` writes the views from the final database into
+``build/sacile_fid/handoff``, and ``make signoff`` builds them too.
 The views keep release 1.2's names.
-Release 1.3 is one layout for two rate A clocks, so the abstract, GDS,
-netlist and parasitics serve both, while the constraints and timing models of
-each mode come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of
-earlier releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the
-name.
-ECO 2's views are written with ECO 2's constraints read after each mode's
-(``constraints/eco2.sdc`` in the patched copy), and its written SDC files hold
-both.
+The layout serves two rate A clocks, so the abstract, GDS, netlist and
+parasitics serve both, while the constraints and timing models of each mode
+come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of earlier
+releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the name.
+From release 1.4 each mode's constraints hold the rate register's own, and
+the written SDC files hold them too.
+Release 1.3's views are ECO 2's, written at its commit (``fa5ea92``).
 
 ==================================== ==================================================================
 File                                 Contents
@@ -44,7 +42,7 @@ MODE is ``rate_a``, ``rate_b`` or ``scan_shift``, CORNER is ``ss`` or
 ``ff``, and PERIOD is ``1250`` or ``1176``.
 The timed switch simulations of the routed netlist, with SDF delays at SS and
 FF at the grade's 1176 ps and three seeds a corner, are in
-``build/sacile_fid_eco2/sims/switch_timed_PLAN_ss_1`` to ``_3`` and
+``build/sacile_fid/sims/switch_timed_PLAN_ss_1`` to ``_3`` and
 ``switch_timed_PLAN_ff_1`` to ``_3``, where PLAN is ``full`` or ``aimed``.
 
 Changes in 1.2
@@ -72,6 +70,18 @@ The base layers, the placement and every layer from V4 up are the base's
 (sign-off's frozen check, run ``eco2``).
 Release 1.3's views come from ECO 2's database (run ``release-1.3``).
 
+Changes in 1.4
+~~~~~~~~~~~~~~
+
+Release 1.4 builds ECO 2's rate register from the RTL, so the layout is new
+from synthesis, with release 1.3's outline, notch, pins, SRAM places and grid,
+and its abstract is compared with 1.3's (``make lef-compare``).
+The function and every cycle at the ports and registers are 1.3's, which the
+lockstep simulation against 1.3's RTL checks.
+New clock gates cut the workload power by about 12% (run ``power-trial-2``,
+``plan.rst``, Power).
+The spare fabric stays, with 72 islands in this placement.
+
 Building the views
 ~~~~~~~~~~~~~~~~~~
 
@@ -81,16 +91,15 @@ builds the stages it needs.
 =================================== ==================================================================
 View                                Command
 =================================== ==================================================================
-Routed database, DEF, netlist, SPEF ``make eco-layout`` (``build/sacile_fid_eco2/final.*``), which
-and GDS                             first builds the base (``make final gds``, ``build/sacile_fid``)
-One timing model                    ``make build/sacile_fid_eco2/handoff/sacile_fid_850_rate_a_ss.lib``,
+Routed database, DEF, netlist, SPEF ``make final gds`` (``build/sacile_fid/final.*``)
+and GDS
+One timing model                    ``make build/sacile_fid/handoff/sacile_fid_850_rate_a_ss.lib``,
                                     for example (an SS model's run also writes its mode's SDC)
-The abstract                        ``make build/sacile_fid_eco2/handoff/sacile_fid.lef``
+The abstract                        ``make build/sacile_fid/handoff/sacile_fid.lef``
 Every model, SDC and the abstract   ``make -j 6 timing-views`` (13 runs)
 Everything above, the read-back,    ``make handoff``, with ``LEF_REFERENCE`` for the comparison
 the switch simulations and the
 comparison of the abstract
-The same for the base               ``make handoff-base`` (``build/sacile_fid/handoff``)
 =================================== ==================================================================
 
 Each timing model is written in a run of its own with only its corner's cells

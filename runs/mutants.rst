@@ -395,3 +395,39 @@ stage), 96 (``read_pending`` inverted), 99 (``agree_with_kept`` inverted), 101
 ``tests/proofs/run.sh`` proved all seven of the table above equivalent again on
 release 1.2's RTL, the square bit on the changed peak detector among them
 (86 s; 7 passed, 0 failed).
+
+Release 1.4
+-----------
+
+Release 1.4's RTL (ECO 2 folded, the new gates and the idle slot's selects)
+changes the draw again.
+In ``power-trial-2`` the bench caught 26 of 30 and 14 of 20, each at its bar
+(two others proved equivalent in the first draw, one set aside, and one in the
+control draw).
+Release 1.2's survivors stay: 12 (square bit 1), 18 (the answer
+synchronizer's first stage), 97 (``read_pending`` inverted), 100
+(``agree_with_kept`` inverted), 103 (the expected lane) and 104 (the third
+miss).
+The new ones, each with what catches it:
+
+============================================ =================================================
+Mutant                                       What catches it
+============================================ =================================================
+22: the rate register's AOI21 A2 held high   The switch bench's checks at the gate's pins
+                                             (``tests/switch/faults/rate_gate_a2_high.patch``);
+                                             without delays the core edge samples the enable
+                                             before it falls, so no testbench run can show it
+30: a pair-sum bit stuck at 1 in one slot's  ``tests/unit/fid_hypothesis_tb.sv``, which selects
+term selection                               every offset, pair and index with each bit at 0
+                                             and 1 (``tests/unit/faults/
+                                             hypothesis_sum_bit_stuck.patch``)
+105: the CORDIC flush count kept from        The header decoder's assertion
+falling, so its gate stays open              ``rotate_gate_closes`` in ``tb/run_bench.sh``
+                                             (``tb/faults/rotate_flush_runs_on.patch``); the
+                                             function is unchanged, so only power shows it
+110: ``reset_n`` inverted at the window      Not read yet; no committed test catches it, and
+history's reset write on ``history_q``       it is listed as open
+============================================ =================================================
+
+Sign-off's mutation check runs the locked testbench only, without the
+project's assertions, so these tests do not count in its figures.

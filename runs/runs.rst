@@ -431,3 +431,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `power-trial-2.rst <power-trial-2.rst>`_
+   * - release-1.4
+     - Release 1.3's abstract from its commit; make signoff RECORD=1 from a fresh clone (layout from the RTL, both configurations, own checks, hand-off with timed switch plans at 1176 ps)
+     - Release 1.3's RTL with ECO 2 folded, the new gates and the idle slot's selects
+     - +33.2 (1176 ps), +104.9 (1250 ps)
+     - 0
+     - +8.9 (FF)
+     - 0 after global routing, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.4.rst <release-1.4.rst>`_

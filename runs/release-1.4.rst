@@ -84,11 +84,24 @@ The shortest core clock phase at the scan mux was 582.8 ps at SS and 587.1 ps
 at FF (release 1.3: 582.9 and 586.8 ps); a full plan took 34 to 44 minutes
 with delays.
 
+Window and 1250 ps plans
+------------------------
+
+After the sign-off run, the same build ran ``make switch-window`` (the window
+plan with SDF at SS and FF, both periods, three seeds each) and
+``make switch-timed SWITCH_PLANS=aimed SWITCH_CLK_A_PERIOD=1250``.
+All 12 window runs passed, each with 12 changes aimed at the select windows
+and none cleared before the hand-over, and all six aimed runs at 1250 ps
+passed (49 checks each), with the shortest phase at the scan mux 619.8 ps at
+SS and 624.1 ps at FF.
+A first attempt that started both targets at once in the same tree failed
+before any simulation, because both rewrote the build's period file; they
+were then run one after the other.
+
 Not run yet
 -----------
 
-``make release``, the timed full and aimed plans at 1250 ps, and the window
-plan on this layout (it passed on fold-1.4's layout at both periods) are
-still to come.
+``make release`` and the timed full plan at 1250 ps on this layout are still
+to come.
 CI from a fresh clone at ``259ea4b`` (the same design, with documents since)
 passed 14 of 14 in 20 minutes.

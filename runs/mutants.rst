@@ -408,6 +408,9 @@ Release 1.2's survivors stay: 12 (square bit 1), 18 (the answer
 synchronizer's first stage), 97 (``read_pending`` inverted), 100
 (``agree_with_kept`` inverted), 103 (the expected lane) and 104 (the third
 miss).
+``tests/proofs/run.sh`` proved all seven of the proof table equivalent again on
+release 1.4's RTL (10 minutes at four cores; 7 passed, 0 failed), under the
+same assumptions as before.
 The new ones, each with what catches it:
 
 ============================================ =================================================
@@ -425,8 +428,13 @@ term selection                               every offset, pair and index with e
 falling, so its gate stays open              ``rotate_gate_closes`` in ``tb/run_bench.sh``
                                              (``tb/faults/rotate_flush_runs_on.patch``); the
                                              function is unchanged, so only power shows it
-110: ``reset_n`` inverted at the window      Not read yet; no committed test catches it, and
-history's reset write on ``history_q``       it is listed as open
+110: ``reset_n`` inverted at the window      ``tests/unit/fid_partial_sums_tb.sv``, which
+history's reset write on ``history_q``       compares every pair sum with a model of the
+                                             window after every edge, through resets in
+                                             traffic (``tests/unit/faults/
+                                             partial_sums_history_q_reset_inverted.patch``:
+                                             2,392,805 of 5,439,728 sums differ); the
+                                             testbench's runs pass with it
 ============================================ =================================================
 
 Sign-off's mutation check runs the locked testbench only, without the

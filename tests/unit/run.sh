@@ -150,5 +150,28 @@ else
   fi
 fi
 
+# Correlator window and pair sums on their gated clock, through resets in traffic
+name=fid_partial_sums
+sources=("$rtl/fid_pkg.sv" "$rtl/$name.sv" "$rtl/fid_clock_gate.sv" tb/cells/kit_cells.sv "tests/unit/${name}_tb.sv")
+if [ ! -f "$rtl/$name.sv" ]; then
+  echo "FAIL $name: $rtl/$name.sv is missing"
+  failed=$((failed + 1))
+else
+  if build "$name" "${name}_tb" "${sources[@]}"; then
+    echo "[unit] running $name"
+    "$out/obj_$name/${name}_tb" > "$out/$name.log" 2>&1
+    tally "$out/$name.log" "$name"
+  fi
+  if command -v "${simulator%% *}" > /dev/null; then
+    printf '%s\n' "${sources[@]}" > "$out/${name}.f"
+    echo "[unit] running $name in four states"
+    $simulator "$out/${name}.f" "${name}_tb" "+suffix=_four_state" > "$out/${name}_four_state.log" 2>&1
+    tally "$out/${name}_four_state.log" "${name}_four_state"
+  else
+    echo "FAIL ${name}_four_state: no simulator command ($simulator); set SIMULATOR"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

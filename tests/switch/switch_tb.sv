@@ -1478,50 +1478,62 @@ module switch_tb;
     $display("[switch] aiming a change to %s at output word %0d (%s, superframe word %0d)", to_b ? "B" : "A", target,
              place_name[place], target - frame_start + 1);
 
-    // plan a few dozen words ahead, after this falling edge has put a word on the wire
-    do @(negedge core_clock); while (words_taken + AIM_LEAD_WORDS < release_word);
-    #0.01;
-    base_cycle = core_cycles;
+    // Plan a few dozen words ahead, after this falling edge has put a word on the wire.
+    // With reg_clk at eight clk_a periods the select keeps nearly the same phase against
+    // the old clock for every candidate, so where none clears the guard a longer low
+    // phase of reg_clk moves the requests along and the plan starts again.
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      if (attempt > 0) begin
+        $display("[switch] no request clears the guard, reg_clk's low phase is stretched by %0.3f ns", period_old / 3.0);
+        reg_hold = period_old / 3.0;
+        reg_hold_after = $realtime;
+        repeat (4) @(negedge reg_clk);
+      end
+      do @(negedge core_clock); while (words_taken + AIM_LEAD_WORDS < release_word);
+      #0.01;
+      base_cycle = core_cycles;
 
-    // core edges, from the next one as edge 1, until the release word is taken
-    next_index = words_taken + (s_axis_tvalid === 1'b1 ? 1 : 0);
-    needed = release_word - next_index;
-    if (needed < 0) begin
-      $display("[switch] release word %0d already taken before the aimed change", release_word);
-      failed++;
-      finish_run();
-    end
-    counted = 0;
-    line = play_next;
-    edges_to_release = 2;
-    forever begin
-      if (line >= play_end && !padding) begin
-        $display("[switch] segment %0d runs out before its aimed change", segment);
+      // core edges, from the next one as edge 1, until the release word is taken
+      next_index = words_taken + (s_axis_tvalid === 1'b1 ? 1 : 0);
+      needed = release_word - next_index;
+      if (needed < 0) begin
+        $display("[switch] release word %0d already taken before the aimed change", release_word);
         failed++;
         finish_run();
       end
-      valid = line < play_end ? lines[line][64] : 1'b1;
-      if (valid && counted == needed) break;
-      if (valid) counted++;
-      line++;
-      edges_to_release++;
-    end
+      counted = 0;
+      line = play_next;
+      edges_to_release = 2;
+      forever begin
+        if (line >= play_end && !padding) begin
+          $display("[switch] segment %0d runs out before its aimed change", segment);
+          failed++;
+          finish_run();
+        end
+        valid = line < play_end ? lines[line][64] : 1'b1;
+        if (valid && counted == needed) break;
+        if (valid) counted++;
+        line++;
+        edges_to_release++;
+      end
 
-    // the first request whose clearing edge leaves room to hold the stream
-    last_rise = old_side ? rise_b : rise_a;
-    period_old = old_side ? rise_b - rise_b_before : rise_a - rise_a_before;
-    found = 1'b0;
-    for (int k = 1; k <= AIM_CANDIDATES && !found; k++) begin
-      request_edge = fall_reg + k * (fall_reg - fall_reg_before);
-      if (request_edge - $realtime < period_reg / 4.0) continue;
-      settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
-      side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
-                                sampling_delay[old_side][old_side], side_distance);
-      if (side_distance < aim_guard) continue;
-      clear_offset = side_edge + 3 + CLEAR_CYCLE;
-      release_offset = clear_offset - (on_edge ? 4 : 5);
-      if (release_offset < edges_to_release) continue;
-      found = 1'b1;
+      // the first request whose clearing edge leaves room to hold the stream
+      last_rise = old_side ? rise_b : rise_a;
+      period_old = old_side ? rise_b - rise_b_before : rise_a - rise_a_before;
+      found = 1'b0;
+      for (int k = 1; k <= AIM_CANDIDATES && !found; k++) begin
+        request_edge = fall_reg + k * (fall_reg - fall_reg_before);
+        if (request_edge - $realtime < period_reg / 4.0) continue;
+        settle = request_edge + 1.5 * (fall_reg - fall_reg_before);
+        side_edge = sampling_edge(settle + select_delay[old_side][to_b], last_rise, period_old,
+                                  sampling_delay[old_side][old_side], side_distance);
+        if (side_distance < aim_guard) continue;
+        clear_offset = side_edge + 3 + CLEAR_CYCLE;
+        release_offset = clear_offset - (on_edge ? 4 : 5);
+        if (release_offset < edges_to_release) continue;
+        found = 1'b1;
+      end
     end
     if (!found) begin
       $display("[switch] no request within %0d reg_clk cycles can be aimed at output word %0d", AIM_CANDIDATES, target);

@@ -19,7 +19,8 @@ come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of earlier
 releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the name.
 From release 1.4 each mode's constraints hold the rate register's own, and
 the written SDC files hold them too.
-Release 1.3's views are ECO 2's, written at its commit (``fa5ea92``).
+Release 1.4's views come from its one layout (run ``release-1.4``), and
+release 1.3's are ECO 2's, written at its commit (``fa5ea92``).
 
 ==================================== ==================================================================
 File                                 Contents
@@ -81,6 +82,7 @@ lockstep simulation against 1.3's RTL checks.
 New clock gates cut the workload power by about 12% (run ``power-trial-2``,
 ``plan.rst``, Power).
 The spare fabric stays, with 72 islands in this placement.
+Release 1.4's views come from this layout (run ``release-1.4``).
 
 Building the views
 ~~~~~~~~~~~~~~~~~~

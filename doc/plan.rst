@@ -1219,6 +1219,7 @@ Layout                                       800 MHz   850 MHz   Run
 Release 1.3's RTL with ECO 2 folded          49.81 mW  52.54 mW  ``fold-1.4``
 Measures 1, 2, 4 and the acquisition's gate  46.02 mW  48.45 mW  ``power-trial-1``
 The same and measure 3                       44.01 mW  46.35 mW  ``power-trial-2``
+Trial 2's RTL from a clean checkout          44.01 mW  46.35 mW  ``release-1.4``
 Goal                                         44.9 mW   47.4 mW
 ============================================ ========= ========= ==========================
 

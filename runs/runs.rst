@@ -432,7 +432,7 @@ A record of each run that decided something is linked in the last column.
      - 39,566 (die)
      - `power-trial-2.rst <power-trial-2.rst>`_
    * - release-1.4
-     - Release 1.3's abstract from its commit; make signoff RECORD=1 from a fresh clone (layout from the RTL, both configurations, own checks, hand-off with timed switch plans at 1176 ps)
+     - Release 1.3's abstract from its commit; make signoff RECORD=1 from a fresh clone (layout from the RTL, both configurations, own checks, hand-off with timed switch plans at 1176 ps); then the window plan, the timed plans at 1250 ps and make release in a fresh clone on a copy of the build
      - Release 1.3's RTL with ECO 2 folded, the new gates and the idle slot's selects
      - +33.2 (1176 ps), +104.9 (1250 ps)
      - 0

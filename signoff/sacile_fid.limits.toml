@@ -120,8 +120,8 @@ min = 4.0
 figure = "die_area_um2"
 max = 40000
 
-# Workload power at 800 MHz: a tenth below the 49.9 mW of the spare-cell base, with
-# each SRAM at the specification's 1.15 mW
+# Workload power at 800 MHz: a quarter below the 44.0 mW of release 1.4, with each SRAM
+# clocked only when accessed and counted at the specification's 1.15 mW besides
 [[goal]]
 figure = "power_mw"
-max = 44.9
+max = 33.0

@@ -121,8 +121,8 @@ min = 4.0
 figure = "die_area_um2"
 max = 40000
 
-# Workload power in the grade: a tenth below the 52.7 mW of the spare-cell base, with
-# each SRAM at the specification's 1.2125 mW
+# Workload power in the grade: a quarter below the 46.4 mW of release 1.4, with each
+# SRAM clocked only when accessed and counted at the specification's 1.2125 mW besides
 [[goal]]
 figure = "power_mw"
-max = 47.4
+max = 34.7

@@ -110,17 +110,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Take the SRAMs off the clock before the tree
-# The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers. They are hung on the register tree once it stands.
-set sram_clock_pins {}
+# Take the SRAM clock gates off the clock before the tree
+# The tree builder would give the macros' gates a tree of their own, clocked well ahead of
+# the registers. Each gate is hung on the register tree once it stands.
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "cts: [$inst getName] clk is not driven by a clock gate"
+    }
+    set iterm [[$gate getInst] findITerm CLK]
+    lappend sram_gate_pins [list $iterm [$iterm getNet] [$inst getName]]
     $iterm disconnect
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the core clock"
+puts "cts: [llength $sram_gate_pins] SRAM clock gates taken off the core clock"
 
 # Build the trees
 # Clock wires are estimated on M5, where the trunk runs.
@@ -128,10 +132,10 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_gate_clones
 
-# Hang each SRAM on the register tree
-# Each macro gets a buffer of its own beside its clock pin, driven by the net that feeds
-# the nearest leaf buffer of the ungated core tree, so that it is clocked at the level of
-# the registers around it.
+# Hang each SRAM clock gate on the register tree
+# Each gate, fixed beside its macro's clock pin, is driven by the net that feeds the
+# nearest leaf buffer of the ungated core tree. The gate stands where a leaf buffer would,
+# so that the macro is clocked at the level of the registers around it.
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -161,32 +165,22 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
 }
 puts "cts: [llength $leaves] leaf buffers on the ungated core tree"
-set sram_buffer [$db findMaster [lindex $clock_buffers 0]]
-set index 0
-foreach entry $sram_clock_pins {
-    lassign $entry iterm old_net
-    lassign [$iterm getAvgXY] found x y
+foreach entry $sram_gate_pins {
+    lassign $entry iterm old_net macro
+    set location [[$iterm getInst] getLocation]
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
-        set location [$leaf getLocation]
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        set leaf_location [$leaf getLocation]
+        set distance [expr {abs([lindex $leaf_location 0] - [lindex $location 0]) + abs([lindex $leaf_location 1] - [lindex $location 1])}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $leaf
         }
     }
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clk on clkbuf_sram_%d, beside %s (%.1f um)" [[$iterm getInst] getName] $index [$best getName] [um $best_distance]]
-    incr index
+    $iterm connect [[$best findITerm A] getNet]
+    [[[$iterm getInst] findITerm GCLK] getNet] setSigType CLOCK
+    puts [format "cts: %s clk through %s, beside %s (%.1f um)" $macro [[$iterm getInst] getName] [$best getName] [um $best_distance]]
 }
 
 # Balance the two rate inputs of the join

@@ -139,6 +139,65 @@ puts "floorplan: SRAM block [format %.2f $block_width] x [format %.2f $block_hei
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Put each SRAM's clock gate beside its clock pin
+# The gate drives the macro pin alone, sized for its load, so it goes into the channel just outside the halo,
+# in the row under the pin, on the first free sites. It is fixed before placement, which
+# then pulls the chip enable decode toward it.
+set gate_rows {}
+foreach row [$block getRows] {
+    lappend gate_rows [list [um [[$row getBBox] yMin]] [$row getOrient]]
+}
+proc free_at {x0 y0 x1 y1} {
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return 0 }
+    }
+    return 1
+}
+foreach inst $srams {
+    set clock_pin [$inst findITerm clk]
+    set gate [[$clock_pin getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "floorplan: [$inst getName] clk is not driven by a clock gate"
+    }
+    set gate [$gate getInst]
+    $gate swapMaster [$db findMaster $sram_gate_cell]
+    set pin_box [$clock_pin getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set gate_width [um [[$gate getMaster] getWidth]]
+    set gate_height [um [[$gate getMaster] getHeight]]
+    set macro_box [$inst getBBox]
+    set facing_east [expr {[$inst getOrient] eq "MY"}]
+    set row_orient ""
+    foreach row $gate_rows {
+        lassign $row bottom orient
+        if {$bottom <= $pin_y && $pin_y < $bottom + $row_height} {
+            set row_y $bottom
+            set row_orient $orient
+        }
+    }
+    if {$row_orient eq ""} { error "floorplan: no row under [$inst getName] clk at $pin_y" }
+    if {$facing_east} {
+        set x [snap [expr {[um [$macro_box xMax]] + $sram_halo}] $site_width]
+        set step $site_width
+    } else {
+        set x [expr {floor(([um [$macro_box xMin]] - $sram_halo - $gate_width) / $site_width + 1e-9) * $site_width}]
+        set step [expr {-$site_width}]
+    }
+    for {set tries 0} {$tries < 40} {incr tries} {
+        if {[free_at [dbu $x] [dbu $row_y] [dbu [expr {$x + $gate_width}]] [dbu [expr {$row_y + $gate_height}]]]} break
+        set x [expr {$x + $step}]
+    }
+    if {$tries == 40} { error "floorplan: no free site beside [$inst getName] clk" }
+    $gate setOrient $row_orient
+    $gate setLocation [dbu $x] [dbu $row_y]
+    $gate setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.3f, %.3f), %.2f um from %s clk" [$gate getName] $x $row_y \
+        [expr {abs($x + ($facing_east ? 0 : $gate_width) - $pin_x) + abs($row_y + $gate_height / 2 - $pin_y)}] [$inst getName]]
+}
+
 # Build the supply grid
 source flow/pdn.tcl
 

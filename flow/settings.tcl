@@ -14,6 +14,8 @@ foreach flavour {R L SL} {
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 set sram_master fakeram_256x64
+# Each SRAM's clock gate drives the macro's clock pin, some 25 fF with its wire.
+set sram_gate_cell ICGx4_ASAP7_75t_R
 set sram_lef $platform/lef/$sram_master.lef
 set slow_libs {}
 foreach flavour {RVT LVT SLVT} {

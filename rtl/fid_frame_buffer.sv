@@ -119,6 +119,7 @@ module fid_frame_buffer
 
     fid_sram u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (write_here || read_here),
       .write_enable (write_here),
       .address      (row),

@@ -448,6 +448,30 @@ power-profile:
 			--out-rst build/power_profile/$$config.rst --out-json build/power_profile/$$config.json || exit 1; \
 	done
 
+# Clock arrival at each SRAM's clock pin against the flops that launch its inputs and take
+# its read word, and the SRAM paths' worst setup and hold, in both rate modes at SS and FF
+.PHONY: sram-timing ir-bound
+sram-timing: $(CHECK_BUILD)/final.def
+	CLK_A_PERIOD=$(CLK_A_PERIOD) $(call layout,flow/sram_timing.tcl,$(CHECK_BUILD))
+	@grep "^sram_timing:" $(CHECK_BUILD)/sram_timing.log
+
+# Bound of the static IR drop: sign-off's power and IR checks on the final layout with every
+# SRAM at the specification's accessed figure, from a configuration derived from each
+# sign-off configuration at run time. It is not a sign-off configuration.
+IR_BOUND_BUILD = build/ir_bound
+# The specification's accessed SRAM is 4 mW at 800 MHz and 4.25 mW in the grade.
+ir-bound: $(BUILD)/final.gds
+	@mkdir -p $(IR_BOUND_BUILD)
+	for config in $(CONFIGS); do \
+		case $$config in *_850) figure=4.25 ;; *) figure=4.0 ;; esac; \
+		derived=$(IR_BOUND_BUILD)/$${config}_ir_bound.toml; \
+		sed -e "s/^macro_mw.fakeram_256x64 = .*/macro_mw.fakeram_256x64 = $$figure/" signoff/$$config.toml > $$derived; \
+		grep -qx "macro_mw.fakeram_256x64 = $$figure" $$derived || { echo "ir-bound: FAIL, no SRAM figure set in $$derived"; exit 1; }; \
+		signoff run $$derived --only power,ir -j 4 --out $(IR_BOUND_BUILD)/$$config > $(IR_BOUND_BUILD)/$$config.log 2>&1; \
+		tail -n 1 $(IR_BOUND_BUILD)/$$config.log; \
+		grep -q "SIGNOFF PARTIAL" $(IR_BOUND_BUILD)/$$config.log || exit 1; \
+	done
+
 # Lockstep simulation of the RTL against release 1.3's RTL with ECO 2, on every bench run,
 # the switch plans and a register read cut by a core reset
 .PHONY: lockstep

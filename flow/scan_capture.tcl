@@ -34,8 +34,6 @@ foreach corner {ss ff} {
     puts "scan_capture: $corner, $corner_misses register-to-core hold misses"
     incr misses $corner_misses
 }
-close $report
-
 # Show the closest register-to-core path at each corner
 set core_tree {}
 foreach pin [all_registers -clock_pins] {
@@ -45,4 +43,43 @@ foreach pin [all_registers -clock_pins] {
 foreach corner {ss ff} {
     report_checks -from [get_cells $register_tree] -to [get_cells $core_tree] -path_delay min -scenes $corner -digits 1
 }
+
+# Time each SRAM clock gate's enable in capture
+# scan_en is low in capture, so each gate follows the chip enable decoded from the shifted-in
+# state, and its enable must meet the gate's setup and hold like any other path.
+set gate_pins {}
+foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+    set clock_net [get_nets -of_objects [get_pins [get_full_name $cell]/clk]]
+    foreach pin [get_pins -of_objects $clock_net -filter "direction == output"] {
+        lappend gate_pins [get_pins [get_full_name [$pin instance]]/ENA]
+    }
+}
+if {[llength $gate_pins] != 8} {
+    puts "scan_capture: FAIL, found [llength $gate_pins] SRAM clock gates, not 8"
+    incr misses
+}
+foreach corner {ss ff} {
+    foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach pin $gate_pins {
+            set paths [find_timing_paths -to $pin -path_delay $delay -scene $corner -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                puts "scan_capture: FAIL, no $check path to [get_full_name $pin] at $corner"
+                incr misses
+                continue
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} {
+                puts $report "$corner	SRAM gate $check	[get_full_name $pin]	$slack"
+                incr misses
+            }
+        }
+        if {$worst ne ""} {
+            puts [format "scan_capture: %s, SRAM gate enables' worst %s slack %.1f" $corner $check $worst]
+        }
+    }
+}
+close $report
+
 puts [expr {$misses ? "scan_capture: FAIL, $misses misses listed in $build/scan_capture.rpt" : "scan_capture: PASS"}]

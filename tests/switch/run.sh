@@ -80,8 +80,14 @@ fi
   printf '`define RATE_FLOP dut.\\%s \n' "$rate_register"
   printf '`define RATE_GATE dut.\\%s \n' "$rate_gate"
 } > "$out/rate_register.svh"
+
+# list the SRAM macros and their clock gates, which the bench probes by name
+sram_instances=()
+for bank in 0 1 2 3 4 5 6 7; do
+  sram_instances+=("u_frame_buffer.g_bank[$bank].u_sram.u_macro" "u_frame_buffer.g_bank[$bank].u_sram.u_clock_gate.u_icg")
+done
 if [ -n "$netlist" ]; then
-  for instance in "$rate_register" "$rate_gate"; do
+  for instance in "$rate_register" "$rate_gate" "${sram_instances[@]}"; do
     if ! grep -qF "\\$instance " "$netlist"; then
       echo "[switch] FAIL: no instance $instance in $netlist"
       exit 1

@@ -938,6 +938,144 @@ module switch_tb;
     end
   end
 
+  // SRAM macro clocks across the clock stop
+  // The core clock stops low at a hand-over with each bank's gate latch open, so a
+  // chip enable that is high through the stop passes the new clock's first edge to
+  // its macro. Each bank is probed at its gate's clock input and at the macro's pins.
+  localparam int BANKS = 8;
+
+  wire [BANKS-1:0] sram_gate_clock;
+  wire [BANKS-1:0] sram_clock;
+  wire [BANKS-1:0] sram_enable;
+
+`ifdef GATE_LEVEL
+  assign sram_gate_clock[0] = dut.\u_frame_buffer.g_bank[0].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[1] = dut.\u_frame_buffer.g_bank[1].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[2] = dut.\u_frame_buffer.g_bank[2].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[3] = dut.\u_frame_buffer.g_bank[3].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[4] = dut.\u_frame_buffer.g_bank[4].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[5] = dut.\u_frame_buffer.g_bank[5].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[6] = dut.\u_frame_buffer.g_bank[6].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_gate_clock[7] = dut.\u_frame_buffer.g_bank[7].u_sram.u_clock_gate.u_icg .CLK;
+  assign sram_clock[0] = dut.\u_frame_buffer.g_bank[0].u_sram.u_macro .clk;
+  assign sram_clock[1] = dut.\u_frame_buffer.g_bank[1].u_sram.u_macro .clk;
+  assign sram_clock[2] = dut.\u_frame_buffer.g_bank[2].u_sram.u_macro .clk;
+  assign sram_clock[3] = dut.\u_frame_buffer.g_bank[3].u_sram.u_macro .clk;
+  assign sram_clock[4] = dut.\u_frame_buffer.g_bank[4].u_sram.u_macro .clk;
+  assign sram_clock[5] = dut.\u_frame_buffer.g_bank[5].u_sram.u_macro .clk;
+  assign sram_clock[6] = dut.\u_frame_buffer.g_bank[6].u_sram.u_macro .clk;
+  assign sram_clock[7] = dut.\u_frame_buffer.g_bank[7].u_sram.u_macro .clk;
+  assign sram_enable[0] = dut.\u_frame_buffer.g_bank[0].u_sram.u_macro .ce_in;
+  assign sram_enable[1] = dut.\u_frame_buffer.g_bank[1].u_sram.u_macro .ce_in;
+  assign sram_enable[2] = dut.\u_frame_buffer.g_bank[2].u_sram.u_macro .ce_in;
+  assign sram_enable[3] = dut.\u_frame_buffer.g_bank[3].u_sram.u_macro .ce_in;
+  assign sram_enable[4] = dut.\u_frame_buffer.g_bank[4].u_sram.u_macro .ce_in;
+  assign sram_enable[5] = dut.\u_frame_buffer.g_bank[5].u_sram.u_macro .ce_in;
+  assign sram_enable[6] = dut.\u_frame_buffer.g_bank[6].u_sram.u_macro .ce_in;
+  assign sram_enable[7] = dut.\u_frame_buffer.g_bank[7].u_sram.u_macro .ce_in;
+`else
+  for (genvar n = 0; n < BANKS; n++) begin : g_sram_probe
+    assign sram_gate_clock[n] = dut.u_frame_buffer.g_bank[n].u_sram.clk;
+    assign sram_clock[n] = dut.u_frame_buffer.g_bank[n].u_sram.u_macro.clk;
+    assign sram_enable[n] = dut.u_frame_buffer.g_bank[n].u_sram.u_macro.ce_in;
+  end
+`endif
+
+  // hand-overs seen at the gates, those under traffic, and those with a bank enabled through the stop
+  int sram_changes = 0;
+  int sram_traffic_changes = 0;
+  int sram_enabled_changes = 0;
+  int sram_enabled_traffic = 0;
+  int sram_banks_checked = 0;
+  int sram_clock_errors = 0;
+  bit sram_change_seen [int];
+  bit sram_change_enabled [int];
+
+  // At the gate's falling edge that ends the new clock's first cycle, count the
+  // macro's rising edges in the old clock's last cycle, in the stop and in the new
+  // clock's first cycle. The enable is sampled at each falling edge of the gate's
+  // clock, which is the value that its latch takes into the next rising edge.
+  for (genvar n = 0; n < BANKS; n++) begin : g_sram_stop
+    realtime rises [$];
+    realtime gate_rise = -1.0;
+    realtime gate_rise_before = -1.0;
+    realtime gate_fall = -1.0;
+    realtime unknown_time = -1.0;
+    logic    enable_at_fall = 1'bx;
+    logic    enable_at_fall_before = 1'bx;
+    int      handovers_seen = 0;
+
+    always @(posedge sram_gate_clock[n]) begin
+      gate_rise_before = gate_rise;
+      gate_rise = $realtime;
+    end
+
+    always @(sram_clock[n]) begin
+      if ($isunknown(sram_clock[n])) unknown_time = $realtime;
+      else if (sram_clock[n]) rises.push_back($realtime);
+    end
+
+    always @(negedge sram_gate_clock[n]) begin
+      int      old_rises;
+      int      stop_rises;
+      int      new_rises;
+      realtime new_rise;
+      bit      ok;
+      if (pulse_watch && handovers != handovers_seen && gate_fall > gate_rise_before && gate_rise_before >= 0.0) begin
+        old_rises = 0;
+        stop_rises = 0;
+        new_rises = 0;
+        new_rise = -1.0;
+        foreach (rises[i]) begin
+          if (rises[i] < gate_fall) begin
+            old_rises++;
+          end else if (rises[i] < gate_rise) begin
+            stop_rises++;
+          end else begin
+            new_rises++;
+            if (new_rise < 0.0) new_rise = rises[i];
+          end
+        end
+        ok = !$isunknown({enable_at_fall_before, enable_at_fall}) && unknown_time < gate_rise_before
+             && old_rises == int'(enable_at_fall_before) && stop_rises == 0 && new_rises == int'(enable_at_fall)
+             && (!enable_at_fall || new_rise - gate_rise <= clock_window);
+
+        // count the change once, whichever bank sees it first
+        if (!sram_change_seen.exists(handovers)) begin
+          sram_change_seen[handovers] = 1'b1;
+          sram_changes++;
+          if (busy_watch) sram_traffic_changes++;
+        end
+        if (enable_at_fall === 1'b1 && !sram_change_enabled.exists(handovers)) begin
+          sram_change_enabled[handovers] = 1'b1;
+          sram_enabled_changes++;
+          if (busy_watch) sram_enabled_traffic++;
+        end
+        sram_banks_checked++;
+
+        if (enable_at_fall === 1'b1 && ok) begin
+          $display("[switch] change %0d: bank %0d enabled across the %0.3f ns clock stop, its macro clock rises %0.3f ns after the new clock's first edge at the gate",
+                   rate_writes, n, gate_rise - gate_fall, new_rise - gate_rise);
+        end
+        if (!ok) begin
+          sram_clock_errors++;
+          if (sram_clock_errors <= 5) begin
+            $display("[switch] change %0d: bank %0d macro clock rises %0d, %0d and %0d times in the old clock's last cycle, the %0.3f ns stop and the new clock's first cycle at %0.3f ns, with ce_in %b and %b%s",
+                     rate_writes, n, old_rises, stop_rises, new_rises, gate_rise - gate_fall, gate_rise,
+                     enable_at_fall_before, enable_at_fall, unknown_time >= gate_rise_before ? ", and goes unknown" : "");
+          end
+        end
+      end
+      handovers_seen = handovers;
+
+      // keep the macro's rises from the gate's latest rising edge on
+      while (rises.size() > 0 && rises[0] < gate_rise) void'(rises.pop_front());
+      gate_fall = $realtime;
+      enable_at_fall_before = enable_at_fall;
+      enable_at_fall = sram_enable[n];
+    end
+  end
+
   // output checks
   int  words_out = 0;
   int  latency = -1;
@@ -2073,6 +2211,14 @@ module switch_tb;
     check(gate_checks[0] > 0 && gate_checks[1] > 0 && gate_input_errors == 0 && gate_moves == 0,
           $sformatf("at the rate gate's pins each falling enable meets the other inputs that hold Y, and Y and D stay still until the next clock edge at the flop or the other enable (%0d and %0d checks, %0d inputs wrong, %0d moves)",
                     gate_checks[0], gate_checks[1], gate_input_errors, gate_moves));
+    $display("[switch] %0d of %0d rate changes with an SRAM chip enable high across the clock stop, %0d of %0d under traffic",
+             sram_enabled_changes, sram_changes, sram_enabled_traffic, sram_traffic_changes);
+    check(sram_changes == handovers && sram_clock_errors == 0,
+          $sformatf("at every hand-over each SRAM macro clock rises on the old clock's last edge and on the new clock's first only where the gate's latch holds ce_in high, and never in the stop (%0d hand-overs, %0d bank checks, %0d wrong)",
+                    sram_changes, sram_banks_checked, sram_clock_errors));
+    check(sram_traffic_changes == 0 || sram_enabled_traffic > 0,
+          $sformatf("a rate change under traffic has an SRAM chip enable high across the clock stop (%0d of %0d)",
+                    sram_enabled_traffic, sram_traffic_changes));
     check(cut_errors == 0,
           $sformatf("the first word at or after each clearing edge has the cut rules' tlast and tuser (%0d did not)",
                     cut_errors));

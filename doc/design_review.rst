@@ -696,3 +696,57 @@ rate B gave no finding.
        credited where the profile shows no power, and none against the SRAMs.
      - Run ``power-profile``; the profile also found that the SRAMs take
        27.4 mW of the check's figure, not 9.2 mW.
+
+Release 1.5 review
+------------------
+
+The plan's section on SRAM clock gating was read against the requirements,
+release 1.4's RTL and its power profile, with concrete cases worked through it
+(R25 to R27).
+The clock stop of a rate change, the read path's margin and pulse width gave
+no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Weight
+     - Change
+     - Covered by
+   * - R25
+     - The plan took each SRAM at the specification's fixed figure in one
+       place, so that gating would save nothing, and at its Liberty power in
+       another; and after gating each macro is about 0.5 + 1.15 = 1.7 mW in
+       the IR drop check, below the specification's 4 mW for an accessed
+       SRAM, so the IR figure no longer follows the specification's case.
+     - High
+     - Release 1.4's profile settles the count: the check's instance file
+       holds the macros' 18.3 mW of Liberty power and the check adds the
+       fixed 9.2 mW, so the saving is seen. The signed-off IR figure is an
+       estimate, and a bound run puts every SRAM at the accessed 4 mW.
+     - The power check at both rate A clocks and the profile's SRAM rows
+       (``sram-gating``), and the IR bound run (``ir-bound``).
+   * - R26
+     - In scan capture ``scan_en`` is low, so the SRAM gates are not open; a
+       capture file written from "scan_en opens every gate" would leave the
+       gates' enables untimed.
+     - Low
+     - ``scan_en`` opens the gates in shift only. In capture each gate
+       follows its chip enable, and the capture constraints time the enable
+       as they time every other gate's.
+     - ``make scan-capture`` at SS and FF with no unconstrained gate enable,
+       and the scan shift simulation.
+   * - R27
+     - Reset is synchronous, so the word registered on the edge before
+       ``rst_n`` falls still has ``write_valid`` high on the first reset
+       edge, and two banks are written and read there; an assertion of "no
+       SRAM access in reset" would fail on that edge.
+     - Low
+     - ``plan.rst`` and ``interface.rst`` state that the last word is
+       written, and its read made, on the first reset edge, and that every
+       chip enable is low from the second.
+     - The reset runs of the testbench and the lockstep simulation across
+       each domain's reset in traffic, which compares every port and the
+       read data register on every edge.

@@ -232,6 +232,14 @@ Event                       During                                             F
 Both together               As both above; the core clock stops                As both above; the rate is A
 =========================== ================================================== ==================================================
 
+The superframe buffer's SRAMs have no reset, and the core reset is
+synchronous.
+On the first core edge with ``rst_n`` low, the last valid word taken before the
+reset is still written to its SRAM, and the read of that cycle is made.
+From the second reset edge no SRAM is accessed or clocked.
+No port shows either, because after a core reset ``m_axis_tvalid`` stays low
+until 1,869 new valid words have been written.
+
 A request whose handshake is cut by ``reg_rst_n`` is lost: the host must wait
 for the reset's end and raise ``reg_req`` again.
 The bridge takes a new request only once the core has seen the previous one

@@ -495,6 +495,24 @@ start before the one leaving has ended, and a tag for a full queue are dropped.
 Loss of comb lock leaves the queue as it is: superframes already tagged leave
 tagged, and the rest leave unlocked.
 
+Each SRAM is clocked through a clock gate of its own, in the SRAM wrapper
+(``fid_sram``), enabled by the chip enable that drives its ``ce_in`` (its
+bank's write or read select) and opened by ``scan_en`` in shift.
+The macro does nothing on an edge with ``ce_in`` low and its read word holds,
+so it sees the same operations on the same edges as with an ungated clock.
+The chip enable is decoded from ``write_valid``, ``write_bank`` and
+``read_index``, which are registers.
+On a rate change the core clock stops low, so each gate's latch is transparent
+through the stop: a chip enable that is high when the old clock stops gives
+its macro the new clock's first edge, as an ungated clock would.
+
+The SRAMs have no reset, and the core reset is synchronous.
+On the first core edge with ``rst_n`` low, ``write_valid`` still holds the
+word registered on the edge before, so that word is written to its bank and
+its read is made.
+From the second reset edge every chip enable is low, because ``write_valid``
+is reset, and no SRAM is clocked.
+
 After a core reset, ``m_axis_tvalid`` stays low until 1,869 valid words have
 been written.
 From then on one word leaves for each valid word that enters, a fixed number
@@ -1229,3 +1247,53 @@ The rest of measure 5 (seven event gates on the register file, bridge,
 framing and formatter, about 0.23 mW by the same estimate) and measures 6 and
 7 were not taken, because the goals were met without them and each new enable
 adds mutants that only power can show.
+
+SRAM clock gates (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 must take the workload power a quarter below release 1.4's 44.0
+mW at 800 MHz and 46.4 mW in the grade, to 33.0 and 34.7 mW, with the same
+function, ports and abstract.
+The fakeram's Liberty view charges its clock pin energy on every clock edge,
+whether ``ce_in`` is high or not, and release 1.4 clocks each macro on 99.7%
+of core edges while each is enabled on about 17.5% of them (one write and one
+read a valid word, in two different banks).
+A clock gate on each macro, enabled by its chip enable, takes its clock pin
+energy to the enabled share.
+The estimate below is each macro's clock pin internal power in release 1.4's
+profile (``runs/power-profile/release-1.4-800.rst`` and ``-850.rst``) times
+one minus the enabled share over the clocked share.
+
+===== ========== ========== ================ ============== ================ ==============
+Bank  Clocked    Enabled    Clock pin,       Saving,        Clock pin,       Saving,
+      (1.4)      (1.4)      800 MHz          800 MHz        850 MHz          850 MHz
+===== ========== ========== ================ ============== ================ ==============
+0     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+1     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+2     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+3     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+4     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+5     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+6     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+7     99.71%     17.55%     2.151 mW         1.772 mW       2.286 mW         1.891 mW
+All                                          14.18 mW                        15.13 mW
+===== ========== ========== ================ ============== ================ ==============
+
+The enabled shares at 850 MHz are 17.23% on the same clocked share.
+Less the eight gates' own clock power, which replaces that of the eight
+buffers that drove the macro pins in release 1.4, the estimate is about 29.9
+mW at 800 MHz and 31.2 mW in the grade.
+The specification's fixed figure for each SRAM (1.15 and 1.2125 mW), the
+macros' leakage and every other cell stay.
+
+Each gate is a ``fid_clock_gate`` sized up by the floorplan script (the macro
+pin and its wire are about 25 fF), placed just outside its macro's halo in the
+row under the clock pin, and fixed before placement.
+After the tree is built each gate's clock input is hung on the net that feeds
+the nearest leaf buffer of the core tree, where release 1.4 put a buffer of
+its own, so that the macro pin is clocked at the level of the flops that
+launch its inputs and take its read word (``make sram-timing``).
+The IR drop check takes the same instance power, so each gated macro falls to
+about 1.7 mW there, below the specification's 4 mW for an accessed SRAM; the
+signed-off IR figure is an estimate, and ``make ir-bound`` bounds it with
+every SRAM at the accessed figure (R25).

@@ -56,15 +56,27 @@ foreach pin [all_registers -rise_clock clk_a -edge_triggered -clock_pins] {
 if {$count == 0} { error "clock_extraction: no core register timed" }
 
 # Resistors of the root net in the written parasitics
-set root clknet_0_u_clock_mux_u_scan_select_clk_out
+# The root net is the output of the one buffer behind the scan mux, as the clock tree
+# script leaves it; its name follows the tree builder's numbering, so it is found by query.
+set block [ord::get_db_block]
+set mux_net [[[$block findInst $core_clock_root] findITerm Y] getNet]
+set root_loads {}
+foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend root_loads [$iterm getInst] }
+}
+if {[llength $root_loads] != 1} { error "clock_extraction: the scan mux drives [llength $root_loads] cells, not one root buffer" }
+set root [[[[lindex $root_loads 0] findITerm Y] getNet] getName]
+# The parasitics escape the hierarchy's dots and brackets in names.
+set spef_root [string map {. \\. \[ \\[ \] \\]} $root]
 set input [open $spef]
 set index_of_root ""
 set resistors 0
 set in_net 0
 set in_res 0
 while {[gets $input line] >= 0} {
-    if {$index_of_root eq "" && [regexp "^(\\*\[0-9\]+) $root\$" $line -> found]} {
-        set index_of_root $found
+    set fields [split $line " "]
+    if {$index_of_root eq "" && [llength $fields] == 2 && [lindex $fields 1] eq $spef_root} {
+        set index_of_root [lindex $fields 0]
     } elseif {$index_of_root ne "" && [string match "*D_NET $index_of_root *" $line]} {
         set in_net 1
     } elseif {$in_net && $line eq "*RES"} {

@@ -1,7 +1,8 @@
 # Sacile-FID SRAM clock and path report
 # For each macro, in rate_a and rate_b at SS and FF: the clock arrival at its clock pin
 # against the clock pins of the flops that launch its inputs and of the flops that take its
-# read word, and the worst setup and hold slack into its inputs and out of its read word.
+# read word, the worst setup and hold slack into its inputs and out of its read word, and
+# the worst setup and hold slack at its clock gate's enable.
 
 source flow/settings.tcl
 read_corner_views
@@ -63,18 +64,20 @@ foreach macro $macros {
         set cell [$pin instance]
         if {[get_property $cell is_sequential]} { lappend capture [get_pins -of_objects $cell -filter "name == CLK"] }
     }
-    dict set flops $macro [list [lsort -unique $launch] [lsort -unique $capture] $inputs $outputs]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $macro/clk]] -filter "direction == output"]]
+    if {![string match ICG* [get_property $gate ref_name]]} { error "sram_timing: $macro is not clocked through a clock gate" }
+    dict set flops $macro [list [lsort -unique $launch] [lsort -unique $capture] $inputs $outputs [get_pins [get_full_name $gate]/ENA]]
 }
 
 # Report each mode and corner
 # Late arrival at SS, where setup is judged, and early at FF, where hold is tightest.
-puts "sram_timing: mode corner macro | clock pin | launch flops min mean max (count) | read flops min mean max (count) | write setup hold | read setup hold"
+puts "sram_timing: mode corner macro | clock pin | launch flops min mean max (count) | read flops min mean max (count) | write setup hold | read setup hold | gate enable setup hold"
 foreach {mode clock} {rate_a clk_a rate_b clk_b} {
     set_mode $mode
     foreach scene [mode_scenes $mode] corner {ss ff} {
         set column [expr {$corner eq "ss" ? 1 : 0}]
         foreach macro $macros {
-            lassign [dict get $flops $macro] launch capture inputs outputs
+            lassign [dict get $flops $macro] launch capture inputs outputs enable
             set pin [lindex [clock_arrival [get_pins $macro/clk] $clock $scene] $column]
             lassign [arrival_range $launch $clock $scene $column] launch_min launch_mean launch_max launch_count
             lassign [arrival_range $capture $clock $scene $column] capture_min capture_mean capture_max capture_count
@@ -82,10 +85,12 @@ foreach {mode clock} {rate_a clk_a rate_b clk_b} {
             set write_hold [worst_slack $scene min -to $inputs]
             set read_setup [worst_slack $scene max -through $outputs]
             set read_hold [worst_slack $scene min -through $outputs]
+            set enable_setup [worst_slack $scene max -to $enable]
+            set enable_hold [worst_slack $scene min -to $enable]
             regsub {^u_frame_buffer.g_bank\\?\[(\d)\\?\].*} $macro {bank \1} bank
-            puts [format "sram_timing: %s %s %s | %.1f | %.1f %.1f %.1f (%d) | %.1f %.1f %.1f (%d) | %.1f %.1f | %.1f %.1f" \
+            puts [format "sram_timing: %s %s %s | %.1f | %.1f %.1f %.1f (%d) | %.1f %.1f %.1f (%d) | %.1f %.1f | %.1f %.1f | %.1f %.1f" \
                 $mode $corner $bank $pin $launch_min $launch_mean $launch_max $launch_count \
-                $capture_min $capture_mean $capture_max $capture_count $write_setup $write_hold $read_setup $read_hold]
+                $capture_min $capture_mean $capture_max $capture_count $write_setup $write_hold $read_setup $read_hold $enable_setup $enable_hold]
         }
     }
 }

@@ -439,3 +439,30 @@ history's reset write on ``history_q``       compares every pair sum with a mode
 
 Sign-off's mutation check runs the locked testbench only, without the
 project's assertions, so these tests do not count in its figures.
+
+Release 1.5
+-----------
+
+Release 1.5's SRAM wrapper (a clock gate in front of each macro) changes the
+draw again.
+In ``release-1.5-signoff`` the bench caught 25 of 30 over all modules, below
+the bar of 85% (26 needed), and the check fails there; two others were proved
+equivalent and one set aside.
+The survivors are 12 (square bit 1), 18 (the answer synchronizer's first
+stage), 23 (the rate register's AOI21 A2 held high, 22 in release 1.4), 30
+(the pair-sum bit in one slot's term selection) and, new in this draw, 20:
+``scan_clk`` inverted at pin B1 of the core scan mux
+(``u_clock_mux.u_scan_select.u_select``).
+No run of the locked testbench toggles ``scan_clk`` (sign-off's bench check
+notes it), so no testbench run can show mutant 20, and the check's figure
+stays open in ``tb/pending``.
+The control draw caught 14 of 20, at its bar, with the survivors of release
+1.4 (97, 100, 103, 104, 105 and 110).
+
+``tests/unit/fid_clock_select_tb.sv`` now runs the scan mux in both modes and
+compares its output with the selected clock in phase after every input
+change; ``tests/unit/faults/scan_select_clock_inverted.patch`` (mutant 20)
+fails it (97 of 213 checks wrong), and the unit suite passes without it (42
+passed).
+Sign-off's mutation check runs the locked testbench only, so this test does
+not count in its figure.

@@ -173,5 +173,17 @@ else
   fi
 fi
 
+# Scan clock mux in both modes
+name=fid_clock_select
+sources=("$rtl/$name.sv" tb/cells/kit_cells.sv "tests/unit/${name}_tb.sv")
+if [ ! -f "$rtl/$name.sv" ]; then
+  echo "FAIL $name: $rtl/$name.sv is missing"
+  failed=$((failed + 1))
+elif build "$name" "${name}_tb" "${sources[@]}"; then
+  echo "[unit] running $name"
+  "$out/obj_$name/${name}_tb" > "$out/$name.log" 2>&1
+  tally "$out/$name.log" "$name"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -441,3 +441,33 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.4.rst <release-1.4.rst>`_
+   * - sram-gating, trial 1
+     - Final stage and sign-off's power and IR checks at 800 MHz
+     - Release 1.4 with a gate (the RTL's ICGx1) on each SRAM's clock
+     - +24.3 (1176 ps, flow)
+     - 0
+     - +1.5 (FF)
+     - not read
+     - 0 router
+     - 39,566 (die)
+     - `sram-gating.rst <sram-gating.rst>`_
+   * - sram-gating, trial 2
+     - Final stage, sram-timing and the abstract against release 1.4's
+     - As trial 1, each gate sized to ICGx4 by the floorplan
+     - +31.7 (1176 ps, flow)
+     - 0
+     - +8.1 (FF)
+     - 2 tracks after global routing, 0 after detailed routing
+     - 0 router
+     - 39,566 (die)
+     - `sram-gating.rst <sram-gating.rst>`_
+   * - release-1.5-signoff
+     - make signoff RECORD=1 from a fresh clone at ba50eee (layout from the RTL, both configurations, own checks, hand-off)
+     - Trial 2's design
+     - +40.2 (1176 ps), +112.0 (1250 ps)
+     - 0
+     - +8.2 (FF)
+     - 2 tracks after global routing, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.5-signoff.rst <release-1.5-signoff.rst>`_

@@ -454,8 +454,14 @@ stage), 23 (the rate register's AOI21 A2 held high, 22 in release 1.4), 30
 ``scan_clk`` inverted at pin B1 of the core scan mux
 (``u_clock_mux.u_scan_select.u_select``).
 No run of the locked testbench toggles ``scan_clk`` (sign-off's bench check
-notes it), so no testbench run can show mutant 20, and the check's figure
-stays open in ``tb/pending``.
+notes it), so no testbench run can show mutant 20.
+The AO22's B2 is ``scan_mode``, so the mutant changes scan mode only, and the
+check's own note says that it sets aside, without proof, mutants that change
+only "a RAM's idle pins, unused reads or order of words, or scan mode" (24
+were set aside that way in this run); it drew and counted this one all the
+same.
+The check's figure therefore stays open in ``tb/pending`` under a ``tool:``
+reason, with the unit test below standing in.
 The control draw caught 14 of 20, at its bar, with the survivors of release
 1.4 (97, 100, 103, 104, 105 and 110).
 

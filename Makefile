@@ -479,7 +479,8 @@ lockstep:
 	SIM_THREADS=4 tests/lockstep/run.sh
 
 # Picture of the routed layout, cells coloured by unit
-# PICTURE_ECO_CELLS can name a file of ECO instances, one a line, to mark them.
+# PICTURE_ECO_CELLS can name a file of instances, one a line, to mark them, and
+# PICTURE_MARKED_LABEL gives their legend (ECO cells by default).
 PICTURE_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 PICTURE_INPUTS = $(BUILD)/final.def scripts/layout_picture.py $(PICTURE_ECO_CELLS)

@@ -354,6 +354,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco-cells", default=os.environ.get("PICTURE_ECO_CELLS", ""),
                         help="file of ECO instance names, one a line")
+    parser.add_argument("--marked-label", default=os.environ.get("PICTURE_MARKED_LABEL", "ECO cells"),
+                        help="legend of the cells that --eco-cells lists")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--threads", type=int, default=2)
@@ -588,7 +590,7 @@ def main():
         ([mux_layer], "Clock mux cells"),
         ([unit_layers[SPARE[0]], island_layer],
          f"Spare islands {len(islands)}, {len(spare)} cells" if islands else "Spare islands, none"),
-        ([eco_layer], f"ECO cells {len(eco)}" if eco else "ECO cells, none listed"),
+        ([eco_layer], f"{args.marked_label} {len(eco)}" if eco else f"{args.marked_label}, none listed"),
         ([notch_layer], "Notch, clock generation"),
     ]
     for targets, caption in marks:

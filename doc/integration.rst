@@ -84,6 +84,23 @@ New clock gates cut the workload power by about 12% (run ``power-trial-2``,
 The spare fabric stays, with 72 islands in this placement.
 Release 1.4's views come from this layout (run ``release-1.4``).
 
+Changes in 1.5
+~~~~~~~~~~~~~~
+
+Release 1.5 clocks each SRAM through a clock gate of its own, placed beside
+the macro's clock pin, so the layout is new from synthesis with release 1.4's
+outline, notch, pins, SRAM places and grid.
+Its abstract compares equal to 1.4's (``compare_lef: PASS``, run
+``release-1.5-signoff``), and the function and every cycle at the ports and
+registers are 1.4's, which the lockstep simulation checks.
+The workload power falls to 29.7 mW at 800 MHz and 31.1 mW in the grade
+(estimates).
+The views of run ``release-1.5-signoff`` were read back 12 of 12 at both
+periods, with the largest difference 1.4 ps (``reg_rdata[10]`` in scan shift
+at SS).
+Release 1.5 is not yet released, so the views to take are still release
+1.4's, written at its commit (``424ce3b``).
+
 Building the views
 ~~~~~~~~~~~~~~~~~~
 

@@ -471,3 +471,13 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.5-signoff.rst <release-1.5-signoff.rst>`_
+   * - ir-bound
+     - Sign-off's power and IR checks only, every SRAM at the accessed figure, on release-1.5-signoff's layout
+     - Release 1.5's design
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 39,566 (die)
+     - `ir-bound.rst <ir-bound.rst>`_

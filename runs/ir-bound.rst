@@ -25,10 +25,10 @@ At 800 MHz:
 
 The total rises from 29.67 to 52.47 mW, and the worst drop from 0.559% to
 0.574% on ``VDD`` (0.428% to 0.442% on ``VSS``).
-The worst drop stays at a clock tree buffer in the channel between SRAMs 1
-and 2, where the signed-off run also has it, so the SRAMs' own power moves
-the worst point by 0.015 points; the check spreads each macro's power over the
-macro, whose pins are on the M7 straps above it.
+The worst drop stays at the same clock tree buffer as in the signed-off run,
+in the channel east of SRAM 2, so the SRAMs' own power moves the worst point
+by 0.015 points.
+How the check spreads a macro's power over the grid was not read.
 The bound is well inside the 3% budget, and the signed-off IR figure stays an
 estimate.
 

@@ -85,5 +85,19 @@ database, as release 1.3's base gave 6.3 ps, so the project's clock report,
 which reads the database, is the lower of the two.
 
 The hand-off's timed switch plans with SDF delays at 1176 ps (``make
-switch-timed``) were still running when this record was written, so the
-run's own end and those plans' results are not recorded here.
+switch-timed``, three seeds a plan and corner) ran beside CI and the IR bound
+run, and took up to 85 minutes each.
+When this record was written 7 of the 12 had ended, each passing:
+
+=================== ========== ================ ===================================
+Plan, corner        Seeds      Checks           Shortest phase at the scan mux
+=================== ========== ================ ===================================
+Full, SS            1, 2, 3    115 passed each  High 589.6 ps, low 582.9 ps
+Aimed, SS           1, 2, 3    51 passed each   High 589.6 ps, low 582.9 ps
+Aimed, FF           1, 2       51 passed each   High 586.8 ps, low 587.1 ps
+=================== ========== ================ ===================================
+
+Release 1.4 gave 582.8 ps at SS and 587.1 ps at FF at this period.
+The full plan at FF (three seeds) and the aimed plan's third FF seed had not
+ended, so the run's own end is not recorded here, and the timed plans at
+1250 ps and the window plan were not run.

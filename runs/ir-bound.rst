@@ -32,5 +32,17 @@ How the check spreads a macro's power over the grid was not read.
 The bound is well inside the 3% budget, and the signed-off IR figure stays an
 estimate.
 
-The grade's configuration (4.25 mW each) had not finished when this record
-was written.
+In the grade, with every SRAM at 4.25 mW:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 695 s
+   PASS  ir           2 of 2 items passed, 1025 s
+   drop/VDD 0.60443 % (at most 3), 4.23 mV at clkbuf_1_1__f_u_clock_mux_u_scan_select_clk_out (150.822, 44.55)
+   drop/VSS 0.46586 % (at most 3), 3.26 mV at clkbuf_1_1__f_u_clock_mux_u_scan_select_clk_out (150.822, 44.28)
+   figures: power_mw=55.361
+   SIGNOFF PARTIAL sacile_fid_850_ir_bound (not signed off): 2 passed
+
+The total rises from 31.06 to 55.36 mW and the worst drop from 0.589% to
+0.604% on ``VDD`` (0.452% to 0.466% on ``VSS``), at the same buffer.
+``make ir-bound`` ended with status 0.

@@ -155,6 +155,6 @@ gone, and the gates themselves are in ``u_frame_buffer``'s clock gate column
 The profiles are ``runs/power-profile/release-1.5-800.rst`` and
 ``release-1.5-850.rst``.
 
-Not run here: the IR bound (``make ir-bound``) and a before-and-after table
-by unit, for which release 1.4's profile data would have to be written again
+The IR bound is run ``ir-bound`` (``runs/ir-bound.rst``).
+Not made: a before-and-after table by unit, for which release 1.4's profile data would have to be written again
 (its committed profiles hold the unit tables alone).

@@ -56,6 +56,14 @@ tally model
 run unit tests/unit/run.sh
 tally unit
 
+# The whole block in scan capture on the RTL, and the same bench with the core scan
+# mux's clock inverted, which it must fail
+run scan_capture tests/scan_capture/run.sh
+tally scan_capture
+run scan_capture_fault env SCAN_CAPTURE_OUT=build/ci/scan_capture_fault \
+  bash -c '! tests/scan_capture/run.sh --fault tests/scan_capture/faults/core_scan_clock_inverted.patch'
+tally scan_capture_fault
+
 # Testbench runs with the bound checkers, which sign-off's bench leaves out
 run bench env BENCH_OUT=build/ci/bench tb/run_bench.sh
 tally bench

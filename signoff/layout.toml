@@ -16,6 +16,13 @@ gds = "build/sacile_fid/final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Scan capture: the whole block with scan_mode high, both trees on scan_clk, whose
+# outputs may change only on scan_clk's rising edge
+[[extra_bench]]
+top = "scan_capture_tb"
+files = ["tests/scan_capture/scan_capture_tb.sv"]
+plusargs = ["+stream=random"]
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

@@ -155,6 +155,35 @@ gone, and the gates themselves are in ``u_frame_buffer``'s clock gate column
 The profiles are ``runs/power-profile/release-1.5-800.rst`` and
 ``release-1.5-850.rst``.
 
+By unit
+~~~~~~~
+
+Release 1.4's profiles were written again from the power check of its rebuild
+from ``424ce3b`` (``signoff run signoff/sacile_fid.toml --only power`` and the
+same for ``sacile_fid_850``, each with its own ``--out``, on that build; 44.007
+and 46.352 mW, as in run ``release-1.4``), and ``scripts/power_compare.py`` set
+them against this run's.
+The SRAMs' saving lies in ``u_frame_buffer``; the correlator and the core
+tree each lose about 0.1 mW, and no other unit moves by 0.05 mW.
+
+At 800 MHz, release 1.4 against ``release-1.5-signoff``:
+
+======================  ======  ======  =======
+unit                    before  after   change
+======================  ======  ======  =======
+u_frame_buffer          28.576  14.483  -14.093
+u_correlator            11.181  11.048  -0.133
+clock tree u_clock_mux  0.835   0.740   -0.096
+======================  ======  ======  =======
+
+In the grade, release 1.4 against ``release-1.5-signoff``:
+
+======================  ======  ======  =======
+unit                    before  after   change
+======================  ======  ======  =======
+u_frame_buffer          30.209  15.173  -15.037
+u_correlator            11.678  11.539  -0.139
+clock tree u_clock_mux  0.888   0.786   -0.102
+======================  ======  ======  =======
+
 The IR bound is run ``ir-bound`` (``runs/ir-bound.rst``).
-Not made: a before-and-after table by unit, for which release 1.4's profile data would have to be written again
-(its committed profiles hold the unit tables alone).

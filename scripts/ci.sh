@@ -45,68 +45,63 @@ signoff_partial() {
   return 0
 }
 
-# Start the sign-off function checks, the longest part, beside the rest
+# Three lanes side by side: the sign-off function checks, the flow with the checks on
+# the placed design, and the simulations. Each check keeps its log and status, and all
+# are counted at the end in a fixed order.
+
+# Lane 1: the sign-off function checks, the longest part
 function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
-run function signoff_partial -j "${CI_FUNCTION_CORES:-8}" --only "$function_checks" --out "$out/function" &
+run function signoff_partial -j "${CI_FUNCTION_CORES:-6}" --only "$function_checks" --out "$out/function" &
 function_job=$!
 
-# Model and unit tests
+# Lane 2: the flow through placement, then the checks on the placed design
+flow_lane() {
+  # Flow through global placement, with its gate in every mode
+  run flow make ci-place THREADS="${CI_FLOW_THREADS:-4}"
+  # Detailed placement, then the floorplan and scan targets on it
+  run floorplan make check-floorplan THREADS="${CI_FLOW_THREADS:-4}"
+  # Equivalence of the placed netlist with the RTL
+  run equivalence make ci-equivalence THREADS="${CI_FLOW_THREADS:-4}"
+  # Constraints and taps of every mode on the placed design, at 800 MHz and in the
+  # 850 MHz grade side by side, then the grade's lock, design and bench
+  run early signoff_partial -j "${CI_EARLY_CORES:-4}" --early build/sacile_fid/placed.def --out "$out/early" &
+  SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_early \
+    signoff_partial -j "${CI_EARLY_CORES:-4}" --early build/sacile_fid/placed.def --out "$out/grade_early" &
+  wait
+  SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_function \
+    signoff_partial -j "${CI_EARLY_CORES:-4}" --only lock,design,bench --out "$out/grade_function"
+}
+flow_lane &
+flow_job=$!
+
+# Lane 3: model, unit tests and simulations
 run model python3 -m pytest -q tests/model
-tally model
 run unit tests/unit/run.sh
-tally unit
 
 # The whole block in scan capture on the RTL, and the same bench with the core scan
 # mux's clock inverted, which it must fail
 run scan_capture tests/scan_capture/run.sh
-tally scan_capture
 run scan_capture_fault env SCAN_CAPTURE_OUT=build/ci/scan_capture_fault \
   bash -c '! tests/scan_capture/run.sh --fault tests/scan_capture/faults/core_scan_clock_inverted.patch'
-tally scan_capture_fault
 
 # Testbench runs with the bound checkers, which sign-off's bench leaves out
 run bench env BENCH_OUT=build/ci/bench tb/run_bench.sh
-tally bench
 
 # Simulations of the rate switch and the resets on the RTL
 run rate_switch tests/switch/run.sh
-tally rate_switch
 run rate_switch_reset env SWITCH_OUT=build/sims/switch_reset tests/switch/run.sh --plan reset
-tally rate_switch_reset
 run reset tests/reset/run.sh
-tally reset
 
 # Lockstep simulation of the RTL against release 1.3's, on the bench's runs, the switch
 # plans and a read cut by a core reset
 run lockstep env SIM_THREADS=4 tests/lockstep/run.sh
-tally lockstep
 
-# Flow through global placement, with its gate in every mode
-run flow make ci-place THREADS="${CI_FLOW_THREADS:-4}"
-tally flow
-
-# Detailed placement, then the floorplan and scan targets on it
-run floorplan make check-floorplan THREADS="${CI_FLOW_THREADS:-4}"
-tally floorplan
-
-# Equivalence of the placed netlist with the RTL
-run equivalence make ci-equivalence THREADS="${CI_FLOW_THREADS:-4}"
-tally equivalence
-
-# Constraints and taps of every mode on the placed design
-run early signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/early"
-tally early
-
-# The 850 MHz grade: its lock, design and bench, and its constraints and taps on the placed design
-SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_function \
-  signoff_partial -j "${CI_EARLY_CORES:-6}" --only lock,design,bench --out "$out/grade_function"
-tally grade_function
-SIGNOFF_CONFIG=signoff/sacile_fid_850.toml run grade_early \
-  signoff_partial -j "${CI_EARLY_CORES:-6}" --early build/sacile_fid/placed.def --out "$out/grade_early"
-tally grade_early
-
+wait "$flow_job"
 wait "$function_job"
-tally function
+for name in model unit scan_capture scan_capture_fault bench rate_switch rate_switch_reset reset lockstep \
+    flow floorplan equivalence early grade_early grade_function function; do
+  tally "$name"
+done
 
 echo "[ci] failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -472,3 +472,33 @@ fails it (97 of 213 checks wrong), and the unit suite passes without it (42
 passed).
 Sign-off's mutation check runs the locked testbench only, so this test does
 not count in its figure.
+
+Scan capture bench
+~~~~~~~~~~~~~~~~~~
+
+Mutant 20 is now answered by a test that the check runs.
+``tests/scan_capture/scan_capture_tb.sv`` is a bench of the whole block with
+``scan_mode`` high and ``scan_en`` low, so that both trees run from
+``scan_clk``; it streams 2,029 words through the superframe buffer, makes
+register accesses, and fails when any output changes between a quarter period
+after a ``scan_clk`` rise and a quarter period after the following fall, or
+when an untagged output word is not the input word taken 1,869 valid words
+earlier.
+Sign-off runs it as an ``[[extra_bench]]`` (``signoff/layout.toml``), which
+counts in the coverage and mutation checks but, by the check's rule, not at a
+release.
+With mutant 20's patch (``tests/unit/faults/scan_select_clock_inverted.patch``)
+it fails at 202.5 ns, on the register acknowledge, and with the core scan
+mux's clock alone inverted (``tests/scan_capture/faults/core_scan_clock_inverted.patch``)
+at 19,012.5 ns, on the first output word; ``tests/scan_capture/run.sh`` runs
+it on the RTL and CI runs it with and without that fault.
+
+In run ``release-1.5`` (``make signoff RECORD=1`` from a fresh clone at
+``1233fdd``) the check caught 26 of 30 over all modules and 14 of 20 in
+control logic, each at its bar, so ``tb/pending`` is empty.
+The survivors are 12, 18, 23 and 30 as before, and 97, 100, 103, 104, 105 and
+110.
+The check's own note gives the figure of the design's own bench alone,
+"83.3% ... which is what binds at a release": under ``--release`` the
+scan capture bench does not count and mutant 20 stays a survivor, since the
+locked testbench holds ``scan_mode`` at 0.

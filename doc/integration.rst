@@ -19,8 +19,10 @@ come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of earlier
 releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the name.
 From release 1.4 each mode's constraints hold the rate register's own, and
 the written SDC files hold them too.
-Release 1.4's views come from its one layout (run ``release-1.4``), and
-release 1.3's are ECO 2's, written at its commit (``fa5ea92``).
+Release 1.5's views come from its one layout (run ``release-1.5``, whose
+layout is that of ``release-1.5-signoff`` byte for byte), release 1.4's from
+its commit (``424ce3b``, run ``release-1.4``), and release 1.3's are ECO 2's,
+written at its commit (``fa5ea92``).
 
 ==================================== ==================================================================
 File                                 Contents
@@ -95,11 +97,12 @@ Its abstract compares equal to 1.4's (``compare_lef: PASS``, run
 registers are 1.4's, which the lockstep simulation checks.
 The workload power falls to 29.7 mW at 800 MHz and 31.1 mW in the grade
 (estimates).
-The views of run ``release-1.5-signoff`` were read back 12 of 12 at both
-periods, with the largest difference 1.4 ps (``reg_rdata[10]`` in scan shift
-at SS).
-Release 1.5 is not yet released, so the views to take are still release
-1.4's, written at its commit (``424ce3b``).
+The views of runs ``release-1.5-signoff`` and ``release-1.5`` were read back
+12 of 12 at both periods, with the largest difference 1.4 ps (``reg_rdata[10]``
+in scan shift at SS).
+The views to take are release 1.5's; the README says which release bar its
+release run missed (the mutation check's count with the locked testbench
+alone), which touches no view.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~

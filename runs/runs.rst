@@ -481,3 +481,13 @@ A record of each run that decided something is linked in the last column.
      - not run
      - 39,566 (die)
      - `ir-bound.rst <ir-bound.rst>`_
+   * - release-1.5
+     - make signoff RECORD=1 from a fresh clone at 1233fdd (layout from the RTL, both configurations, own checks, hand-off with timed plans at 1176 ps); make release in a fresh clone at df3a7ef with release 1.4's abstract; the full, aimed and window plans with SDF at both periods on release-1.5-signoff's layout
+     - Release 1.5's design, with the scan capture bench
+     - +40.2 (1176 ps), +112.0 (1250 ps)
+     - 0
+     - +8.2 (FF)
+     - 2 tracks after global routing, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.5.rst <release-1.5.rst>`_

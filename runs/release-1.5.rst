@@ -152,3 +152,15 @@ The hand-off's timed full and aimed plans at 1176 ps passed 12 of 12 again,
 with the same shortest phases (582.9 ps at SS, 586.8 ps at FF).
 ``make release`` took 143 minutes (19:53 to 22:16) beside other runs and
 ended with make's error status from the two sign-off verdicts.
+
+Continuous integration
+----------------------
+
+``scripts/ci.sh`` now runs in three lanes side by side (the sign-off function
+checks; the flow with the checks on the placed design and both early runs at
+once; the model, unit tests and simulations).
+``.ci/run`` in a fresh clone at ``1e5379e`` with an empty ``HOME`` passed 16
+of 16 in 1,060 seconds (18 minutes), beside the release run's last six timed
+switch simulations; the function lane took 736 s and each early run 774 s.
+A first run of the same structure at ``7db4082``, beside two sign-offs and twelve
+simulations (load about 35 on 15 cores) passed 16 of 16 in 2,160 seconds.

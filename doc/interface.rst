@@ -153,7 +153,9 @@ The port is a four-phase handshake on ``reg_clk``.
 is high.
 The rate register answers in two ``reg_clk`` cycles.
 Every other register lives in the core domain and is reached through a
-handshake bridge, so its access takes about seven register clocks.
+handshake bridge, so its access takes seven register clocks at either rate
+(eight for the first after ``reg_rst_n``), longer when a core reset meets the
+access.
 A write takes effect in its register before ``reg_ack`` rises.
 ``reg_rdata`` is 0 while ``reg_ack`` is low, and 0 during the acknowledge of a
 write.
@@ -180,8 +182,11 @@ Address       Name                 Access Reset      Fields
 0x004         ``PEAK_THRESHOLD``   RW     16384      ``[21:0]`` pilot magnitude threshold
 0x005         ``HEADER_THRESHOLD`` RW     3360       ``[17:0]`` Hadamard bin threshold
 0x006         ``LOOP_GAINS``       RW     0x0C01     ``[3:0]`` KP, ``[11:8]`` KI
-0x007         ``SUPERFRAMES``      RO     0          ``[15:0]`` tagged superframes written to the queue, wrapping
-0x008         ``LOCK_LOSSES``      RO     0          ``[15:0]`` comb lock losses, wrapping
+0x007         ``SUPERFRAMES``      RO     0          ``[15:0]`` tags that framing writes, including one that the queue
+                                                     drops within two cycles of a clear, wrapping
+0x008         ``LOCK_LOSSES``      RO     0          ``[15:0]`` losses by four missed pilots in a row, wrapping; a
+                                                     restart, ``CONTROL.enable`` 0 and a rate change are not
+                                                     counted
 0x009         ``PILOT``            RO     0          ``[15:0]`` CI and ``[31:16]`` CQ of the locked slot's correlation at
                                                      the last candidate pilot, sign-extended
 0x00A         ``HEADER``           RO     0          ``[17:0]`` magnitude of the best Hadamard bin, ``[24:18]`` format
@@ -191,6 +196,12 @@ Address       Name                 Access Reset      Fields
                                                      per symbol, sign-extended
 0x040 - 0x05F ``PATTERN``          RW     0          Pattern h, symbols 0-15 at ``0x040 + 2h``, 16-31 at ``0x041 + 2h``
 ============= ==================== ====== ========== =================================================================
+
+Without comb lock, ``STATUS[14:9]``, ``CARRIER_PHASE`` and ``CARRIER_FREQ``
+follow the slot of the last lock (slot 0, pattern 0 and offset 0 after a core
+reset), whose loop may be scanning.
+Under lock ``STATUS[18:16]`` is the dwell that detected.
+No pattern may equal another, or another turned by 90, 180 or 270 degrees.
 
 The core registers and the pattern file are reset by ``rst_n``.
 ``RATE`` is reset only by the power-on reset, both resets low together.
@@ -215,7 +226,7 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               release 1.3 on the new clock's third edge
 ``SUPERFRAMES`` read as it counts             Old or new value, whole
 ``CARRIER_PHASE`` read as it advances         The phase in the core cycle of the access; it advances by 4f on
-                                              every valid word
+                                              the edge after every valid word
 ============================================= ======================================================================
 
 Resets
@@ -224,9 +235,11 @@ Resets
 =========================== ================================================== ==================================================
 Event                       During                                             First cycle after
 =========================== ================================================== ==================================================
-``rst_n`` alone             ``m_axis_tvalid`` low at once (asynchronous        The core counts valid words from zero; a register
-                            clear); no valid words are taken; a core register  access that was waiting completes
-                            access gets no ``reg_ack``
+``rst_n`` alone             ``m_axis_tvalid`` low at once (asynchronous        The core leaves reset on the second core edge
+                            clear); no valid words are taken; a core register  after ``rst_n`` rises. Valid words on those two
+                            access gets no ``reg_ack``                         edges are not taken, and the word on the third
+                                                                               is word 0. A register access that was waiting
+                                                                               completes
 ``reg_rst_n`` alone         ``reg_ack`` low; requests are not taken; the core  A request raised in the first cycle after release
                             keeps streaming, locked                            is served
 Both together               As both above; the core clock stops                As both above; the rate is A

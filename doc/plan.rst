@@ -199,7 +199,9 @@ dwell 0.
 At each dwell start the slot pattern registers are loaded from the pattern file
 and every slot's candidate is cleared.
 Results of words taken before the load are ignored.
-A pattern written during a dwell takes effect at the next load.
+The next dwell is loaded on the core edge after the one that takes the dwell's
+520th valid word, so a pattern write that lands later waits for the following
+load.
 
 Each slot keeps one candidate peak (its word count and offset).
 A peak exactly 256 valid words after the candidate, at the same offset,
@@ -207,14 +209,19 @@ detects.
 Any other peak of the slot becomes the new candidate.
 Detection ends the scan, and the slot's phase loop becomes the channel's.
 The lowest slot wins if two detect in the same cycle.
+The acquisition acts on a peak on the sixth core edge after the input stage
+took its word.
+A restart, or a rate change's clearing edge, on that edge wins over a detection
+and over a candidate: ``PILOT`` keeps its value and no header is decoded.
 
 Once detected (comb lock), a pilot is expected every 256 valid words at the
 same offset, and only the locked slot stays active.
 An expected pilot that gives no peak of the locked slot at that word and offset
 is a miss, even if the slot peaks at another offset.
-Four misses in a row lose the comb lock, and the scan then restarts at dwell 0
-from the next valid word.
-A restart wins over a detection in the same cycle.
+Four misses in a row lose the comb lock.
+After the fourth miss the scan restarts at dwell 0 with the first valid word
+taken on or after the seventh core edge after the edge that took the missed
+pilot's last word.
 A change of the rate select, a restart request (``CONTROL.restart``) and
 clearing ``CONTROL.enable`` also restart it.
 With ``CONTROL.enable`` low the scan does not run, and the stream is still
@@ -304,11 +311,13 @@ repair, which left the CORDIC class at +39.0 ps.
 
 The loop works on a 24-bit phase φ (a turn is 2^24) and a signed 20-bit
 frequency f in 2^-24 turn per symbol.
-φ is the carrier phase of lane 0 of the newest valid word.
-On each valid word φ advances by ``4f``.
-A measurement of the slot, taken with the phase ``φp`` that the slot had at its
-peak word, gives the error ``e = θ - φp[23:8]`` (16 bits, wrapped, signed).
-The measurement count n of a slot restarts at each dwell start or scan restart.
+φ is the carrier phase of lane 0 of the word that the input stage holds.
+It advances by ``4f`` on the edge after each valid word, so in a cycle without
+one it is the phase of the next word.
+A measurement of the slot gives the error ``e = θ - φp[23:8]`` (16 bits,
+wrapped, signed), with ``φp`` as below.
+At each dwell start or scan restart the slot's φ, f and n are cleared, and its
+measurements still in the pipeline are dropped.
 
 ============================ ============================== ==============================
 Measurement                  Phase correction               Frequency correction
@@ -320,11 +329,17 @@ Later                        ``(e << 8) >>> KP``            ``(e << 8) >>> KI``
 
 KP and KI are ``LOOP_GAINS`` fields (defaults 1 and 12).
 The phase accumulator adds the advance and the correction in one cycle:
-``φ ← φ + 4f·valid + correction``.
+``φ ← φ + 4f·valid + correction``, where valid is the input stage's valid bit.
 Phase and frequency take their corrections at the same edge, and the advance in
 that cycle uses the old frequency.
-``φp`` is formed three cycles after the measurement as ``φ - 4f·d``, where d is
-the number of valid words since the peak word (1 to 12).
+When the cycle after that edge has no valid word, the next word's phase
+therefore also comes from the old frequency.
+``φp`` is formed three cycles after the measurement, eight cycles after the
+input stage held the peak word, as ``φ - 4f·d``, where d counts the valid words
+that the input stage held from the peak word through the seventh cycle after it
+(1 to 8).
+It holds the corrections that have landed by then, and a correction of an
+earlier measurement that lands later is still added when it lands.
 A slot's clock gate stays open while it is active, clearing or in reset.
 The frequency saturates at ±2^19 - 1.
 
@@ -427,7 +442,9 @@ At the commit out of search, the superframe of the kept candidate is tagged
 with the committed format at once.
 A lone header that disagrees with the committed format changes nothing.
 Loss of comb lock, a scan restart and a rate change clear the committed format
-and return framing to search.
+and return framing to search with no kept candidate.
+A decode whose header words have all left the line when the comb lock ends
+still completes and sets ``HEADER``, and framing does not take it.
 A superframe whose tag was not decided leaves untagged.
 
 Superframe buffer
@@ -527,8 +544,9 @@ The scan restarts at that word (word 0).
 
 At P = 2 there are ceil(16/2) = 8 dwells of 520 words, and patterns 14 and 15
 are tested only in dwell 7, words 3,640 to 4,159.
-A dwell uses the results of its words 0 to 514 only, because the last five
-words' results arrive after the next load.
+A dwell uses the results of its words 0 to 513 only: the result of word 514
+arrives in the cycle of the next load, which ignores it, and those of the last
+five words after it.
 Detection needs two peaks 256 words apart inside that window, so the latest
 detection is on a pilot that peaks at word 3,640 + 511 = 4,151, with the
 candidate at 3,895 and the pilot before it at 3,639, just outside the dwell.
@@ -895,9 +913,9 @@ Stage rules
 ~~~~~~~~~~~
 
 No cycle may be added between the input stage and the phase accumulator
-update, because the loop's timing is specified (a correction lands 12 valid
-words after its pilot) and the testbench compares the carrier phase and
-frequency registers exactly.
+update, because the loop's timing is specified (a correction lands on the
+twelfth core edge after the input stage takes its pilot's last word) and the
+testbench compares the carrier phase and frequency registers exactly.
 A stage on that path is made faster within its cycle.
 At most two cycles may be added between the header flop line's output and
 ``header_done``, which comes at most 62 valid words after the superframe start

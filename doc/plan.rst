@@ -617,6 +617,18 @@ own domain, and the synchronizer's output is a synchronous reset for the other
 flops of that domain, because ASAP7's scan flops have no asynchronous reset.
 In ``scan_mode`` the synchronizers are bypassed and the pins reset directly.
 
+A reset's assertion can meet a clock edge, and the reset tree then reaches some
+flops before that edge and others after it.
+No state that is kept through a reset is set from a flop that the reset clears
+on the same edge.
+The bridge keeps its served flag through a core reset, sets it from the issued
+access alone and lets only the access flag read the reset.
+``rst_n`` also has a synchronizer on ``reg_clk``, and the register port holds a
+core register's ``reg_ack`` until that synchronizer has released, with only
+``reg_ack`` reading it and ``reg_rdata`` gated by ``reg_ack``.
+So a core register access that the reset cuts is acknowledged after the reset,
+whichever side of the edge each flop takes.
+
 The rate select and the clock mux's enable flops are reset only when both
 resets are low together, as at power-up.
 That power-on reset is released by a synchronizer in each of ``clk_a``,
@@ -643,7 +655,7 @@ Mode           Live clocks                                                Case a
 ============== ========================================================== ========================================
 ``rate_a``     clk_a (core and mux), clk_b (mux only), reg_clk            scan_mode 0, scan_en 0, mux passes A
 ``rate_b``     clk_b (core and mux), clk_a (mux only), reg_clk            scan_mode 0, scan_en 0, mux passes B
-``scan_shift`` scan_clk, clk_a and clk_b (mux flops only)                 scan_mode 1, scan_en 1
+``scan_shift`` scan_clk, clk_a and clk_b (mux flops only)                 scan_mode 1; scan_en timed on scan_clk
 ============== ========================================================== ========================================
 
 Scan

@@ -92,13 +92,15 @@ module fid_reg_bridge (
   );
 
   // Keep the served flag through a core reset, so that an access taken before
-  // the reset is answered after it and not repeated. It can only fall during
-  // reset, which also clears it at power-on.
+  // the reset is answered after it and not repeated. It is set from the issued
+  // access alone, and only bus_access samples the core reset, which is asserted
+  // at any time against this clock, so the two cannot take different sides of
+  // one edge.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      served <= served && request_seen;
-    end else begin
-      served <= request_seen;
+    if (!request_seen) begin
+      served <= 1'b0;
+    end else if (bus_access) begin
+      served <= 1'b1;
     end
   end
 
@@ -108,7 +110,7 @@ module fid_reg_bridge (
       bus_access <= 1'b0;
       answer <= 1'b0;
     end else begin
-      bus_access <= request_seen && !served;
+      bus_access <= request_seen && !served && !bus_access;
       if (!request_seen) begin
         answer <= 1'b0;
       end else if (served && !bus_access) begin

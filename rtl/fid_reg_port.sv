@@ -4,6 +4,7 @@ module fid_reg_port (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        power_on_reset_n,
+  input  logic        core_reset_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [9:0]  reg_addr,
@@ -31,6 +32,7 @@ module fid_reg_port (
   logic        request;
   logic        rate_access;
   logic        rate_write;
+  logic [31:0] read_data;
 
   // register the pins
   always_ff @(posedge clk) begin
@@ -65,13 +67,13 @@ module fid_reg_port (
       state <= IDLE;
       host_req <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
+      read_data <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (rate_access) begin
             reg_ack <= 1'b1;
-            reg_rdata <= {31'd0, !host_we && rate_select};
+            read_data <= {31'd0, !host_we && rate_select};
             state <= DONE;
           end else if (request && !host_ack) begin
             host_req <= 1'b1;
@@ -81,20 +83,28 @@ module fid_reg_port (
         BRIDGE: begin
           if (host_ack) begin
             host_req <= 1'b0;
-            reg_ack <= 1'b1;
-            reg_rdata <= host_we ? 32'd0 : host_rdata;
+            reg_ack <= core_reset_n;
+            read_data <= host_we ? 32'd0 : host_rdata;
             state <= DONE;
           end
         end
         default: begin
-          if (!request) begin
+          if (!reg_ack) begin
+            reg_ack <= core_reset_n;
+          end else if (!request) begin
             reg_ack <= 1'b0;
-            reg_rdata <= '0;
+            read_data <= '0;
             state <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // A core register's acknowledge waits for the end of a core reset. The core
+  // reset is asserted at any time against this clock, so only reg_ack samples
+  // it, and the read data follows reg_ack through a gate rather than a second
+  // flop that could take the other side.
+  assign reg_rdata = reg_ack ? read_data : 32'd0;
 
 endmodule

@@ -39,6 +39,7 @@ module sacile_fid
   logic core_reset_n;
   logic reg_reset_n;
   logic reg_power_on_reset_n;
+  logic reg_core_reset_n;
   logic rate_select;
   logic enable_a;
   logic enable_b;
@@ -91,6 +92,14 @@ module sacile_fid
     .reset_n       (reg_power_on_reset_n)
   );
 
+  // the core reset as the register port sees it
+  fid_reset_sync u_reg_core_reset_sync (
+    .clk           (reg_tree_clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (reg_core_reset_n)
+  );
+
   // register port and bridge
   logic        host_req;
   logic        host_we;
@@ -103,6 +112,7 @@ module sacile_fid
     .clk              (reg_tree_clk),
     .reset_n          (reg_reset_n),
     .power_on_reset_n (reg_power_on_reset_n),
+    .core_reset_n     (reg_core_reset_n),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

@@ -23,7 +23,7 @@ UNITS = [
     ("port", "Register port and bridge", ["u_reg_port", "u_reg_bridge"], 0xD8A657),
     ("clocking", "Clock muxes and resets",
      ["u_clock_mux", "u_reg_clock_select", "u_core_reset_sync", "u_reg_reset_sync",
-      "u_reg_power_on_sync"], 0xD62728),
+      "u_reg_core_reset_sync", "u_reg_power_on_sync"], 0xD62728),
 ]
 SHORT_CAPTIONS = {"port": "Register port"}
 CLOCK_TREE = ("clock_tree", "Clock tree buffers", 0x3A3A3A)

@@ -73,4 +73,4 @@ reason = "the read data is held from the access until the request falls, and is 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in every domain that it reaches"
+reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in every domain that it reaches; the assertion can meet a clock edge, so no state kept through a reset is set from flops that the reset clears on the same edge: the bridge sets its served flag from the issued access alone, and only bus_access reads the core reset there, and the register port sees the core reset through its own synchronizer, read by reg_ack alone, with reg_rdata gated by reg_ack, so either side of the edge gives a whole access or none"

@@ -53,10 +53,12 @@ module register_harness (
   // resets as the block gives them to the units
   wire reg_reset_n;
   wire core_reset_n;
+  wire reg_core_reset_n;
   wire power_on_reset_n = reg_rst_n || rst_n;
 
   reset_synchronizer reg_reset_sync (.clk (reg_clk), .reset_pin_n (reg_rst_n), .reset_n (reg_reset_n));
   reset_synchronizer core_reset_sync (.clk (core_clk), .reset_pin_n (rst_n), .reset_n (core_reset_n));
+  reset_synchronizer reg_core_reset_sync (.clk (reg_clk), .reset_pin_n (rst_n), .reset_n (reg_core_reset_n));
 
   // golden and mutant, side by side
   wire        golden_ack;
@@ -91,6 +93,7 @@ module register_harness (
 
   fid_reg_port golden_port (
     .clk (reg_clk), .reset_n (reg_reset_n), .power_on_reset_n (power_on_reset_n),
+    .core_reset_n (reg_core_reset_n),
     .reg_req (reg_req), .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
     .reg_ack (golden_ack), .reg_rdata (golden_rdata), .rate_select (golden_rate),
     .host_req (golden_host_req), .host_we (golden_host_we), .host_addr (golden_host_addr),
@@ -113,6 +116,7 @@ module register_harness (
 
   mutant_fid_reg_port mutant_port (
     .clk (reg_clk), .reset_n (reg_reset_n), .power_on_reset_n (power_on_reset_n),
+    .core_reset_n (reg_core_reset_n),
     .reg_req (reg_req), .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
     .reg_ack (mutant_ack), .reg_rdata (mutant_rdata), .rate_select (mutant_rate),
     .host_req (mutant_host_req), .host_we (mutant_host_we), .host_addr (mutant_host_addr),

@@ -185,5 +185,28 @@ elif build "$name" "${name}_tb" "${sources[@]}"; then
   tally "$out/$name.log" "$name"
 fi
 
+# Register bridge with the core reset split across one core edge
+name=fid_reg_bridge
+sources=("$rtl/fid_sync.sv" "$rtl/$name.sv" "tests/unit/${name}_tb.sv")
+if [ ! -f "$rtl/$name.sv" ]; then
+  echo "FAIL $name: $rtl/$name.sv is missing"
+  failed=$((failed + 1))
+else
+  if build "$name" "${name}_tb" "${sources[@]}"; then
+    echo "[unit] running $name"
+    "$out/obj_$name/${name}_tb" > "$out/$name.log" 2>&1
+    tally "$out/$name.log" "$name"
+  fi
+  if command -v "${simulator%% *}" > /dev/null; then
+    printf '%s\n' "${sources[@]}" > "$out/${name}.f"
+    echo "[unit] running $name in four states"
+    $simulator "$out/${name}.f" "${name}_tb" "+suffix=_four_state" > "$out/${name}_four_state.log" 2>&1
+    tally "$out/${name}_four_state.log" "${name}_four_state"
+  else
+    echo "FAIL ${name}_four_state: no simulator command ($simulator); set SIMULATOR"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -611,6 +611,26 @@ module sacile_fid_tb;
     end
   end
 
+  // A core register access gets no reg_ack while rst_n is low. RATE answers
+  // from the register domain through a core reset, and an acknowledge that was
+  // already high as rst_n fell ended its access before the reset, so both are
+  // let through.
+  bit ack_before_core_reset = 1'b0;
+
+  function automatic void check_ack_in_core_reset(input string sampled);
+    if (!checks_on || rst_n !== 1'b0 || reg_rst_n !== 1'b1) return;
+    if (reg_ack === 1'b0 || ack_before_core_reset || reg_addr === ADDR_RATE) return;
+    fail($sformatf("reg_ack %b while rst_n is low, address %03x (%s)", reg_ack, reg_addr, sampled));
+  endfunction
+
+  always @(reg_ack or rst_n) begin
+    if (rst_n === 1'b1) ack_before_core_reset = reg_ack === 1'b1;
+    else if (reg_ack === 1'b0) ack_before_core_reset = 1'b0;
+    check_ack_in_core_reset("on a change");
+  end
+
+  always @(posedge reg_clk or negedge reg_clk) check_ack_in_core_reset("on a register clock edge");
+
   task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
     int waited;
@@ -1699,6 +1719,199 @@ module sacile_fid_tb;
     end
   endtask
 
+  // core register accesses cut by rst_n
+
+  localparam logic [3:0] TAG_HELD = 4'hA;
+  localparam logic [3:0] TAG_WRITE = 4'h5;
+  localparam logic [3:0] TAG_OTHER = 4'hF;
+
+  real cut_phases [3] = '{0.0, 0.3, 0.7};
+  int  cut_index = 0;
+
+  function automatic logic [31:0] core_reset_value(input logic [9:0] address);
+    if (address == ADDR_PEAK_THRESHOLD) return 32'd16384;
+    if (address == ADDR_HEADER_THRESHOLD) return 32'd3360;
+    fail($sformatf("no reset value for register %03x", address));
+    return 32'h0;
+  endfunction
+
+  // A tag at the top of the field and the cut's number below it keep every
+  // value of one cut apart from the others, from the last cut's and from both
+  // reset values, so that a stale or misrouted word shows.
+  function automatic logic [31:0] cut_value(input logic [9:0] address, input logic [3:0] tag, input int index);
+    int shift;
+    shift = address == ADDR_PEAK_THRESHOLD ? 18 : 14;
+    return (32'(tag) << shift) | 32'(index & 16'h0FFF);
+  endfunction
+
+  function automatic string access_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  // Cut one access by rst_n a number of register clocks after reg_req rises,
+  // and tell whether the core had taken it before the reset.
+  task automatic cut_access(input bit write, input logic [9:0] target, input real cut_clocks, output bit taken);
+    logic [9:0] other;
+    logic [31:0] held_value;
+    logic [31:0] write_data;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    realtime cut_time;
+    bit acked_before_cut;
+    string outcome;
+    int waited;
+    other = target == ADDR_PEAK_THRESHOLD ? ADDR_HEADER_THRESHOLD : ADDR_PEAK_THRESHOLD;
+    held_value = cut_value(target, TAG_HELD, cut_index);
+    write_data = cut_value(target, TAG_WRITE, cut_index);
+    reset_value = core_reset_value(target);
+    cut_index++;
+
+    // set both registers and read the other one last, so that the bridge holds its word
+    register_write(target, held_value);
+    register_write(other, cut_value(other, TAG_OTHER, cut_index - 1));
+    expect_register(target, held_value, "target ahead of a cut access");
+    expect_register(other, cut_value(other, TAG_OTHER, cut_index - 1), "other register ahead of a cut access");
+
+    // raise the access
+    while (register_busy) @(negedge reg_clk);
+    register_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = target;
+    reg_wdata = write_data;
+    reg_req = 1'b1;
+    cut_time = $realtime + cut_clocks * period_reg;
+    acked_before_cut = 1'b0;
+
+    fork
+      // hold rst_n low for 300 ns from the cut
+      begin
+        #(cut_clocks * period_reg);
+        stream_abort = 1'b1;
+        counting = 1'b0;
+        rst_n = 1'b0;
+        scoreboard_reset();
+        #300;
+        rst_n = 1'b1;
+      end
+
+      // close the handshake as a host does
+      begin
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > ACK_TIMEOUT) fail($sformatf("no reg_ack for a %s of %03x cut by rst_n", access_name(write), target));
+        end while (reg_ack !== 1'b1);
+        acked_before_cut = $realtime <= cut_time;
+        value = reg_rdata;
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > ACK_TIMEOUT) fail($sformatf("reg_ack stuck high after a cut access to %03x", target));
+        end while (reg_ack !== 1'b0);
+        reg_we = 1'b0;
+        reg_addr = '0;
+        reg_wdata = '0;
+        register_busy = 1'b0;
+      end
+    join
+
+    // A taken write is cleared by the reset and one still waiting lands after
+    // it. A taken read returns the value before the reset and one still
+    // waiting the reset value.
+    if (write) begin
+      if (value !== 32'h0) fail($sformatf("reg_rdata %08x during the acknowledge of a cut write", value));
+      register_read(target, value);
+      if (value !== reset_value && value !== write_data) begin
+        fail($sformatf("register %03x read %08x after a write of %08x cut by rst_n, expected %08x or %08x",
+                       target, value, write_data, reset_value, write_data));
+      end
+      taken = value === reset_value;
+    end else begin
+      if (value !== held_value && value !== reset_value) begin
+        fail($sformatf("read of %03x cut by rst_n returned %08x, expected %08x or %08x",
+                       target, value, held_value, reset_value));
+      end
+      taken = value === held_value;
+      expect_register(target, reset_value, "target after the core reset");
+    end
+    expect_register(other, core_reset_value(other), "other register after the core reset");
+    if (acked_before_cut && !taken) fail($sformatf("access to %03x acknowledged before rst_n but completed after it", target));
+    outcome = "waited for the reset";
+    if (taken) outcome = "taken before the reset";
+    if (acked_before_cut) outcome = "done before the reset";
+    $display("[tb] rate %s, %s of %03x cut %0.3f register clocks after reg_req: %s, %08x",
+             rate_b ? "B" : "A", access_name(write), target, cut_clocks, outcome, value);
+  endtask
+
+  // Sweep the cut over eight register clocks. The core takes an access at one
+  // point, give or take a core clock, and these cuts are at least 3 ns apart,
+  // so once a cut finds the access taken no later cut may find it waiting.
+  task automatic cut_sweep(input bit write, input logic [9:0] target);
+    bit taken;
+    real cut_clocks;
+    real last_waiting;
+    real first_taken;
+    int fine_taken;
+    int fine_waiting;
+    last_waiting = -1.0;
+    first_taken = -1.0;
+    for (int clocks = 1; clocks <= 8; clocks++) begin
+      for (int step = 0; step < 3; step++) begin
+        cut_clocks = clocks + cut_phases[step];
+        cut_access(write, target, cut_clocks, taken);
+        if (taken && first_taken < 0) first_taken = cut_clocks;
+        if (!taken && first_taken >= 0) begin
+          fail($sformatf("%s of %03x cut at %0.1f register clocks waited for the reset, after an earlier cut found it taken",
+                         access_name(write), target, cut_clocks));
+        end
+        if (!taken) last_waiting = cut_clocks;
+      end
+    end
+
+    // both sides of the core's take must be reached, or the sweep tests half
+    if (first_taken < 0 || last_waiting < 0) begin
+      fail($sformatf("%s cuts of %03x all %s, so the sweep missed one side of the core's take",
+                     access_name(write), target, first_taken < 0 ? "waited" : "were taken"));
+    end
+
+    // Step the cut by 0.25 ns between the last waiting and the first taken cut,
+    // where rst_n meets the take in one core cycle. Cuts within 1 ns of a rising
+    // register clock edge are left out, because in a netlist an acknowledge
+    // clocked on that edge reaches the port after the clock tree and flop
+    // delays, and a reset falling in between can't hold it back.
+    fine_taken = 0;
+    fine_waiting = 0;
+    cut_clocks = last_waiting + 0.025;
+    while (cut_clocks < first_taken - 0.01) begin
+      real from_edge;
+      from_edge = cut_clocks - $floor(cut_clocks) - 0.5;
+      if (from_edge > 0.1 || from_edge < -0.1) begin
+        cut_access(write, target, cut_clocks, taken);
+        if (taken) fine_taken++;
+        else fine_waiting++;
+      end
+      cut_clocks += 0.025;
+    end
+    $display("[tb] rate %s, %s of %03x: taken between %0.1f and %0.1f register clocks, %0d finer cuts taken and %0d waiting",
+             rate_b ? "B" : "A", access_name(write), target, last_waiting, first_taken, fine_taken, fine_waiting);
+  endtask
+
+  task automatic run_reset_cut_access();
+    for (int at_b = 0; at_b < 2; at_b++) begin
+      if (at_b == 1) change_rate(1'b1);
+      $display("[tb] core register accesses cut by rst_n at rate %s", rate_b ? "B" : "A");
+      cut_sweep(1'b1, ADDR_PEAK_THRESHOLD);
+      cut_sweep(1'b0, ADDR_PEAK_THRESHOLD);
+      cut_sweep(1'b1, ADDR_HEADER_THRESHOLD);
+      cut_sweep(1'b0, ADDR_HEADER_THRESHOLD);
+    end
+    expect_register(ADDR_RATE, 32'h1, "RATE after the cut accesses");
+  endtask
+
   // both resets for a few nanoseconds between two register clock edges
   task automatic short_both_resets();
     $display("[tb] 3 ns pulse of both resets at rate %s", rate_b ? "B" : "A");
@@ -1762,6 +1975,7 @@ module sacile_fid_tb;
       "both_resets": run_both_resets();
       "exact": run_exact();
       "cut_read": run_cut_read();
+      "reset_cut_access": run_reset_cut_access();
       "rate_cut": run_rate_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

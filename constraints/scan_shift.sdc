@@ -31,8 +31,6 @@ set_clock_uncertainty -hold 10 [get_clocks clk_b]
 # Test mode
 # scan_mode high selects scan_clk at both scan muxes and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high shifts the chains and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
 
 # Mux outputs
 # Both rate clocks still reach the A/B join in test, so its 560 ps bound holds here too,
@@ -53,9 +51,11 @@ set_load 4.0 [all_outputs]
 
 # Ports
 # Every data port, the resets included, is timed against scan_clk at 40% of its period.
+# scan_en takes no case here, since it switches between shift and capture, so its paths
+# to every scan flop's SE and every clock gate's test enable are timed with the rest.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
-set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*] rst_n reg_rst_n}]
+set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*] scan_en rst_n reg_rst_n}]
 set outputs [all_outputs]
 set_input_delay {*}$scan_clock -max 4000 $inputs
 set_input_delay {*}$scan_clock -min 0 $inputs
@@ -80,9 +80,10 @@ set_max_delay $clk_a_period -ignore_clock_latency -from $enable_b -to [get_clock
 set_false_path -hold -from $enable_b -to [get_clocks clk_a]
 
 # Rate register
-# The core's rate register is a scan flop, and scan_en selects its scan input here, so
-# what the enables put on its data input is never taken. Both paths are false for hold
-# and keep a bound of one clk_a cycle for setup, which sign-off asks of every crossing.
+# The core's rate register takes both enables on a capture edge, with scan_en low. They
+# run on clk_a and clk_b, which have no timing relation to scan_clk, so a pattern that
+# keeps the rate select steady captures a steady value and any other must mask it. Both
+# paths are crossings: false for hold, with a bound of one clk_a cycle for setup.
 set rate_register [get_cells u_registers.u_rate_register.rate*]
 set_max_delay $clk_a_period -ignore_clock_latency -from [list $enable_a $enable_b] -to $rate_register
 set_false_path -hold -from [list $enable_a $enable_b] -to $rate_register

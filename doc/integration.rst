@@ -318,6 +318,7 @@ Ports                      ``rate_a``           ``rate_b``           ``scan_shif
 ``reg_*`` inputs, outputs  5 ns on ``reg_clk``  5 ns on ``reg_clk``  4 ns on ``scan_clk``
 ``scan_in`` input delay    500 ps on ``clk_a``  640 ps on ``clk_b``  4 ns on ``scan_clk``
 ``scan_out`` output delay  625 ps on ``clk_a``  800 ps on ``clk_b``  4 ns on ``scan_clk``
+``scan_en`` input delay    held at 0            held at 0            4 ns on ``scan_clk``
 ``rst_n``, ``reg_rst_n``   asynchronous         asynchronous         4 ns on ``scan_clk``
 Hold (every port)          0 ps                 0 ps                 0 ps
 ========================== ==================== ==================== ========================

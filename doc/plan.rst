@@ -1065,8 +1065,10 @@ rate_a       ``enable_a`` to the rate    Hold false; setup bounded by one       
                                                                                 hold its output at 0
 rate_b       ``enable_b`` to the rate    Hold false; setup bounded by 1600 ps   As in rate_a, with the output held at 1 on the
              register                                                           last B edge
-scan_shift   Both enables to the rate    Hold false; setup bounded by one       ``scan_en`` selects the flop's scan input, so its
-             register                    clk_a period                           data input is never taken
+scan_shift   Both enables to the rate    Hold false; setup bounded by one       A capture edge (``scan_en`` low) takes them from
+             register                    clk_a period                           clk_a and clk_b, which have no timing relation to
+                                                                                scan_clk, so a pattern must keep the rate select
+                                                                                steady or mask the captured value
 scan capture Both enables to the rate    False                                  The enables are off the chains on clk_a and clk_b,
              register                                                           which run freely in test with no timing relation
                                                                                 to scan_clk; they move only after the rate
@@ -1078,7 +1080,7 @@ hold checks of rate_a and rate_b fail by most of the insertion delay.
 The other side's enable is a crossing in rate_a and rate_b, bounded by one
 clk_a period like the enables' other crossings.
 In scan_shift both enables cross into scan_clk, and sign-off asks a bound of
-every crossing, so they keep the same bound there although nothing takes them.
+every crossing, so they keep the same bound there.
 ``scan_capture.sdc`` defines no rate clock, so without its exception the
 enables would be unclocked startpoints of the capture check.
 A pattern that keeps the rate select steady captures a steady rate register,

@@ -66,6 +66,33 @@ module lockstep_checker (
   wire        reference_core_clk = u_reference.core_clk;
   wire [31:0] reference_read_data = u_reference.bus_read_data;
 
+  // A core register access that rst_n cuts is acknowledged only after the reset,
+  // where release 1.3 can acknowledge it while rst_n is still low. So from the rise
+  // of reg_req until the design raises reg_ack (or reg_req falls), once rst_n has
+  // been low, reg_ack may be 0 and reg_rdata 0 where release 1.3 gives 1 and its
+  // data. RATE is answered in the register domain and is compared strictly.
+  localparam logic [9:0] RATE_ADDRESS = 10'h002;
+
+  // follow each access and the core reset
+  bit access_open = 1'b0;
+  bit access_cut = 1'b0;
+  bit access_held = 1'b0;
+
+  always @(posedge reg_req) begin
+    access_open = 1'b1;
+    access_cut = rst_n !== 1'b1;
+    access_held = 1'b0;
+  end
+
+  always @(negedge rst_n) begin
+    if (access_open) access_cut = 1'b1;
+  end
+
+  always @(posedge reg_ack or negedge reg_req) begin
+    access_open = 1'b0;
+    access_cut = 1'b0;
+  end
+
   // comparisons made, by the clock whose edge took them
   longint checks_clk_a = 0;
   longint checks_clk_b = 0;
@@ -73,6 +100,8 @@ module lockstep_checker (
   longint checks_reg = 0;
   longint checks_scan = 0;
   longint checks_read_data = 0;
+  longint held_acks = 0;
+  longint held_accesses = 0;
   bit     stopped = 1'b0;
 
   initial $display("[lockstep] %m compares sacile_fid with release 1.3 on every clock edge");
@@ -88,6 +117,14 @@ module lockstep_checker (
   // The values are taken in the active region of the edge, before any flop behind
   // it updates, so each edge compares the values that settled after the last one.
   function automatic void compare_ports(string clock_name);
+    bit held;
+    held = access_open && access_cut && reg_addr != RATE_ADDRESS && reg_ack === 1'b0 && reference_ack === 1'b1;
+    if (held) begin
+      held_acks++;
+      if (!access_held) held_accesses++;
+      access_held = 1'b1;
+    end
+
     if (m_axis_tdata !== reference_tdata) begin
       mismatch("m_axis_tdata", $sformatf("%h", m_axis_tdata), $sformatf("%h", reference_tdata), clock_name);
     end
@@ -100,10 +137,14 @@ module lockstep_checker (
     if (m_axis_tuser !== reference_tuser) begin
       mismatch("m_axis_tuser", $sformatf("%h", m_axis_tuser), $sformatf("%h", reference_tuser), clock_name);
     end
-    if (reg_ack !== reference_ack) begin
+    if (held && reg_rdata !== 32'h0) begin
+      mismatch("reg_rdata", $sformatf("%h with reg_ack 0", reg_rdata), $sformatf("%h with reg_ack 1", reference_rdata),
+               clock_name);
+    end
+    if (reg_ack !== reference_ack && !held) begin
       mismatch("reg_ack", $sformatf("%b", reg_ack), $sformatf("%b", reference_ack), clock_name);
     end
-    if (reg_rdata !== reference_rdata) begin
+    if (reg_rdata !== reference_rdata && !held) begin
       mismatch("reg_rdata", $sformatf("%h", reg_rdata), $sformatf("%h", reference_rdata), clock_name);
     end
     if (scan_out !== reference_scan_out) begin
@@ -154,9 +195,9 @@ module lockstep_checker (
       if (port_checks == 0 || checks_read_data == 0) begin
         $display("LOCKSTEP FAIL: %0d port and %0d read data comparisons", port_checks, checks_read_data);
       end else begin
-        $display("LOCKSTEP PASS: %0d port comparisons (clk_a %0d, clk_b %0d, core clock %0d, reg_clk %0d, scan_clk %0d), %0d of the read data register, until %0.3f ns",
+        $display("LOCKSTEP PASS: %0d port comparisons (clk_a %0d, clk_b %0d, core clock %0d, reg_clk %0d, scan_clk %0d), %0d of the read data register, until %0.3f ns; %0d with reg_ack held through rst_n in %0d accesses",
                  port_checks, checks_clk_a, checks_clk_b, checks_core, checks_reg, checks_scan, checks_read_data,
-                 $realtime);
+                 $realtime, held_acks, held_accesses);
       end
     end
   end

@@ -174,6 +174,8 @@ echo "[lockstep] ${#runs[@]} runs, $SIM_THREADS simulator threads, seed $seed"
 passed=0
 failed=0
 caught=()
+held_total=0
+held_runs=()
 total_start=$(date +%s.%N)
 {
   printf '%-8s %-80s %9s  %s\n' "Result" "Run" "Seconds" "Comparisons or first failure"
@@ -192,11 +194,18 @@ for run in "${runs[@]}"; do
     switch_tb) bench_passed=$(grep -qx 'PASS' "$log" && grep -q '^[0-9]* passed, 0 failed$' "$log" && echo 1 || echo 0) ;;
     *) bench_passed=$(grep -qx 'CUT READ PASS' "$log" && echo 1 || echo 0) ;;
   esac
-  agreed=$(grep -m1 '^LOCKSTEP PASS: [1-9][0-9]* port comparisons .*, [1-9][0-9]* of the read data register' "$log" || true)
+  agreed=$(grep -m1 -E '^LOCKSTEP PASS: [1-9][0-9]* port comparisons .*, [1-9][0-9]* of the read data register.*; [0-9]+ with reg_ack held through rst_n in [0-9]+ accesses$' "$log" || true)
   if [ "$status" -eq 0 ] && [ "$bench_passed" = 1 ] && [ -n "$agreed" ] && ! grep -q '^LOCKSTEP FAIL' "$log"; then
     result=pass
-    detail=$(echo "$agreed" | sed -E 's/^LOCKSTEP PASS: ([0-9]+) port comparisons .*, ([0-9]+) of the read data register.*/\1 port, \2 read data/')
+    detail=$(echo "$agreed" | sed -E 's/^LOCKSTEP PASS: ([0-9]+) port comparisons .*, ([0-9]+) of the read data register.*; ([0-9]+) with reg_ack held through rst_n in ([0-9]+) accesses$/\1 port, \2 read data, \3 held in \4 accesses/')
     passed=$((passed + 1))
+
+    # count the comparisons where a cut access's reg_ack was held through rst_n
+    held=$(echo "$agreed" | sed -E 's/.*; ([0-9]+) with reg_ack held .*/\1/')
+    if [ "$held" -gt 0 ]; then
+      held_total=$((held_total + held))
+      held_runs+=("$name ($held)")
+    fi
   else
     if grep -q '^LOCKSTEP FAIL' "$log"; then
       result=DIFFER
@@ -213,6 +222,11 @@ for run in "${runs[@]}"; do
   printf '[lockstep] %-6s %-72s %6.1f s  %s\n' "$result" "$name" "$seconds" "$detail"
   printf '%-8s %-80s %9.1f  %s\n' "$result" "$name" "$seconds" "$detail" >> "$out/summary.txt"
 done
+echo "[lockstep] $held_total comparisons with reg_ack held through rst_n, in ${#held_runs[@]} runs"
+if [ "${#held_runs[@]}" -gt 0 ]; then
+  printf '[lockstep]   %s\n' "${held_runs[@]}"
+fi
+echo "$held_total comparisons with reg_ack held through rst_n in ${#held_runs[@]} runs" >> "$out/summary.txt"
 printf '[lockstep] all runs %.1f s, summary in %s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$out/summary.txt"
 
 if [ -n "$fault" ]; then

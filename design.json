@@ -84,8 +84,7 @@
       "+test=both_resets +cases=payload_runs",
       "+test=exact +cases=pilot_step,exact_lane0_pattern0,exact_lane1_pattern0,exact_lane2_pattern0,exact_lane3_pattern0,chosen_lane0_pattern0,chosen_lane1_pattern0,chosen_lane2_pattern0,chosen_lane3_pattern0 +watchdog_us=300",
       "+test=exact +cases=exact_lane0_pattern1,exact_lane1_pattern1,exact_lane2_pattern1,exact_lane3_pattern1,chosen_lane0_pattern1,chosen_lane1_pattern1,chosen_lane2_pattern1,chosen_lane3_pattern1,exact_pilot_gaps +watchdog_us=300",
-      "+test=cut_read",
-      "+test=reset_cut_access +watchdog_us=400"
+      "+test=cut_read +watchdog_us=500"
     ]
   },
   "spec": "doc/plan.rst",

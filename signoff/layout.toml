@@ -70,7 +70,16 @@ scheme = "qualified"
 from = ["u_reg_bridge.read_hold"]
 reason = "the read data is held from the access until the request falls, and is taken only behind the synchronized answer"
 
+# In scan shift the synchronizers are bypassed and scan_en is timed, so the resets reach
+# the flops straight from the pins there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses every reset synchronizer, so in test the pins reset the core and register flops directly as data timed against scan_clk with the 4 ns budget of the other ports (scan_shift.sdc), and the tester changes them only between scan_clk edges; the power-on reset, both pins low, also clears the clock mux flops on clk_a and clk_b straight from the pins, bounded there by that budget plus one rate clock cycle, and those flops only steer the rate clocks, which scan_mode keeps off both trees"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
+modes = ["rate_a", "rate_b"]
 reason = "each reset is asserted asynchronously and released by a two-flop synchronizer in every domain that it reaches; the assertion can meet a clock edge, so no state kept through a reset is set from flops that the reset clears on the same edge: the bridge sets its served flag from the issued access alone, and only bus_access reads the core reset there, and the register port sees the core reset through its own synchronizer, read by reg_ack alone, with reg_rdata gated by reg_ack, so either side of the edge gives a whole access or none"

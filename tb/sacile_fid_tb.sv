@@ -1974,7 +1974,10 @@ module sacile_fid_tb;
       "lock": run_lock();
       "both_resets": run_both_resets();
       "exact": run_exact();
-      "cut_read": run_cut_read();
+      "cut_read": begin
+        run_cut_read();
+        run_reset_cut_access();
+      end
       "reset_cut_access": run_reset_cut_access();
       "rate_cut": run_rate_cut();
       default: fail($sformatf("unknown test %s", test_name));

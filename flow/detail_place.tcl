@@ -12,6 +12,7 @@ set_dont_use {DFFHQx4_* DFFLQ* *xp*_ASAP7* *x1p*_ASAP7* ICG* SDFL* DHL*}
 # Give every input port a buffer of its own
 buffer_input_ports
 place_port_buffers
+place_output_drivers
 
 # Buffer the wide nets and legalize
 # scan_en reaches every scan flop and the reset synchronizer output every core flop.
@@ -28,6 +29,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Repair the limits again after the setup repair's changes
 repair_design
 place_port_buffers
+place_output_drivers
 detailed_placement
 check_placement -verbose
 

@@ -35,6 +35,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 buffer_input_ports
 place_port_buffers
+place_output_drivers
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -260,6 +260,43 @@ proc place_port_buffers {} {
     puts "port_buffers: $count input buffers put at their pins"
 }
 
+# Put each output's driver at its pin
+# The placer leaves some output flops west of the SRAM block, and a port net of 90 um
+# from an inverter placed there moved the timing model's clock-to-output by 2.2 ps
+# against the routed block at SS. Each output on the east or south edge whose driver is
+# a buffer or inverter that drives the port alone gets that driver in the row next to
+# the pin, so the long wire lies inside the block's timing arc; the legalizer takes it
+# from there.
+proc place_output_drivers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        if {[$driver isFixed]} continue
+        set pin [$bterm getBBox]
+        set width [[$driver getMaster] getWidth]
+        if {[$pin xMax] >= [$core xMax]} {
+            set x [expr {[$core xMax] - $width}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } elseif {[$pin yMin] <= [$core yMin]} {
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+            set y [$core yMin]
+        } else {
+            continue
+        }
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr count
+    }
+    puts "port_buffers: $count output drivers put at their pins"
+}
+
 # Hand-off check
 # A model figure may differ from the routed block's by this much (ps), a fifth of the hold
 # uncertainty. The top's input drivers load the models' lumped pin capacitance instead of

@@ -96,9 +96,14 @@ run reset tests/reset/run.sh
 # plans and a read cut by a core reset
 run lockstep env SIM_THREADS=4 tests/lockstep/run.sh
 
+# The same with a core register acknowledged one clock late after any core reset,
+# which the comparison's allowance for a cut access must not cover
+run lockstep_fault env SIM_THREADS=4 LOCKSTEP_OUT=build/ci/lockstep_fault \
+  bash -c '! tests/lockstep/run.sh --fault tests/lockstep/faults/ack_held_after_reset.patch'
+
 wait "$flow_job"
 wait "$function_job"
-for name in model unit scan_capture scan_capture_fault bench rate_switch rate_switch_reset reset lockstep \
+for name in model unit scan_capture scan_capture_fault bench rate_switch rate_switch_reset reset lockstep lockstep_fault \
     flow floorplan equivalence early grade_early grade_function function; do
   tally "$name"
 done

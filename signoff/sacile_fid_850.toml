@@ -2,6 +2,11 @@
 include = ["signoff/sacile_fid_850.limits.toml", "signoff/layout.toml"]
 design = "design.json"
 
+# The mutation check's proof that a phase tracker mutant changes no output ran out of
+# time once beside the project's checks and left it a survivor, so the tools get twice
+# their time
+patience = 2
+
 # Modes, the main one first; CLK_A_PERIOD is the rate A period in ps
 [[mode]]
 name = "rate_a"

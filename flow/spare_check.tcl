@@ -18,7 +18,7 @@ proc driver {net} {
     return NULL
 }
 
-# Trace a net back through buffers and inverters
+# Trace a net back through buffers, hold buffers and inverters
 # The answer is the first other driver (or the port) and whether the way inverts.
 proc source_of {net} {
     set inverted 0
@@ -27,7 +27,7 @@ proc source_of {net} {
         set inst [driver $net]
         if {$inst eq "NULL"} { return [list none $inverted] }
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|CKINV)} $master]} { return [list [$inst getName] $inverted] }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [list [$inst getName] $inverted] }
         if {[string match *INV* $master]} { set inverted [expr {!$inverted}] }
         set net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} { return [list none $inverted] }

@@ -502,3 +502,28 @@ The check's own note gives the figure of the design's own bench alone,
 "83.3% ... which is what binds at a release": under ``--release`` the
 scan capture bench does not count and mutant 20 stays a survivor, since the
 locked testbench holds ``scan_mode`` at 0.
+
+Release 1.6
+-----------
+
+Release 1.6's RTL (the register port's view of the core reset and the
+bridge's served flag) leaves the draw as it was: in run ``release-1.6`` the
+check caught 26 of 30 over all modules and 14 of 20 in control logic in each
+configuration, with the survivors of release 1.5 (12, 18, 23 and 30, and 97,
+100, 103, 104, 105 and 110); two over all modules and one in control logic were
+proved equivalent, and one was set aside.
+In the run before it, on the same layout, the check's proof that mutant 5
+(``distance_valid`` of the second phase tracker losing its reset) changes no
+output ran out of time beside the project's checks, so mutant 5 counted as a
+survivor and the draw fell to 25 of 30.
+The run before that had proved it in time.
+Both configurations now give sign-off's tools twice their time
+(``patience = 2``), and run ``release-1.6`` proved it.
+No run tests mutant 5 directly.
+By reasoning only: the loop clock runs through a core reset with the measure
+input low, so a stale bit leaves ``distance_valid`` within three loop clock
+edges, and what it samples can reach the loop only before the first scan
+restart after the reset clears the slot; whether a port can show it was not
+settled here, and the check's proof is the only evidence.
+The design's own bench alone still gives 83.3% over all modules, which binds at
+a release.

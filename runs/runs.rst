@@ -491,3 +491,23 @@ A record of each run that decided something is linked in the last column.
      - 0 router, 0 deck
      - 39,566 (die)
      - `release-1.5.rst <release-1.5.rst>`_
+   * - bridge-reset
+     - Three layouts of the mended RTL at 1176 ps: scan_en untimed, scan_en timed, output drivers at their pins (flow figures after the final stage)
+     - Release 1.6's RTL
+     - +33.5, +24.9, +12.9
+     - 0
+     - +11.2, +9.2, +9.6 (FF)
+     - 3 tracks after global routing on the third, 0 after detailed routing
+     - 0 router
+     - 39,566 (die)
+     - `bridge-reset.rst <bridge-reset.rst>`_
+   * - release-1.6
+     - make signoff RECORD=1 in the working tree at e588f97 on the third layout (both configurations, own checks, hand-off with timed plans at 1176 ps)
+     - Release 1.6's design
+     - +21.8 (1176 ps), +93.6 (1250 ps)
+     - 0
+     - +9.3 (FF)
+     - 3 tracks after global routing, 0 after detailed routing
+     - 0 router, 0 deck
+     - 39,566 (die)
+     - `release-1.6.rst <release-1.6.rst>`_

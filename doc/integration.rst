@@ -19,8 +19,8 @@ come twice: with ``clk_a`` at 1250 ps (800 MHz) under the names of earlier
 releases, and at 1176 ps for the 850 MHz grade with ``_850`` in the name.
 From release 1.4 each mode's constraints hold the rate register's own, and
 the written SDC files hold them too.
-Release 1.5's views come from its one layout (run ``release-1.5``, whose
-layout is that of ``release-1.5-signoff`` byte for byte), release 1.4's from
+Release 1.6's views come from its one layout (run ``release-1.6``),
+release 1.5's from its commit (``d618fab``, run ``release-1.5``), release 1.4's from
 its commit (``424ce3b``, run ``release-1.4``), and release 1.3's are ECO 2's,
 written at its commit (``fa5ea92``).
 
@@ -103,6 +103,31 @@ in scan shift at SS).
 The views to take are release 1.5's; the README says which release bar its
 release run missed (the mutation check's count with the locked testbench
 alone), which touches no view.
+
+Changes in 1.6
+~~~~~~~~~~~~~~
+
+Release 1.6 changes how a core register access meets ``rst_n``, so the layout
+is new from synthesis with release 1.5's outline, notch, pins, SRAM places and
+grid.
+A core register access gets no ``reg_ack`` while ``rst_n`` is low: an access
+that the core had taken is acknowledged after the reset, with a cut write
+cleared by it and a cut read returning the value read before it, and one still
+waiting completes after the reset (``interface.rst``, Resets).
+Release 1.5 could raise ``reg_ack`` two or three register clocks after
+``rst_n`` fell.
+Every other cycle at the ports and registers is 1.5's, which the lockstep
+simulation against release 1.3's RTL checks, with that one difference
+allowed.
+``scan_en`` is now timed in scan shift against ``scan_clk`` with the 4 ns
+budget of the other ports, so the tester's ``scan_en`` may change up to 4 ns
+after a ``scan_clk`` edge, as the table below gives.
+Each output's buffer or inverter now stands at its pin.
+The abstract compares equal to 1.5's, and the views of run ``release-1.6``
+read back 12 of 12 at both periods, the largest difference 1.5 ps
+(``reg_rdata[3]`` in scan shift at SS).
+The workload power is 29.9 mW at 800 MHz and 31.3 mW in the grade
+(estimates).
 
 Building the views
 ~~~~~~~~~~~~~~~~~~

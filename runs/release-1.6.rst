@@ -101,7 +101,7 @@ Start utilization                        54.5% without spares, 55.1% with them
 Scan shift                               every chain, ``cut_pending`` and 144 spare
                                          flops probed, PASS
 Spare islands                            FAIL in the run (144 flops), PASS after
-                                         the fix below
+                                         the fix below and in the checks' rerun
 Scan capture                             0 register-to-core hold misses at SS and FF;
                                          SRAM gate enables' worst hold 253.9 ps at SS,
                                          120.3 ps at FF
@@ -124,7 +124,9 @@ build's final database it passes::
 
 The target therefore ended with exit status 2 and ``checks and views: 145
 lines with FAIL``, every one of them the spare check's.
-The other project checks were not run again after that fix.
+``make signoff-scripts`` at ``cbab5bd`` then ran all the project's checks
+again on the same build (08:25 to 08:33): exit status 0 and no line with FAIL,
+the spare check included.
 
 Hand-off and timed switch plans
 -------------------------------

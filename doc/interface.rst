@@ -154,8 +154,8 @@ is high.
 The rate register answers in two ``reg_clk`` cycles.
 Every other register lives in the core domain and is reached through a
 handshake bridge, so its access takes seven register clocks at either rate
-(eight for the first after ``reg_rst_n``), longer when a core reset meets the
-access.
+(eight when the request is raised in the first cycle after ``reg_rst_n`` is
+released), longer when a core reset meets the access.
 A write takes effect in its register before ``reg_ack`` rises.
 ``reg_rdata`` is 0 while ``reg_ack`` is low, and 0 during the acknowledge of a
 write.
@@ -219,7 +219,8 @@ Pattern write while a slot correlates it      The slot keeps its copy; the new p
                                               the old or the new value of each field, taken together in one cycle
 ``CONTROL.restart`` and a detection together  The restart wins: the scan starts again at dwell 0
 ``CONTROL`` write of enable 0 under lock      Comb lock, framing and committed format are cleared; the tag queue
-                                              is kept
+                                              is kept; every slot's loop keeps its values until enable is set
+                                              again, and a restart request meanwhile does nothing
 ``RATE`` write                                The core clock switches after the synchronizers; the scan
                                               restarts, and the tag queue, framing and committed format are
                                               cleared within two core cycles of the switch (Rate change), in

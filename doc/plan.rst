@@ -223,9 +223,10 @@ After the fourth miss the scan restarts at dwell 0 with the first valid word
 taken on or after the seventh core edge after the edge that took the missed
 pilot's last word.
 A change of the rate select, a restart request (``CONTROL.restart``) and
-clearing ``CONTROL.enable`` also restart it.
-With ``CONTROL.enable`` low the scan does not run, and the stream is still
-delayed and passed on, unlocked.
+setting ``CONTROL.enable`` also restart it.
+Clearing ``CONTROL.enable`` ends the comb lock and stops the scan.
+While it is low every slot's loop keeps its φ, f and n, a restart request does
+nothing, and the stream is still delayed and passed on, unlocked.
 
 Phase tracker and vectoring CORDIC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

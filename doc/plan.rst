@@ -317,8 +317,10 @@ It advances by ``4f`` on the edge after each valid word, so in a cycle without
 one it is the phase of the next word.
 A measurement of the slot gives the error ``e = θ - φp[23:8]`` (16 bits,
 wrapped, signed), with ``φp`` as below.
-At each dwell start or scan restart the slot's φ, f and n are cleared, and its
-measurements still in the pipeline are dropped.
+On the core edge after each dwell load or scan restart the slot's φ, f and n are
+cleared, and its measurements still in the pipeline are dropped.
+On the load edge itself the loop still advances and takes a correction that
+lands on it.
 
 ============================ ============================== ==============================
 Measurement                  Phase correction               Frequency correction
